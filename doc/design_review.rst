@@ -1,0 +1,196 @@
+Solent-PB design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets, and reported only faults that they
+could show with a failing case. Rows DR-1 to DR-17 come from that review. Rows
+R2-1 to R2-3 come from a second review of the plan as written into the
+specification. Every fix is now part of the plan or of Solent-PB interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With level requests, the request seen at the centre is about five
+       cycles old. A VOQ holding a 2-cell packet receives six grants, and a
+       stale end-of-packet bit releases the lock, so another link's start
+       cell lands inside an open packet. Waiting for a fresh request instead
+       limits a port to 200 cells per 1,000 cycles.
+     - high
+     - Requests are per-cell tokens. Each VOQ has a count and an 8-entry
+       end-of-packet FIFO, only announced cells are granted, and
+       ``fab{i}_ready`` governs re-announcement after reset.
+     - fabric protocol model, ``+test=voq_tokens``, ``+test=workload``
+   * - DR-2
+     - A cell dropped for a wrong port field leaves a 3-cell packet with 2
+       cells. The dequeue then follows a stale link word and frees a live
+       slot, or an extra cell finds no bank it may write.
+     - high
+     - The top frames cells from its grant record and flags missing or
+       disagreeing cells with ``enq_error``. The partition writes at most the
+       admitted length and discards a damaged packet by a descriptor bit.
+     - ``+test=framing``
+   * - DR-3
+     - A 288-cell packet with an uncorrectable link word at cell 10 loses 278
+       slots until reset. Two such errors block every packet over about 350
+       cells, and the depth stays high, so the root gate never closes.
+     - high
+     - The packet ends with abort, the freeing of the read through the bad
+       pointer is cancelled, orphaned cells are counted, depth counts
+       admitted packets, and the cell bitmaps are reloaded whenever the port
+       holds no packet.
+     - ``+test=link_errors``
+   * - DR-4
+     - With a short tail, an idle port granted a 2-cell packet closes its
+       gate about six cycles before the cells reach the partition. At the
+       end of a burst ``mac_valid`` can stay high with the clock stopped.
+     - medium
+     - A hold-open counter is reloaded by grants in the record, register
+       accesses and a registered ``tel_busy`` that covers the pipeline to the
+       cycle after ``mac_valid`` falls, with a hardware minimum. Register
+       accesses wait two cycles after the gate opens.
+     - ``+test=gating``, idle-power script
+   * - DR-5
+     - Port 2 has sent 100 cells of a 288-cell frame when ``core_rst_n``
+       falls, and ``mac2_valid`` simply stops, so the MAC sees a truncated
+       frame.
+     - medium
+     - The port sends one cell with end of packet and abort before holding
+       ``valid`` low.
+     - ``+test=core_reset``
+   * - DR-6
+     - With class 3 paused by PFC and class 0 flowing, class 3 fills all
+       1,024 cells in about 2,050 cycles. Class 0 is then dropped although
+       its egress is idle.
+     - medium
+     - Admission applies a per-class dynamic threshold and cap and
+       drop-precedence reserves.
+     - ``+test=admission``
+   * - DR-7
+     - At 64-byte frames a 200GbE MAC drains 0.595 cells a cycle, while the
+       block sends one. With PFC pause alone, about 1,035 cells can follow a
+       pause.
+     - medium
+     - ``mac{p}_ready`` with a skid of at most ``MAC_SKID`` (12) cells and a
+       stall at the read stage.
+     - ``+test=mac_throttle``, ``+test=workload``
+   * - DR-8
+     - A top crossbar register and a partition input register on different
+       root gates, at 595 ps each, differ by about 57 ps from the 5% derates
+       alone. With the raw allowances the skew is about 112 ps, and at FF
+       thousands of boundary bits need hold repair.
+     - high
+     - The top's boundary registers for a partition are clocked from a tap
+       of that partition's gated route. The rest of the top hangs on one
+       ungated trunk with local gates. Skew and insertion delay are defined
+       with derates.
+     - skew and insertion-delay script, flat timing at FF
+   * - DR-9
+     - A bit from link 0 to the register above partition 5 travels about
+       1,010 um. On M4 that path takes about 952 ps at SS, which leaves less
+       than the 5% margin even before the kit update adds 10% capacitance,
+       and M6 alone lacks the tracks for the crossing wires.
+     - medium
+     - The broadcast is registered again near the centre, and the strip's
+       grid keeps M6 free.
+     - placed and routed timing of the top at SS, global-route overflow of
+       the top strip
+   * - DR-10
+     - The data macros' address pins are at y 78 to 84 um. Link RAMs to the
+       south put the link loop across the 84 um macro row, and hold buffers
+       on the shared address nets take its remaining margin.
+     - medium
+     - Link and descriptor RAMs and the dequeue address logic go north of the
+       row. The address select is the last cell before each pin, with hold
+       delay on its write-index input only.
+     - the link loop's slack in placed and routed timing at SS, in the run
+       records
+   * - DR-11
+     - Classic deficit round robin needs a packet's length before its
+       descriptor has been read.
+     - low
+     - The deficit may go negative, as specified.
+     - ``+test=random +seed=7`` and ``+test=workload`` against the reference
+       model
+   * - DR-12
+     - A 32-bit LFSR stepped once a cycle makes decisions two cycles apart
+       correlated.
+     - low
+     - The LFSR advances 32 steps for each decision.
+     - ``+test=marking``
+   * - DR-13
+     - A 24-bit sojourn in nanoseconds aliases after 16.8 ms, which PFC can
+       exceed.
+     - low
+     - The stamp is kept in 16 ns units, which aliases only after 268 ms,
+       and the specification states that limit.
+     - ``+test=marking``
+   * - DR-14
+     - The cells carry the FCS, which setting CE makes wrong.
+     - low
+     - MAC-side bit 22 tells the MAC to replace the FCS.
+     - ``+test=marking``
+   * - DR-15
+     - A top scan chain passing from ``reg_clk`` to ``core_clk`` flops fails
+       hold in shift.
+     - low
+     - Chain 4 holds the ``reg_clk`` flops alone.
+     - scan shift simulation, hold in ``scan_shift`` at FF
+   * - DR-16
+     - The outcome of a clear-on-read register against a register-port
+       reset was open, as were counter widths and saturation.
+     - low
+     - The specification states each outcome. Counters are 32 bits and
+       saturate, and a read handed to the core before the reset still
+       clears its register.
+     - ``+test=registers``, ``+test=reg_reset``
+   * - DR-17
+     - The top's share of insertion delay needs a wide trunk. The top's cell
+       count leaves out the broadcast repeaters. Hold cells may be banned by
+       the kit update. The top's IR share depends on how it is fed.
+     - low
+     - A double-width trunk, a count at the first placement, the ECO plan,
+       and a feed over the M9 power pins.
+     - skew and insertion-delay script, cell count of the first top
+       placement in the run records, ECO sign-off, static IR drop of the top
+   * - R2-1
+     - A request sent in the cycle ``fab{i}_ready`` rises would be counted
+       and then announced again by the fabric, so the allocator would grant a
+       cell that does not exist and its end-of-packet FIFO would be out of
+       step.
+     - high
+     - A request is counted only if ``fab{i}_ready`` was high at the pins in
+       the previous cycle, so the fabric's re-announcement starts in the
+       first cycle after it saw ready high. Ready stays low for
+       ``READY_DELAY`` cycles after core reset ends, so that every cell
+       granted before the reset has arrived and been dropped.
+     - ``+test=voq_tokens``, ``+test=core_reset``
+   * - R2-2
+     - Port registers see the clock about 595 ps after the block's clock
+       pin, but the port delays were counted from that pin. An output
+       launched that late cannot meet a 400 ps output delay, and inputs would
+       be checked against an edge 595 ps later than the neighbour's.
+     - medium
+     - Port delays count from the mean clock arrival at the port registers,
+       as sign-off timing measures them. The neighbours must be clocked by
+       the chip's tree with the same latency, about 595 ps at SS, and inputs
+       have a minimum delay of 0 ps from that arrival.
+     - sign-off timing with port budgets, flat timing script,
+       insertion-delay script
+   * - R2-3
+     - After ``reg_rst_n`` alone, the acknowledge of an access that was in
+       flight in the core domain could arrive after a new request and
+       complete it with the old data.
+     - medium
+     - The core side exports a busy level from the capture of a request
+       until its handshake is idle, synchronized to ``reg_clk``. After
+       ``reg_rst_n`` the front end accepts no request until the synchronized
+       acknowledge and busy have both been low for three ``reg_clk`` cycles.
+     - ``+test=reg_reset``

@@ -1,0 +1,140 @@
+Solent-PB integration
+=====================
+
+Solent-PB is hardened as two levels. The port partition ``pb_port`` is built
+once and placed six times inside the block top ``solent_pb``, and you integrate
+``solent_pb`` eight times in the switch. Each instance is independent and has
+its own clocks, resets and register port. This page gives what the chip needs
+from the block and what it must provide in return. The behaviour at the pins
+and the register map are specified in Solent-PB interface.
+
+Views
+-----
+
+Both levels are delivered twice, as the frozen build and as the build after
+the kit-update ECO. The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - merged layout of the level, with the SRAM and standard-cell layouts
+   * - LEF
+     - abstract with pins, obstructions on M1 to M9 and the M9 power pins
+   * - Liberty
+     - timing model of the level at SS and FF, with the clock latency to
+       the port registers included
+   * - netlist
+     - Verilog netlist of the routed level, with scan chains and clock tree
+   * - SPEF
+     - extracted parasitics of the routed level at each sign-off corner
+   * - SDC
+     - constraints for each mode (``func`` and ``scan_shift``)
+
+The ECO views carry the kit update's libraries and layer RC. Use them with the
+updated kit only.
+
+Clocks and their latency
+------------------------
+
+``core_clk`` (1.0 GHz) enters at the centre of the north edge, and ``reg_clk``
+(200 MHz, asynchronous) on the west edge. In scan shift both run at 100 MHz.
+
+The block balances its own clock tree so that every port register sees about
+595 ps of insertion delay from the ``core_clk`` pin at SS. The port budgets are
+counted from the mean clock arrival at these registers. Clock the neighbours
+(the fabric VOQs, the MACs and ingress admission) from the chip's tree with the
+same latency, so that their flops and the block's port registers see one
+clock edge.
+
+Inputs have a minimum delay of 0 ps from that arrival. A neighbour's output
+must therefore not change before the clock reaches the block's port registers,
+which holds when its launch flop sees the same latency and has a positive
+clock-to-output delay. If the chip tree cannot match the latency, the
+difference comes out of the budgets, and a neighbour clocked early needs hold
+delay on its outputs to the block.
+
+The ``reg_clk`` latency of the register port registers is given in the run
+records. The register port's 2.5 ns budget leaves room for the register
+master's tree to differ from it.
+
+The budgets themselves, for each interface, are in Solent-PB interface,
+section Port timing.
+
+Power
+-----
+
+The block is fed over its M9 power pins, as the chip grid above it would feed
+it. The block's M8 and M9 grid reaches the partitions' M6 power pins, and M8
+and M9 carry only power over the block. Connect the chip grid to every M9
+power pin of ``VDD`` and ``VSS``.
+
+The static IR drop budget of 3% a rail is shared out inside the block, 2% to
+the top and 1% to the partitions, counted from the M9 pins. The drop of the
+chip grid above the pins is not part of it. The IR analysis uses 3.0, 2.0 and
+1.2 mW for the 256x128, 256x64 and 256x32 SRAMs.
+
+The block uses every routing layer up to M9, so no chip signal may cross it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``core_clk``, ``core_rst_n``
+     - north
+     - centre
+   * - ``fab{i}_``
+     - north
+     - above partition i, link 0 at the west end
+   * - ``mac{p}_``
+     - south
+     - below partition p, port 0 at the west end
+   * - ``reg_``, ``tel_depth{p}``, ``scan_``
+     - west
+     -
+
+Place the neighbours so that each link and MAC meets its pins. The exact
+position of every pin is in the pin order files delivered with each level.
+
+Reset sequencing
+----------------
+
+Both clocks must run while their resets are asserted, because every flop has a
+synchronous reset. Hold each reset low for at least 8 cycles of its own clock.
+You may release the two resets in either order.
+
+After core reset, the block raises ``fab{i}_ready`` on every link once it is
+ready to count requests. The fabric must hold back its requests until it sees
+ready high, and then announce whole packets. The MACs must accept the single
+abort cell that a port sends when core reset arrives during a frame.
+
+A register request raised during a reset is acknowledged only when both
+domains are out of reset. After a scan shift, assert both resets before
+functional use.
+
+Register access
+---------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk`` with a 16-bit byte address and 32-bit data. ``reg_addr[15:12]``
+selects the top (0) or a port (1 to 6). Every register of the block is reached
+through ``core_clk``, so ``core_clk`` must run for an access to complete.
+
+Scan
+----
+
+Every flop is a scan flop, and every clock gate is open while ``scan_en`` is
+high. There are five chains at the top. Chains 0 to 3 run through the top's
+``core_clk`` flops and then through the chain of the same number in partitions
+0 to 5. Chain 4 holds the ``reg_clk`` flops alone, so you shift it with
+``reg_clk``. The chains enter and leave on the west edge. Keep ``scan_en`` low
+in functional mode. The chain lengths are given in the run records.

@@ -1,0 +1,657 @@
+Solent-PB design plan
+=====================
+
+Solent-PB is the shallow egress buffer for six 200GbE ports of a 48-port
+switch. Cells of 256 bits come from the ingress VOQs on six fabric links, pass
+a 6x6 allocator and a crossbar in the top logic, and are stored in one port
+partition ``pb_port`` for each egress port. A partition keeps up to eight class
+queues of whole packets in four banks of single-port SRAM, schedules them by
+deficit round robin, sets ECN CE on packets that waited too long, and sends
+them to its MAC. The block runs at 1.0 GHz on ASAP7 and is signed off at SS,
+0.63 V, 100 C with 5% OCV, with hold also at FF.
+
+What is seen at the pins and registers is specified in the document Solent-PB
+interface, and this plan gives the design that meets it.
+
+Data flow
+---------
+
+A cell takes this path through the block:
+
+1. The fabric announces every cell of VOQ (i, p) with a request token on
+   ``fab{i}_req[p]``. The allocator counts the tokens, grants announced cells
+   and locks link i to port p for a whole packet.
+2. The granted cell arrives ``FAB_LATENCY`` cycles after its grant. It is
+   captured in the pin registers of link i, crosses the strip to the centre and
+   back, and is selected by the multiplexer above partition p from the delayed
+   grant record. The top frames it from that record and flags a missing or
+   disagreeing cell with ``enq_error``.
+3. In the partition, admission accepts or refuses the packet at its start
+   cell. Each cell is written to a bank that the dequeue does not read in that
+   cycle, and the link to it is written into the previous cell's link RAM. At
+   the end of the packet its descriptor is appended to its class queue.
+4. The scheduler picks a class by deficit round robin and reads the head
+   descriptor. The head cell and the following cells are read one per cycle by
+   following the links. The sojourn time decides the ECN mark, the head cell
+   is rewritten when marked, and the cells leave on ``mac_``.
+5. Read cells and the descriptor return to the free lists.
+
+Throughput is one cell in and one cell out per port per cycle, which allows a
+new packet every two cycles for each port.
+
+Top logic
+---------
+
+The top logic sits in a strip above the partitions. The register port, the
+reset synchronizers and the telemetry output registers are at the west end,
+the allocator, timestamp counter and root clock gates at the centre, and the
+units of each link and port above its partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Unit
+     - Function and pipeline
+   * - ``fab_in`` (x6)
+     - Pin registers for the requests, the cell and its sideband, under each
+       link's pins.
+   * - ``alloc``
+     - Token counts and 8-entry end-of-packet FIFOs for the 36 VOQs, a 6x6
+       wavefront allocator with rotating priority, packet locks and the grant
+       record. Requests take one cycle to the centre, allocation one, and the
+       grants one back to the pin registers. The record is delayed to match
+       ``FAB_LATENCY`` and the crossbar.
+   * - ``xbar``
+     - Each link register drives the strip to a register near the centre, so
+       that no cycle covers more than about 560 um. From there a 6:1
+       multiplexer above each partition, selected by the delayed grant record,
+       feeds the register that drives the partition's ``enq_`` pins. The top
+       writes the port, start and end bits from the record and sets
+       ``enq_error``.
+   * - ``tstamp``
+     - 32-bit counter advancing every cycle, with one register stage of equal
+       delay to every partition's ``ts_now``.
+   * - ``clkgate``
+     - Six root gates at the clock entry, one for each partition, a hold-open
+       counter for each, and the ungated top trunk.
+   * - ``regif``
+     - The ``reg_clk`` front end, the four-phase crossing into ``core_clk``,
+       the top's registers and the ``rb_`` bus, pipelined along the strip to
+       the partitions.
+   * - ``telem_out``
+     - Per-port depth from each partition, pipelined to the west pins with
+       the same delay for every port.
+   * - ``rst``
+     - Reset synchronizers for both domains and the reset distribution
+       registers.
+
+Allocator
+~~~~~~~~~
+
+Requests are counted only if ``fab{i}_ready`` was high at the pins in the
+previous cycle, so a request sent in the cycle that ready rises is neither
+counted nor lost. The fabric starts its re-announcement in the first cycle
+after it saw ready high. Ready stays low for ``READY_DELAY`` (16) cycles after
+core reset ends. This covers the longest grant-to-cell time (the grant's pin
+stage, ``FAB_LATENCY`` and the cell's pin stage) with margin, so every cell that
+was granted before the reset has arrived and been dropped.
+
+The allocator releases a lock with the grant of the announced end of packet,
+and the freed link and port take part in the next cycle's allocation. A new
+packet can therefore follow on the same link without a gap, which the
+throughput of 2-cell packets needs.
+
+Register front end
+~~~~~~~~~~~~~~~~~~
+
+The front end captures a request on ``reg_clk`` and passes a request level to
+``core_clk`` through a synchronizer. The ``core_clk`` side captures the address
+and data, performs the access, and returns an acknowledge level. It also
+exports a busy level from the capture of a request until its side of the
+handshake is idle again, and this level is synchronized back to ``reg_clk``
+beside the acknowledge. After ``reg_rst_n`` the front end accepts no request
+until the synchronized acknowledge and busy have both been low for three
+``reg_clk`` cycles. Without the busy level, an acknowledge still on its way
+from an access that was in flight at the reset could complete a new access
+with the old data.
+
+The ``core_clk`` side does nothing while core reset is asserted, so a request
+waits in the front end and is performed after the reset on the reset state.
+
+Port partition
+--------------
+
+A partition holds four units: enqueue (``enq``), the scheduler (``sched``),
+dequeue (``deq``) and telemetry with the registers (``telem``). The ``mac_``
+pins are on the south edge and all other pins on the north edge.
+
+Enqueue
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - E0
+     - input register, enqueue timestamp from ``ts_now``
+   * - E1
+     - admission at the start cell, IPv4 and ECN parse of the head cell,
+       bank choice among the banks not read in the next cycle, next free
+       index from the bank's bitmap
+   * - E2
+     - cell write (two macros of the bank), link write of the previous cell,
+       bitmap update
+   * - E3
+     - at the end of the packet, descriptor write into the class's tail
+       descriptor, with a new descriptor as its next and as the new tail
+
+Admission uses the rules of Solent-PB interface, section Queues. The bank rule
+keeps the packet within the free slots outside the fullest bank, so a bank that
+is not being read always has room, whatever the dequeue reads. At most the
+admitted length is written. An error on a later cell, or a length that
+disagrees with the end of packet, sets the descriptor's discard bit.
+
+The link of the previous cell is written to its bank's link RAM in the same
+cycle as the cell. When the dequeue reads that link RAM in that cycle, the
+write waits in a one-entry pending register that the dequeue's link read
+bypasses. The pending entry never targets the bank of the next link write,
+because the cell written in that cycle went to a bank other than the one read,
+and the next link write goes to that cell's bank. One entry is therefore
+enough. A descriptor write that meets a descriptor read in the same macro waits
+one cycle in a holding register, which the read bypasses. A packet becomes
+visible to the scheduler only when all its writes are done or bypassable.
+
+Scheduler and dequeue
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - D0
+     - pick of an eligible class by deficit round robin, descriptor read
+       address
+   * - D1
+     - descriptor read
+   * - D2
+     - class head and next read address, head cell address, length charged
+       to the deficit, sojourn from the stored timestamp
+   * - D3
+     - head cell read, link read, mark threshold compare and first product
+       stage
+   * - D4
+     - read multiplexer, second product stage and LFSR compare
+   * - D5
+     - first rewrite cycle (ECN bits, checksum sum)
+   * - D6
+     - second rewrite cycle (checksum fold and insert)
+   * - D7
+     - output register to the ``mac_`` pins
+
+Pick to first cell at the pins takes about 7 cycles against a limit of 12, and
+the mark decision is ready for the first rewrite cycle. Its stages are fixed in
+the RTL from the start. The scheduler issues at most one descriptor read every
+second cycle, which the descriptor loop allows, and holds at most one picked
+packet ahead of the one being read. This bounds the pause latency and the age
+of the sojourn, as Solent-PB interface states them. Because a packet's length
+is known only after its descriptor read, a class may start a packet while its
+deficit is positive, and the length is then subtracted, so the deficit can go
+negative.
+
+Cells after the head follow the links, one per cycle. ``mac_ready`` is
+registered at the pin and stalls the read stage. Up to about 8 cells are past
+that stage when the stall takes effect, which keeps the skid within
+``MAC_SKID`` (12). The output stage keeps a frame-open flag. In the first cycle
+of core reset it loads a cell with end of packet and abort when the flag is
+set, and it is cleared from the next cycle.
+
+An uncorrectable link error ends the packet at the current cell with end of
+packet and abort set, cancels the read that used the bad pointer and its
+freeing, and counts the orphaned cells. The link word of a packet's last cell
+is never written, so it is never checked. Whenever no class holds a packet,
+none is being assembled and no link write is pending, the four cell bitmaps
+are reloaded as free, which returns orphaned cells.
+
+Loops and latencies
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Path
+     - Cycles
+     - What must fit
+   * - link loop
+     - 1
+     - link RAM output, SEC-DED correction, pending-write bypass,
+       packet-boundary select, bank decode, read and write address select,
+       address and enables of 12 RAMs. About 825 ps at SS (estimate), the
+       longest path in the design. If placed timing needs it, the raw link
+       drives the next read, and a corrected error cancels that read and
+       reissues it one cycle later.
+   * - write bank choice
+     - 1
+     - the choices for each possible read bank are precomputed, and the read
+       bank from the link loop only selects among them
+   * - descriptor loop
+     - 2
+     - descriptor RAM output to the class head and the next same-class read
+       address
+   * - crossbar
+     - 2
+     - link register to the centre register, then to the multiplexer and
+       register above the partition
+   * - pick to first cell at ``mac_``
+     - at most 12
+     - D0 to D7 above, about 7
+   * - CE and checksum rewrite
+     - at most 2
+     - D5 and D6
+
+Telemetry
+~~~~~~~~~
+
+The telemetry unit keeps the per-class depth, watermark, marked and dropped
+counts, the 16-bin sojourn histogram and the port counters, and drives
+``tel_depth`` and ``tel_busy``. ``tel_busy`` is high while the partition holds
+or assembles a packet, from the input register through the cycle after
+``mac_valid`` last fell, and it includes the pending link write, the
+descriptor holding register, a pending bitmap reload and a register access in
+progress. With fewer than eight classes, ``CLASS_MAP`` maps the eight sideband
+classes and PFC priorities onto the queues, so every pin stays in use.
+
+Memories
+--------
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper of
+its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Memory
+     - Macros
+     - Organisation
+   * - cell data
+     - 8 x ``fakeram_256x128``
+     - 4 banks of 256 cells (1,024 cells). Each bank is two macros, for the
+       low and high 128 bits.
+   * - cell links
+     - 4 x ``fakeram7_256x32``
+     - link RAM b holds the link of every cell in bank b, which is the next
+       cell's address (2-bit bank, 8-bit index) under SEC-DED
+   * - descriptors
+     - 2 x ``fakeram_256x64``
+     - 512 descriptors, 256 in each macro
+
+The link code is an extended Hamming code over the 10 address bits, with four
+check bits and an overall parity bit, which corrects one bit and detects two
+in the 15-bit code word. The other 17 bits of the word are written as zero and
+are not checked.
+
+A descriptor holds 62 of its 64 bits:
+
+=========================  ====
+Field                      Bits
+=========================  ====
+next descriptor            9
+head cell                  10
+length in cells            9
+bytes in the last cell     5
+enqueue timestamp          24
+ECN-capable                1
+VLAN tag present           1
+drop precedence            2
+discard                    1
+=========================  ====
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``core_clk`` enters at the centre of the north edge. Six root gates sit at the
+entry and drive balanced routes on a double-width trunk on M6 and M7 to each
+partition's clock pin at the centre of its north edge. The top's boundary
+registers for partition p (the crossbar's last register and the ``ts_now``,
+``rb_`` and ``tel_`` stages) are clocked from a tap of p's gated route just
+before its pin, so that they share that route with the partition's flops. All
+other top registers hang on the ungated top trunk, with local gates for the
+datapath. The trunk is built to the same insertion delay as the partitions'
+flops, because every port register of the block must see about 595 ps at SS
+(see `Budgets`_).
+
+Each partition's root gate is held open by a counter. The counter is reloaded
+by a grant to that port anywhere in the grant record, by a register access to
+the port, by ``tel_busy`` (registered on the always-on branch), during reset and
+the reset pipeline, and by ``GATE_FORCE``. It reloads to a hardware minimum
+plus ``GATE_TAIL``. The minimum covers the time from a grant at the allocator to
+its cell in the partition's input register, plus the return of ``tel_busy``, so
+a gate never closes between a grant and its cell even with a tail of zero. A
+register access is launched on ``rb_`` only two cycles after the gate has
+opened. In scan mode every gate is open.
+
+``reg_clk`` clocks the register front end alone. Its flops sit at the west end
+of the strip.
+
+Resets
+~~~~~~
+
+ASAP7 scan flops have no asynchronous reset, so all logic uses a synchronous
+reset. Each reset pin goes through a two-flop synchronizer on the ungated
+clock and is then distributed through registers, and the partitions receive a
+synchronous ``core_rst_n`` from the top. What a reset of each domain alone does
+is specified in Solent-PB interface, section Clocks and resets.
+
+Modes
+~~~~~
+
+There are two modes, ``func`` and ``scan_shift``. In scan shift ``scan_en`` is
+high and both clocks run at 100 MHz. Constraints are written for each mode and
+level.
+
+Every flop is a scan flop. Each partition has four chains. Top chains 0 to 3
+run through the top's own ``core_clk`` flops and then through chain k of
+partitions 0 to 5. Chain 4 holds the ``reg_clk`` flops alone, so that no chain
+crosses a clock domain and no shift path goes from ``reg_clk`` to ``core_clk``
+flops. Clock gates take ``scan_en`` on their test enable. No chain ends on the
+first stage of a synchronizer.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about 190 um wide and 188 um high. The eight data macros
+(16.72 x 84 um) stand in one row across the middle, in facing pairs (R0 and
+MY), so that the two macros of each bank share a 12 um pin channel. The
+channel also holds the hold buffers of the bank's pins. Four pairs take
+4 x (2 x 16.72 + 12) = 182 um, which sets the width.
+
+The data macros' address and write-data pins lie in the upper half of the pin
+edge (y 39 to 84 um) and their read data in the lower half. The link RAMs, the
+descriptor RAMs, the dequeue address logic, the input register, enqueue and
+the free bitmaps therefore go north of the row, and the read multiplexer, the
+rewrite and the output registers along the south edge. The read and write
+address select is the last cell before each address pin, and hold delay goes
+only on its write-index input, so that the link loop carries no hold buffer.
+
+The partition routes on M1 to M6. Its grid uses M1 and M2 rails and M5 and
+M6 straps, with the M5 straps crossing the macros' M4 power pins. The ``mac_``
+pins are on the south edge and all other pins on the north edge, with the
+clock pin at its centre.
+
+Top
+~~~
+
+The die is about 1,220 um wide and 350 um high (3.5:1). Six partitions stand
+in one row along the south edge, all R0, with 12 um channels between them. The
+top strip, about 140 um high, lies above them. The fabric links' pins are on
+the north edge above their partitions, the MAC pins on the south edge below
+theirs, and the register port, telemetry and scan pins on the west edge.
+``core_clk`` and ``core_rst_n`` enter at the centre of the north edge.
+
+The top routes to M7, and M8 and M9 carry its power grid, which reaches each
+partition's M6 power pins. The strip's 1,686 broadcast bits need its M4 and M6
+tracks, so the strip's own grid leaves M6 free except for vias. The top is fed
+over its M9 power pins, as the chip grid above would feed it.
+
+Budgets
+-------
+
+Sizes
+~~~~~
+
+The partition's macros take 14,044 um2 (8 x 1,404, 2 x 702 and 4 x 351). For
+the standard cells this plan assumes about 22,000 cells at an average of
+0.22 um2, scan flops and hold buffers included, which gives about 4,840 um2.
+This cell area is an estimate until a synthesis run gives it. At 53%
+utilization over the core, the partition needs (14,044 + 4,840) / 0.53 =
+35,600 um2, which at the 190 um width of the macro row gives a height of about
+188 um.
+
+The die width is 6 x 190 um of partitions, 5 x 12 um of channels and 10 um at
+each end, which gives 1,220 um. The height is 188 um of partitions, a 12 um
+channel, the 140 um strip and a 10 um margin, which gives 350 um.
+
+The strip's height is set by its routing. At the busiest cut, near the centre,
+about 843 bits of three links run towards the centre and 1,686 registered bits
+run away from it, or about 2,500 wires. M4 (48 nm pitch) and M6 (64 nm pitch)
+give about 5,100 tracks across 140 um, so the broadcast takes about half of
+them, leaving room for the strip's own logic. The global-route overflow of the
+top confirms this estimate.
+
+The top's 18,000 cells leave out the repeaters on the broadcast, up to about
+13,000. They are counted at the first placement against the top's ceiling of
+36,000. The locked cell ceilings are twice each level's estimate.
+
+Clock
+~~~~~
+
+Insertion delay is the latest clock arrival at a partition flop at SS with the
+late derate. Its 595 ps are split as about 300 ps in the top (entry, root gate
+and trunk) and 295 ps in the partition.
+
+Skew is the largest difference in clock arrival between the launch and capture
+registers of a timed path, at SS with the 5% derates and CRPR and without
+uncertainty. Its 100 ps are split as about 60 ps of raw skew, 30 ps of derate
+and 10 ps of margin. The derate share follows from the unshared branches. Two
+flops of one partition, or a top boundary register and a partition flop on
+the same tap, share the route down to the partition pin, so at most the 295 ps
+below it are unshared, and 5% late plus 5% early on that gives about 30 ps.
+Flops on different root gates would add the derate of the whole 595 ps, which
+is why the boundary registers sit on the partition's own tap.
+
+Note that the paths inside the top from the ungated trunk to a tap (the
+crossbar's centre register to the multiplexer register above a partition, and
+the ``rb_``, ``ts_now`` and ``tel_`` pipelines) share only the clock entry. With
+the root gates at the entry they see about 60 ps of derate, twice the share
+above. They stay within 100 ps only if the raw skew between the trunk and the
+taps is held to about 30 ps, so the skew and insertion-delay script reports
+them as a group of their own.
+
+Power
+~~~~~
+
+Static IR drop is limited to 3% on each rail. The drops of the two levels add,
+so 2% goes to the top, whose M8 and M9 grid carries the current of all six
+partitions from the M9 pins, and 1% to the partition, whose dense grid spans
+only 190 um. The SRAM power for IR analysis is 3.0, 2.0 and 1.2 mW for the
+256x128, 256x64 and 256x32 macros, 32.8 mW for a partition.
+
+Idle standard-cell power must be at most 15% of full load, which the root
+gates provide. SLVT cells are at most 35% of all cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers. The top's
+budgets are those of Solent-PB interface, section Port timing (fabric 450 ps,
+MAC 400 ps, telemetry 500 ps, register port 2.5 ns, scan 2.5 ns of the 10 ns
+shift cycle).
+The partition's budgets follow from them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Partition ports
+     - Budget outside
+     - Reason
+   * - ``enq_``, ``ts_now``, ``rb_`` requests, ``core_rst_n``
+     - 500 ps input
+     - launched by top registers on the partition's own tap, about 100 um
+       above the pins, so the cycle is split evenly between the two sides
+   * - ``rb_rvalid``, ``rb_rdata``, ``tel_``
+     - 500 ps output
+     - captured by top registers on the same tap, split evenly
+   * - ``mac_`` outputs, ``mac_ready``, ``mac_pause``
+     - 450 ps
+     - the top's 400 ps outside the die plus about 50 ps for the short
+       route and buffer from the partition's south pins to the die pins
+   * - ``scan_``
+     - 500 ps in ``func``, 2.5 ns in scan shift
+     - the chains link top and neighbouring partition flops
+
+The fabric's 450 ps is spent in the top, because the fabric pins are captured
+in ``fab_in`` and do not reach a partition. The register port's 2.5 ns also
+stays in the top, since the ``rb_`` bus is a ``core_clk`` path. Every input
+has a minimum delay of 0 ps.
+
+Timing margin
+~~~~~~~~~~~~~
+
+At freeze, every level keeps at least 5% of the period (50 ps) of setup slack
+at SS after routing. This margin is held for the kit update's extra 10% of M2
+to M5 capacitance.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL, and the
+self-checking top-level testbench is written from Solent-PB interface by
+an engineer other than the RTL's author.
+
+Testbench and reference model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench drives the six fabric links through a fabric model that
+follows the token rules, and the six MACs through MAC models with throttling
+and pause. A transaction-level reference model in SystemVerilog predicts the
+packets of each port and queue, and the scoreboard checks every cell, the
+order within each queue, the admission decisions where they are determined,
+the counters and the registers. Assertions check the grant, lock, skid and
+handshake rules of that document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - What it does
+   * - ``+test=workload``
+     - sustained traffic with every VOQ backlogged and every MAC ready and
+       unpaused, a phase of 2-cell packets and one of mixed lengths. It
+       prints ``FIGURE egress_cells_per_kcycle N``, the lowest port's egress
+       cells per 1,000 cycles while every port is backlogged (target 1,000),
+       and gives the activity for power.
+   * - ``+test=voq_tokens``
+     - back-to-back 2- and 3-cell packets from one VOQ, several links to one
+       port, and a request in the cycle ``fab{i}_ready`` rises. Asserts that no
+       grant exceeds the announced cells and that locks hold.
+   * - ``+test=framing``
+     - corrupted port, start and end bits, a withheld granted cell, a cell
+       without a grant. The free count returns to 1,024 and no other packet is
+       touched.
+   * - ``+test=link_errors``
+     - single- and double-bit link errors injected by register mid-jumbo,
+       then idle. Checks the corrected count, the abort cell, the orphaned
+       count and the return of every slot.
+   * - ``+test=gating``
+     - an idle gap then a 2-cell packet with the gate tail at zero, a
+       register access to a gated partition, the end of a burst, and an idle
+       window for the idle-power figure
+   * - ``+test=core_reset``
+     - ``core_rst_n`` alone during a jumbo frame (abort cell, then
+       ``mac_valid`` low), re-announcement after ready rises, and a register
+       access in the first cycle after release
+   * - ``+test=reg_reset``
+     - ``reg_rst_n`` alone during register accesses, and an access in the
+       first ``reg_clk`` cycle after release
+   * - ``+test=admission``
+     - one class paused by PFC while another flows. The flowing class keeps
+       its throughput and the drops fall on the paused class. Drop-precedence
+       reserves.
+   * - ``+test=mac_throttle``
+     - ``mac_ready`` throttled and pause mid-packet. No more than
+       ``MAC_SKID`` cells after ready falls, and packets are sent whole.
+   * - ``+test=marking``
+     - ECN marking at a fixed probability with the mark rate within bounds,
+       CE and checksum rewrite with and without an 802.1Q tag, non-IPv4 and
+       non-ECT packets untouched, and the sojourn histogram
+   * - ``+test=registers``
+     - reset values, read and write, clear-on-read counters and watermark, a
+       read colliding with an increment, unmapped addresses
+   * - ``+test=random +seed=7``
+     - random mixed traffic over all ports and classes
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models are checked before the RTL of the buffer manager, at the
+smallest size at which requests collide. The first covers the fabric token,
+grant and lock protocol with its real loop delays, from announcement to grant
+to cell, including reset and re-announcement. The second covers the enqueue
+and dequeue pipeline cycle by cycle with its bank rule, pending link write,
+descriptor holding register, discard, bitmap reload and bypasses. Both check
+ownership, data, order and deadlock. They are run with ``make model``, outside
+CI.
+
+Their findings, the decisions their writer made, and what each model leaves
+out will be entered here when the models have run. Every counterexample
+becomes a testbench run.
+
+Sign-off and project scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command checks the testbench on the RTL and the netlists,
+coverage and mutants, equivalence, clock-domain crossings, timing in every
+mode at SS and FF with extracted parasitics, port budgets and skew at the port
+registers, electrical rules, placement, routing, the power grid, IR drop, DRC
+and LVS, for the partition and for the top. Equivalence of the flow's netlists
+with the RTL is also checked after each synthesis.
+
+The project's own scripts cover the rest:
+
+* a scan shift simulation through every chain of both levels
+* a short four-state simulation in which no control output is unknown after
+  reset
+* flat timing across the hierarchy, at SS and FF, with the partitions'
+  parasitics in place
+* skew and insertion delay across the hierarchy, against the 100 ps and
+  595 ps targets
+* utilization of the partition and the channel widths between partitions
+* idle standard-cell power against full load, from the ``gating`` and
+  ``workload`` runs' activity
+* the SLVT share of cells at each level
+
+A target that is not yet met stands in the pending list of the sign-off
+configuration with its figure, and the run records give the figures with the
+run that made them.
+
+Kit update ECO
+--------------
+
+After first sign-off, the kit update bans 4-input AOI and OAI cells and the
+weakest-drive buffers, and raises M2 to M5 capacitance by 10%. Scripted
+copies of the libraries, layer RC and extraction rules carry the change. The
+frozen RTL and flow scripts stay as they are, so that the make flow can
+rebuild the frozen databases.
+
+The ECO is a script that runs on the frozen routed database of each level,
+the partition first, since its six instances share one database. It proceeds
+as follows:
+
+1. Load the updated libraries and RC and re-extract.
+2. Find every banned instance by a query on its library cell.
+3. Replace each 4-input AOI or OAI with an equivalent of allowed cells, and
+   each banned buffer with the next drive strength, in place where the
+   footprint allows.
+4. Legalize, route incrementally and extract again.
+5. Repair setup and hold with resizing first, and add cells only where
+   resizing cannot close a path.
+6. Count the changed instances other than the banned ones against the 4%
+   limit, and prove the ECO netlist equal to the frozen one.
+
+The ECO has its own sign-off configuration with the same limits, a table of
+the frozen design and its own targets. An RTL or test change that the ECO
+needs is kept as a patch that the make flow applies to a copy.
