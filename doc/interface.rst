@@ -367,9 +367,10 @@ Scheduling
 
 Queues are served by deficit round robin in the order 0, 1, ...,
 ``NUM_CLASSES`` - 1 and around. A queue is eligible when it holds a visible
-packet and is not paused. At the start of its turn an eligible queue adds
-``QUANTUM{q}`` to its deficit, and it then starts packets while its deficit is
-positive and it stays eligible. Because a packet's length is known only from
+packet and is not paused. At the start of its turn an eligible queue whose
+deficit is not positive adds ``QUANTUM{q}`` to it, and a queue that still has
+credit from an earlier turn keeps it without adding. The queue then starts
+packets while its deficit is positive and it stays eligible. Because a packet's length is known only from
 its descriptor, the length is subtracted after the packet has been picked, and
 the deficit may go negative. The turn then passes to the next eligible queue.
 The scheduler passes over queues that are not eligible, and they keep their
