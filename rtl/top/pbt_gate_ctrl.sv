@@ -1,0 +1,61 @@
+// Root clock gate of one partition
+
+module pbt_gate_ctrl #(
+  parameter int HOLD_MINIMUM = 12
+) (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       scan_en,
+
+  input  logic       reset_pending,
+  input  logic       grant_pending,
+  input  logic       access_pending,
+  input  logic       busy,
+  input  logic       force_open,
+  input  logic [7:0] tail,
+
+  output logic       gated_clk,
+  output logic       open,
+  output logic       access_ready
+);
+
+  logic       reload;
+  logic [8:0] hold_count;
+  logic [8:0] next_count;
+  logic       open_before;
+
+  // hold the gate open past the last reason to run
+  assign reload = reset_pending | grant_pending | access_pending | busy | force_open;
+
+  always_comb begin
+    if (reload) begin
+      next_count = 9'(HOLD_MINIMUM) + {1'b0, tail};
+    end else if (hold_count != 9'd0) begin
+      next_count = hold_count - 9'd1;
+    end else begin
+      next_count = 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_count <= 9'(HOLD_MINIMUM);
+      open <= 1'b1;
+      open_before <= 1'b1;
+      access_ready <= 1'b0;
+    end else begin
+      hold_count <= next_count;
+      open <= next_count != 9'd0;
+      open_before <= open;
+      access_ready <= access_pending & open & open_before;
+    end
+  end
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (open),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+endmodule
