@@ -171,7 +171,8 @@ on the other cells. The bytes field is 31 on every cell but the last, which
 carries the value of the packet's last cell at enqueue. Data bytes past the
 byte count of a last cell are sent as they arrived. Apart from the CE rewrite,
 every data byte leaves as it arrived. The minimum packet is two cells (64
-bytes), and a shorter packet is outside the protocol.
+bytes). A one-cell packet is outside the protocol: the partition refuses it
+at admission and counts it in ``DROPPED{q}``.
 
 Fabric links
 ------------
@@ -277,8 +278,9 @@ every cycle.
 ``mac{p}_pause[c]`` is high for any priority c that ``CLASS_MAP`` maps to q. A
 paused queue starts no new packet, and a packet that has already been picked is
 sent whole. Because picks run ahead of the pins, start cells of a paused queue
-can still appear for up to 24 edges with ready high after the pause is first
-sampled. Other queues are not affected.
+can still appear after the pause is first sampled, for up to 24 edges with
+ready high or 15 edges plus the cells of the packet picked just before, if
+that is more. Other queues are not affected.
 
 The cells carry the frame's FCS, which the CE rewrite makes wrong, so the MAC
 must replace the FCS of every frame with ``mac{p}_side[22]`` set.
@@ -378,10 +380,12 @@ deficit, except that a queue found empty has a positive deficit set to zero.
 A quantum of zero stops the queue once its deficit is spent. Discarded packets
 are picked and charged like any other.
 
-The scheduler picks at most one packet every second cycle, and it holds at
-most one picked packet ahead of the one being read, so a packet's pick comes
-at most 16 cycles before its start cell is sent, not counting edges at which
-``mac{p}_ready`` is low. With
+The scheduler picks at most one packet every second cycle. It runs ahead of
+the cell reads by at most four picks that have not started and at most ten
+cells, because the descriptor read and the marking decision lie between a pick
+and its first cell read. A packet's pick therefore comes at most 15 cycles plus
+the cells of the packet picked before it ahead of its start cell, not counting
+edges at which ``mac{p}_ready`` is low. With
 ``QUANTUM`` values in the ratio of the wanted shares and every queue
 backlogged, each queue's share of egress cells over a long window follows that
 ratio. The exact interleaving depends on arrival times, so a testbench should

@@ -161,8 +161,11 @@ bypasses. The pending entry never targets the bank of the next link write,
 because the cell written in that cycle went to a bank other than the one read,
 and the next link write goes to that cell's bank. One entry is therefore
 enough. A descriptor write that meets a descriptor read in the same macro waits
-one cycle in a holding register, which the read bypasses. A packet becomes
-visible to the scheduler only when all its writes are done or bypassable.
+one cycle in a holding register. The read needs no bypass of it: a packet
+becomes visible to the scheduler one cycle after its descriptor write, and
+picks are at least two cycles apart, so the holding register has always
+drained before its address can be read. An assertion in the RTL checks this.
+A packet becomes visible to the scheduler only when all its writes are done.
 
 Scheduler and dequeue
 ~~~~~~~~~~~~~~~~~~~~~
