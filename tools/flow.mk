@@ -1,0 +1,238 @@
+# Flow of each hardened level
+
+FLOW_MK := $(lastword $(MAKEFILE_LIST))
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+BUILD ?= build
+THREADS ?= 6
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+
+FLOW_STAGES = synth floorplan scan_swap macros pins power stitch global_place detail_place \
+	clock_tree report views picture place flow eqcheck early
+
+ifndef LEVEL
+
+FLOW_LEVELS ?= pb_port
+
+define level_targets
+$(foreach stage,$(FLOW_STAGES),$(stage)-$(1)):
+	+$$(MAKE) --no-print-directory -f $(FLOW_MK) LEVEL=$(1) $$(patsubst %-$(1),%,$$@)
+.PHONY: $(foreach stage,$(FLOW_STAGES),$(stage)-$(1))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
+
+# The check of floorplan and scan targets, and its bad case
+check-floorplan-pb_port: place-pb_port
+	$(LAYPNR) -exit -threads 1 -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-bad:
+	! env CHECK_SETTINGS=tests/cases/floorplan_bad/config.mk CHECK_DEF=tests/cases/floorplan_bad/pb_port.def \
+		$(LAYPNR) -exit -threads 1 -no_splash scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-pb_port check-floorplan-bad
+
+else
+
+include flow/$(LEVEL)/config.mk
+
+B := $(BUILD)/$(LEVEL)
+LOGS := $(B)/logs
+STAMPS := $(B)/stamps
+
+# Libraries, standard cells before macros
+vt_tag = $(patsubst %VT,%,$(1))
+SC_LEFS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+MACRO_LEFS = $(MACRO_NAMES:%=$(PLATFORM_DIR)/lef/%.lef)
+MACRO_LIBS = $(MACRO_NAMES:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+corner_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(MACRO_LIBS)
+
+export PLATFORM_DIR DESIGN_NAME THREADS SIGNOFF_DIR
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS MACRO_LEFS DONT_USE_CELLS
+export LIB_FILES_SS = $(call corner_libs,SS)
+export LIB_FILES_TT = $(call corner_libs,TT)
+export LIB_FILES_FF = $(call corner_libs,FF)
+export FLOW_COMMON = flow/common
+export PLACE_SITE = asap7sc7p5t
+export FLOW_SDC = $(SDC_FUNC)
+export CORE_UTILIZATION CORE_MARGIN FLOORPLAN_LIMITS_TCL MACRO_HALO PIN_CHANNEL PDN_TCL TAPCELL_DISTANCE \
+	SCAN_CHAINS SCAN_SYNC_FIRST_STAGE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT CTS_BUF_CELL CTS_WIRE_LAYER LINK_RAM_PATTERN RESET_INPUTS
+
+# Content stamps
+# A stamp holds a sum of the stage's scripts, settings and input, and is
+# rewritten only when that sum changes, so dates alone redo nothing.
+SETTINGS_TEXT = $(foreach name,DESIGN_NAME VT_FLAVOURS DONT_USE_CELLS CORE_UTILIZATION CORE_MARGIN MACRO_HALO \
+	PIN_CHANNEL TAPCELL_DISTANCE SCAN_CHAINS SCAN_SYNC_FIRST_STAGE PLACE_DENSITY MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT \
+	CTS_BUF_CELL CTS_WIRE_LAYER THREADS PLATFORM_DIR,$(name)=$($(name)))
+COMMON_INPUTS = flow/$(LEVEL)/config.mk flow/common/read_libraries.tcl
+
+.SECONDEXPANSION:
+$(STAMPS)/%.sig: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SETTINGS_TEXT)'; cat $(COMMON_INPUTS) $(inputs_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* changed"; fi
+
+FORCE:
+.PHONY: FORCE
+
+# One laypnr run: stage name, script, input, output, further settings
+define run_laypnr
+	@mkdir -p $(LOGS)
+	@echo "flow: $(LEVEL) $(1)"
+	$(5) STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) $(LAYPNR) -exit -no_splash -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@grep -h -E "^(floorplan|macros|pins|power|scan_|stitch|place|clock|report):" $(LOGS)/$(1).log || true
+endef
+
+# Synthesis
+# The RTL is copied first, so that synthesis and the equivalence check's
+# reference read the same text while the sources keep changing.
+RTL_COPY = $(B)/synth/rtl
+inputs_synth = tools/synth.tcl $(SDC_FUNC) $(RTL_FILE_LIST) $(shell grep -v -E '^[[:space:]]*(\#|//|$$)' $(RTL_FILE_LIST))
+$(B)/1_synth.v: $(STAMPS)/synth.sig
+	@mkdir -p $(LOGS) $(B)/synth
+	@echo "flow: $(LEVEL) synthesis"
+	rm -rf $(B)/synth/stages $(RTL_COPY)
+	mkdir -p $(RTL_COPY)
+	grep -v -E '^[[:space:]]*(#|//|$$)' $(RTL_FILE_LIST) > $(RTL_COPY)/files.list
+	tar cf - -T $(RTL_COPY)/files.list | tar xf - -C $(RTL_COPY)
+	sed -e 's#^#$(RTL_COPY)/#' $(RTL_COPY)/files.list > $(RTL_COPY)/files.f
+	DESIGN_TOP=$(DESIGN_NAME) RTL_FILE_LIST=$(RTL_COPY)/files.f SYNTH_SDC=$(SDC_FUNC) SYNTH_NETLIST=$@ \
+		SYNTH_STAGES=$(B)/synth/stages SYNTH_REPORTS=$(B)/synth LIB_FILES="$(LIB_FILES_SS)" \
+		DONT_USE="$(DONT_USE_CELLS)" RESET_INPUTS="$(RESET_INPUTS)" $(GATESYN) tools/synth.tcl > $(LOGS)/synth.log 2>&1 \
+		|| { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -h -E "FLOW-040|FLOW-046" $(LOGS)/synth.log || true
+
+# Floorplan, scan swap, macros, pins, taps and grid
+inputs_floorplan = flow/common/floorplan.tcl $(FLOORPLAN_LIMITS_TCL) $(B)/1_synth.v
+$(B)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
+	$(call run_laypnr,floorplan,flow/common/floorplan.tcl,$(B)/1_synth.v,$@)
+
+inputs_scan_swap = flow/common/scan_swap.tcl $(B)/2_1_floorplan.odb
+$(B)/2_2_scan_swap.odb: $(STAMPS)/scan_swap.sig
+	$(call run_laypnr,scan_swap,flow/common/scan_swap.tcl,$(B)/2_1_floorplan.odb,$@)
+
+inputs_macros = $(MACRO_PLACEMENT_TCL) $(B)/2_2_scan_swap.odb
+$(B)/2_3_macros.odb: $(STAMPS)/macros.sig
+	$(call run_laypnr,macros,$(MACRO_PLACEMENT_TCL),$(B)/2_2_scan_swap.odb,$@)
+
+inputs_pins = $(PIN_PLACEMENT_TCL) $(B)/2_3_macros.odb
+$(B)/2_4_pins.odb: $(STAMPS)/pins.sig
+	$(call run_laypnr,pins,$(PIN_PLACEMENT_TCL),$(B)/2_3_macros.odb,$@)
+
+inputs_power = flow/common/power.tcl $(PDN_TCL) $(B)/2_4_pins.odb
+$(B)/2_5_power.odb: $(STAMPS)/power.sig
+	$(call run_laypnr,power,flow/common/power.tcl,$(B)/2_4_pins.odb,$@)
+
+# Placement
+PLACE_INPUTS = flow/common/read_design.tcl $(SDC_FUNC)
+inputs_stitch = flow/common/scan_stitch.tcl $(PLACE_INPUTS) $(B)/2_5_power.odb
+$(B)/3_1_stitch.odb: $(STAMPS)/stitch.sig
+	$(call run_laypnr,stitch,flow/common/scan_stitch.tcl,$(B)/2_5_power.odb,$@)
+
+inputs_global_place = flow/common/global_place.tcl $(PLACE_INPUTS) $(B)/3_1_stitch.odb
+$(B)/3_2_global_place.odb: $(STAMPS)/global_place.sig
+	$(call run_laypnr,global_place,flow/common/global_place.tcl,$(B)/3_1_stitch.odb,$@)
+
+inputs_detail_place = flow/common/detail_place.tcl $(PLACE_INPUTS) $(B)/3_2_global_place.odb
+$(B)/3_3_place.odb: $(STAMPS)/detail_place.sig
+	$(call run_laypnr,detail_place,flow/common/detail_place.tcl,$(B)/3_2_global_place.odb,$@)
+
+# Clock tree
+inputs_clock_tree = flow/common/clock_tree.tcl $(PLACE_INPUTS) $(B)/3_3_place.odb
+$(B)/4_cts.odb: $(STAMPS)/clock_tree.sig
+	$(call run_laypnr,clock_tree,flow/common/clock_tree.tcl,$(B)/3_3_place.odb,$@)
+
+# Reports
+inputs_report = flow/common/report.tcl $(PLACE_INPUTS) $(B)/4_cts.odb
+$(B)/reports/timing.rpt: $(STAMPS)/report.sig
+	@mkdir -p $(B)/reports
+	$(call run_laypnr,report,flow/common/report.tcl,$(B)/4_cts.odb,none,REPORTS=$(B)/reports PATHS_FILE=$(PATHS_FILE))
+
+# Views for the level above: abstract and one timing view per corner, each
+# corner in a session of its own, from an SDC without driving cells
+VIEW_CORNERS = SS TT FF
+$(B)/views/$(DESIGN_NAME).sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+inputs_views = flow/common/views.tcl $(B)/views/$(DESIGN_NAME).sdc $(B)/4_cts.odb
+$(B)/views/$(DESIGN_NAME).lef: $(STAMPS)/views.sig
+	@mkdir -p $(LOGS)
+	for corner in $(VIEW_CORNERS); do \
+		echo "flow: $(LEVEL) views $$corner"; \
+		CORNER=$$corner FLOW_SDC=$(B)/views/$(DESIGN_NAME).sdc VIEWS=$(B)/views STAGE_INPUT=$(B)/4_cts.odb \
+			$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+
+# Layout picture, drawn by OpenROAD from the DEF
+inputs_picture = flow/common/picture.tcl $(B)/4_cts.odb
+$(B)/$(DESIGN_NAME)_place.png: $(STAMPS)/picture.sig
+	@echo "flow: $(LEVEL) picture"
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(B)/4_cts.def STAGE_OUTPUT=$@ \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(LOGS)/picture.log 2>&1 \
+		|| { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real build folder with its inputs one below.
+EQ_DIR = $(realpath $(BUILD))/$(LEVEL)/eqcheck
+comma := ,
+space := $(subst ,, )
+inputs_eqcheck = $(B)/4_cts.odb $(B)/1_synth.v
+$(B)/eqcheck/result.txt: $(STAMPS)/eqcheck.sig
+	@echo "flow: $(LEVEL) eqcheck"
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(LOGS)
+	STAGE_INPUT=$(B)/4_cts.odb STAGE_OUTPUT=$(EQ_DIR)/in/net.v REMOVE_PORTS=scan_out* \
+		$(LAYPNR) -exit -no_splash flow/common/write_netlist.tcl > $(LOGS)/eqcheck_netlist.log 2>&1
+	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES_SS),--lib $(lib)) \
+		--remove-port scan_out -f $(RTL_COPY)/files.f -o $(EQ_DIR)/in/ref.v > $(LOGS)/eqcheck_ref.log 2>&1 \
+		|| { tail -20 $(LOGS)/eqcheck_ref.log; exit 1; }
+	cp -r $(B)/synth/stages $(EQ_DIR)/in/stages
+	printf '%s\n' "input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(DESIGN_NAME)'" \
+		"verilog_design2_top: '$(DESIGN_NAME)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIB_FILES_SS),'$(lib)')))]" \
+		"mode: replace" "golden_x: free" "coarse_cells: true" \
+		"clock: ['core_clk']" "constants: {scan_en: 0}" "hints: ['in/stages']" \
+		"budget_wall_s: 1800" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > result.log 2>&1; echo "exit $$?" > result.txt
+	@tail -5 $(EQ_DIR)/result.log; cat $(EQ_DIR)/result.txt
+	@grep -q "exit 0" $(EQ_DIR)/result.txt
+
+# Early sign-off on the placed DEF
+early: $(B)/3_3_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(B)/3_3_place.def --out $(EARLY_OUT)
+
+# Stage targets
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_1_floorplan.odb
+scan_swap: $(B)/2_2_scan_swap.odb
+macros: $(B)/2_3_macros.odb
+pins: $(B)/2_4_pins.odb
+power: $(B)/2_5_power.odb
+stitch: $(B)/3_1_stitch.odb
+global_place: $(B)/3_2_global_place.odb
+detail_place: $(B)/3_3_place.odb
+place: detail_place
+clock_tree: $(B)/4_cts.odb
+report: $(B)/reports/timing.rpt
+views: $(B)/views/$(DESIGN_NAME).lef
+picture: $(B)/$(DESIGN_NAME)_place.png
+eqcheck: $(B)/eqcheck/result.txt
+flow: clock_tree report views picture
+.PHONY: $(FLOW_STAGES)
+
+endif
