@@ -1,0 +1,27 @@
+# Repair and detailed placement
+
+source $::env(FLOW_COMMON)/read_design.tcl
+
+# Buffer long and heavy nets, scan_en among them
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Stop on an endpoint without a constraint
+with_output_to_variable unconstrained {
+    check_setup -unconstrained_endpoints
+}
+if {[string trim $unconstrained] ne ""} {
+    puts $unconstrained
+    error "detail_place: unconstrained endpoints"
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def

@@ -1,0 +1,53 @@
+# Port partition settings
+
+# Design
+DESIGN_NAME = pb_port
+RTL_FILE_LIST ?= rtl/port/files.f
+SDC_FUNC = constraints/pb_port.func.sdc
+RESET_INPUTS = core_rst_n
+
+# Libraries
+VT_FLAVOURS = RVT LVT
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+
+# Synthesis
+# Bar the weakest cells, which the kit update will ban, the flops without a
+# scan form, and the scan flops and clock gates that come in by hand.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# Floorplan
+CORE_UTILIZATION = 53
+CORE_MARGIN = 2.16
+FLOORPLAN_LIMITS_TCL = flow/pb_port/macro_row.tcl
+MACRO_PLACEMENT_TCL = flow/pb_port/macros.tcl
+PIN_PLACEMENT_TCL = flow/pb_port/pins.tcl
+MACRO_HALO = 1.08
+PIN_CHANNEL = 12
+
+# Power grid
+PDN_TCL = flow/pb_port/power_grid.tcl
+TAPCELL_DISTANCE = 25
+
+# Scan
+SCAN_CHAINS = 4
+SCAN_SYNC_FIRST_STAGE = *u_sync*stage1*
+
+# Placement
+PLACE_DENSITY = 0.60
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+MIN_CLK_ROUTING_LAYER = M4
+
+# Timing repair
+SETUP_SLACK_MARGIN = 0
+HOLD_SLACK_MARGIN = 10
+TNS_END_PERCENT = 100
+
+# Clock tree
+CTS_BUF_CELL = BUFx12_ASAP7_75t_R
+CTS_WIRE_LAYER = M5
+
+# Reports
+LINK_RAM_PATTERN = *u_link*
+PATHS_FILE = build/flow_port/PATHS.txt
+EARLY_OUT = build/flow_port/early
