@@ -23,7 +23,7 @@ Name                          Value  Meaning
 ============================  =====  ==========================================
 ``FAB_LATENCY``               4      cycles from a grant on ``fab{i}_gnt`` to its cell on ``fab{i}_valid``
 ``MAC_SKID``                  12     most cells sent after ``mac{p}_ready`` is first sampled low
-``NUM_CLASSES``               8      class queues in each port (4 to 8 accepted)
+``NUM_CLASSES``               4      class queues in each port (4 to 8 accepted)
 ``RB_LATENCY``                2      cycles from ``rb_valid`` to ``rb_rvalid`` in a partition
 ``READY_DELAY``               16     cycles from the end of core reset to ``fab{i}_ready`` rising
 ============================  =====  ==========================================
@@ -604,7 +604,7 @@ Offset            Name                   Type  Reset     Function
    is admitted only if depth(c) + L <= (free << a) >> 4 and depth(c) + L <= cap.
    The marking probability is min(``MARK_SLOPE`` x (s - ``MARK_MIN``), 2^32 - 1)
    between the thresholds, zero at or below ``MARK_MIN`` and one above ``MARK_MAX``.
-5. ``FREE_DESC`` resets to 512 - ``NUM_CLASSES`` (504 at eight classes).
+5. ``FREE_DESC`` resets to 512 - ``NUM_CLASSES`` (508 at four classes).
 
 A change to ``CLASS_MAP``, ``MAX_LENGTH``, ``RESERVE``, ``ADMIT``, ``QUANTUM``
 or the marking registers applies to decisions made after the write, and packets

@@ -1,7 +1,7 @@
 // Egress port partition
 
 module pb_port #(
-  parameter int NUM_CLASSES = 8
+  parameter int NUM_CLASSES = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
