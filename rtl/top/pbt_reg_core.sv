@@ -143,10 +143,20 @@ module pbt_reg_core #(
   end
 
   // sample the held access, stable while the request is up
+  // Write flag and address are reset because they reach the partitions' rb_
+  // pins, which must be known after reset even before the first access.
   always_ff @(posedge clk) begin
-    if ((state == IDLE) && request_sync && !reset) begin
+    if (reset) begin
+      access_write <= 1'b0;
+      access_addr <= '0;
+    end else if ((state == IDLE) && request_sync) begin
       access_write <= hold_write;
       access_addr <= hold_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && request_sync && !reset) begin
       access_wdata <= hold_wdata;
     end
   end
