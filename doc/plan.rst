@@ -599,9 +599,48 @@ descriptor holding register, discard, bitmap reload and bypasses. Both check
 ownership, data, order and deadlock. They are run with ``make model``, outside
 CI.
 
-Their findings, the decisions their writer made, and what each model leaves
-out will be entered here when the models have run. Every counterexample
-becomes a testbench run.
+The last ``make model`` found no error in either model: the fabric model
+reached 945,864 states in 71 s and the pipeline model 549,112 states in 54 s,
+each on two threads. On the way they gave four counterexamples, and each
+became a rule of this plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Counterexample
+     - Rule
+     - Testbench run
+   * - A request sent in the first cycle after core reset entry, while
+       ``fab{i}_ready`` is still high at the pins, is counted, and the fabric
+       announces the same cell again after ready rises.
+     - The allocator counts requests only against its own registered copy of
+       ready, which the core reset clears.
+     - ``+test=core_reset``
+   * - A cell granted in the reset cycle arrives after ready rises and finds no
+       grant record.
+     - ``READY_DELAY`` is at least ``FAB_LATENCY`` (16 against 4).
+     - ``+test=core_reset``
+   * - The bitmap reload frees a start cell that is written in the same cycle
+       on an empty port.
+     - A valid cell anywhere in the enqueue pipeline, the input register
+       included, counts as a packet being assembled.
+     - ``+test=link_errors``, ``+test=random``
+   * - The bitmap reload frees the cells of the packet still being read while
+       ``mac_ready`` is low and its queue is already empty.
+     - The reload also waits for the descriptor read, the next-packet register
+       and the cell read stage to be empty. The RTL meets this by waiting for
+       a port depth of zero, which counts a packet's cells until the last one
+       is read.
+     - ``+test=mac_throttle``, ``+test=link_errors``
+
+The fabric model leaves out the crossbar's two stages, the VOQ (1, 1), cell
+sequence numbers and fairness of the rotating priority, and checks progress
+as a bound of eight cycles. The pipeline model leaves out admission
+thresholds, DRR and pause, ECN, telemetry, the MAC skid, core reset and
+SEC-DED, so the orphan path of the reload is not exercised there. The
+testbench covers those. The models' sizes and decisions are listed with them
+in the model folder's README.
 
 Sign-off and project scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
