@@ -623,8 +623,10 @@ became a rule of this plan:
      - ``+test=core_reset``
    * - The bitmap reload frees a start cell that is written in the same cycle
        on an empty port.
-     - A valid cell anywhere in the enqueue pipeline, the input register
-       included, counts as a packet being assembled.
+     - The reload never meets a cell write: it waits for an empty write
+       stage, and an admitted packet holds depth from admission on. A start
+       cell still in the input register or admission owns no slot yet, and
+       the reload only adds free slots to the next-free search.
      - ``+test=link_errors``, ``+test=random``
    * - The bitmap reload frees the cells of the packet still being read while
        ``mac_ready`` is low and its queue is already empty.
