@@ -19,13 +19,23 @@ module pbt_gate_ctrl #(
   output logic       access_ready
 );
 
+  logic       grant_seen;
   logic       reload;
   logic [8:0] hold_count;
   logic [8:0] next_count;
   logic       open_before;
 
+  // take the pending grant from the port's band in a register of its own
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_seen <= 1'b0;
+    end else begin
+      grant_seen <= grant_pending;
+    end
+  end
+
   // hold the gate open past the last reason to run
-  assign reload = reset_pending | grant_pending | access_pending | busy | force_open;
+  assign reload = reset_pending | grant_seen | access_pending | busy | force_open;
 
   always_comb begin
     if (reload) begin

@@ -3,7 +3,7 @@
 module pbt_rb_fanout (
   input  logic         clk,
   input  logic [5:0]   port_clk,
-  input  logic         reset,
+  input  logic [5:0]   port_reset,
 
   input  logic [5:0]   select,
   input  logic         write,
@@ -16,23 +16,57 @@ module pbt_rb_fanout (
   output logic [191:0] rb_wdata
 );
 
-  logic [5:0]  centre_select;
-  logic        centre_write;
-  logic [9:0]  centre_addr;
-  logic [31:0] centre_wdata;
+  logic [5:0]  quarter_select;
+  logic        quarter_write;
+  logic [9:0]  quarter_addr;
+  logic [31:0] quarter_wdata;
+  logic [2:0]  west_select;
+  logic        west_write;
+  logic [9:0]  west_addr;
+  logic [31:0] west_wdata;
+  logic [2:0]  east_select;
+  logic        east_write;
+  logic [9:0]  east_addr;
+  logic [31:0] east_wdata;
+  logic [5:0]  branch_select;
+  logic [5:0]  branch_write;
+  logic [59:0] branch_addr;
+  logic [191:0] branch_wdata;
 
-  // centre stage
+  // The strip stages have no reset. They carry only registers of the master,
+  // which is reset, and are flushed while the core reset is held.
+
+  // quarter stage, above port 1
   always_ff @(posedge clk) begin
-    if (reset) begin
-      centre_select <= '0;
-      centre_write <= 1'b0;
-      centre_addr <= '0;
-      centre_wdata <= '0;
-    end else begin
-      centre_select <= select;
-      centre_write <= write;
-      centre_addr <= addr;
-      centre_wdata <= wdata;
+    quarter_select <= select;
+    quarter_write <= write;
+    quarter_addr <= addr;
+    quarter_wdata <= wdata;
+  end
+
+  // branch stages, above port 1 for ports 0 to 2 and at the centre for ports 3 to 5
+  always_ff @(posedge clk) begin
+    west_select <= quarter_select[2:0];
+    west_write <= quarter_write;
+    west_addr <= quarter_addr;
+    west_wdata <= quarter_wdata;
+    east_select <= quarter_select[5:3];
+    east_write <= quarter_write;
+    east_addr <= quarter_addr;
+    east_wdata <= quarter_wdata;
+  end
+
+  // gather the branches by port
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      branch_select[p] = west_select[p];
+      branch_write[p] = west_write;
+      branch_addr[10*p +: 10] = west_addr;
+      branch_wdata[32*p +: 32] = west_wdata;
+      branch_select[p+3] = east_select[p];
+      branch_write[p+3] = east_write;
+      branch_addr[10*(p+3) +: 10] = east_addr;
+      branch_wdata[32*(p+3) +: 32] = east_wdata;
     end
   end
 
@@ -43,8 +77,8 @@ module pbt_rb_fanout (
       .DEPTH (1)
     ) u_boundary (
       .clk      (port_clk[p]),
-      .reset    (reset),
-      .data_in  ({centre_select[p], centre_write, centre_addr, centre_wdata}),
+      .reset    (port_reset[p]),
+      .data_in  ({branch_select[p], branch_write[p], branch_addr[10*p +: 10], branch_wdata[32*p +: 32]}),
       .data_out ({rb_valid[p], rb_write[p], rb_addr[10*p +: 10], rb_wdata[32*p +: 32]})
     );
   end

@@ -3,7 +3,7 @@
 module pbt_rb_merge (
   input  logic         clk,
   input  logic [5:0]   port_clk,
-  input  logic         reset,
+  input  logic [5:0]   port_reset,
   input  logic [5:0]   port_rvalid,
   input  logic [191:0] port_rdata,
   output logic         rvalid,
@@ -12,7 +12,13 @@ module pbt_rb_merge (
 
   logic [5:0]   boundary_rvalid;
   logic [191:0] boundary_rdata;
-  logic [31:0]  merged_rdata;
+  logic [2:0]   pair_rvalid;
+  logic [95:0]  pair_rdata;
+  logic         centre_rvalid;
+  logic [31:0]  centre_rdata;
+  logic [31:0]  centre_merged;
+  logic         quarter_rvalid;
+  logic [31:0]  quarter_rdata;
 
   // boundary register on each partition clock
   for (genvar p = 0; p < 6; p++) begin : g_boundary
@@ -21,28 +27,40 @@ module pbt_rb_merge (
       .DEPTH (1)
     ) u_boundary (
       .clk      (port_clk[p]),
-      .reset    (reset),
+      .reset    (port_reset[p]),
       .data_in  ({port_rvalid[p], port_rdata[32*p +: 32]}),
       .data_out ({boundary_rvalid[p], boundary_rdata[32*p +: 32]})
     );
   end
 
-  // one access at a time, so the returns can be ORed
-  always_comb begin
-    merged_rdata = '0;
-    for (int p = 0; p < 6; p++) begin
-      merged_rdata = merged_rdata | (boundary_rdata[32*p +: 32] & {32{boundary_rvalid[p]}});
+  // One access is open at a time, so the returns can be ORed. The merge stages
+  // have no reset, because they load the reset boundary registers every cycle
+  // and are flushed while the core reset is held.
+
+  // merge neighbours between their partitions
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      pair_rvalid[k] <= boundary_rvalid[2*k] | boundary_rvalid[2*k+1];
+      pair_rdata[32*k +: 32] <= (boundary_rdata[64*k +: 32] & {32{boundary_rvalid[2*k]}})
+                              | (boundary_rdata[64*k+32 +: 32] & {32{boundary_rvalid[2*k+1]}});
     end
   end
 
+  // merge the pairs at the centre
+  assign centre_merged = pair_rdata[31:0] | pair_rdata[63:32] | pair_rdata[95:64];
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      rvalid <= 1'b0;
-      rdata <= '0;
-    end else begin
-      rvalid <= |boundary_rvalid;
-      rdata <= merged_rdata;
-    end
+    centre_rvalid <= |pair_rvalid;
+    centre_rdata <= centre_merged;
   end
+
+  // quarter stage above port 1, on the way to the master
+  always_ff @(posedge clk) begin
+    quarter_rvalid <= centre_rvalid;
+    quarter_rdata <= centre_rdata;
+  end
+
+  assign rvalid = quarter_rvalid;
+  assign rdata = quarter_rdata;
 
 endmodule

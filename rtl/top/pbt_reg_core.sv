@@ -1,7 +1,9 @@
 // Register master on core_clk
 
 module pbt_reg_core #(
-  parameter int RB_LATENCY = 2
+  parameter int RB_LATENCY = 2,
+  parameter int REQUEST_STAGES = 3,
+  parameter int RESPONSE_STAGES = 4
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -31,10 +33,10 @@ module pbt_reg_core #(
   input  logic [31:0] rb_rdata
 );
 
-  // The response is sampled RB_LATENCY + 4 cycles after the select register:
-  // centre and boundary registers on the way out, boundary and merge registers
-  // on the way back.
-  localparam int RESPONSE_WAIT = RB_LATENCY + 4;
+  // The response is sampled RESPONSE_WAIT + 1 edges after the select register
+  // is loaded, past the bus registers on the way out, the partition and the
+  // bus registers on the way back.
+  localparam int RESPONSE_WAIT = REQUEST_STAGES + RB_LATENCY + RESPONSE_STAGES;
 
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] DECODE = 3'd1;

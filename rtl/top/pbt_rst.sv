@@ -17,6 +17,9 @@ module pbt_rst (
 
   logic core_sync_n;
   logic core_stage_n;
+  logic reset_branch_west;
+  logic reset_branch_centre;
+  logic reset_branch_east;
   logic reg_sync_n;
 
   // synchronize both reset pins
@@ -32,19 +35,32 @@ module pbt_rst (
     .data_out (reg_sync_n)
   );
 
-  // distribute the core reset
+  // branch registers above ports 1 and 4 and at the centre
   always_ff @(posedge core_clk) begin
     core_stage_n <= core_sync_n;
-    reset_west <= ~core_stage_n;
-    reset_centre <= ~core_stage_n;
-    reset_link <= {6{~core_stage_n}};
-    reset_port <= {6{~core_stage_n}};
-    port_rst_n <= {6{core_stage_n}};
+    reset_branch_west <= ~core_stage_n;
+    reset_branch_centre <= ~core_stage_n;
+    reset_branch_east <= ~core_stage_n;
+  end
+
+  // Every leaf sits two registers after the centre stage, so all units and
+  // partitions enter and leave reset at the same edge, the fifth after the pin.
+  always_ff @(posedge core_clk) begin
+    reset_west <= reset_branch_west;
+    reset_centre <= reset_branch_centre;
+    for (int k = 0; k < 3; k++) begin
+      reset_link[k] <= reset_branch_west;
+      reset_port[k] <= reset_branch_west;
+      port_rst_n[k] <= ~reset_branch_west;
+      reset_link[k+3] <= reset_branch_east;
+      reset_port[k+3] <= reset_branch_east;
+      port_rst_n[k+3] <= ~reset_branch_east;
+    end
   end
 
   // flag every cycle in which some stage still holds reset
   always_ff @(posedge core_clk) begin
-    reset_pending <= ~core_sync_n | ~core_stage_n | reset_centre;
+    reset_pending <= ~core_sync_n | ~core_stage_n | reset_branch_centre | reset_centre;
   end
 
   // distribute the register port reset

@@ -25,11 +25,16 @@ module pbt_xbar_out #(
 );
 
   localparam int LAST = RECORD_DELAY - 1;
+  localparam int SLICE = 32;
+  localparam int DATA_SLICES = 256 / SLICE;
 
   logic         record_valid [RECORD_DELAY];
-  logic [5:0]   record_link [RECORD_DELAY];
+  logic [5:0]   record_link [LAST];
+  logic [5:0]   data_select [DATA_SLICES];
+  logic [5:0]   side_select;
   logic         record_sop [RECORD_DELAY];
   logic         record_eop [RECORD_DELAY];
+  logic         record_any;
   logic         selected_ok;
   logic [255:0] selected_data;
   logic [18:0]  selected_side;
@@ -43,9 +48,11 @@ module pbt_xbar_out #(
     if (reset) begin
       for (int k = 0; k < RECORD_DELAY; k++) begin
         record_valid[k] <= 1'b0;
-        record_link[k] <= '0;
         record_sop[k] <= 1'b0;
         record_eop[k] <= 1'b0;
+      end
+      for (int k = 0; k < LAST; k++) begin
+        record_link[k] <= '0;
       end
     end else begin
       record_valid[0] <= |grant_link;
@@ -54,30 +61,60 @@ module pbt_xbar_out #(
       record_eop[0] <= grant_eop;
       for (int k = 1; k < RECORD_DELAY; k++) begin
         record_valid[k] <= record_valid[k-1];
-        record_link[k] <= record_link[k-1];
         record_sop[k] <= record_sop[k-1];
         record_eop[k] <= record_eop[k-1];
+      end
+      for (int k = 1; k < LAST; k++) begin
+        record_link[k] <= record_link[k-1];
       end
     end
   end
 
-  // any grant to this port still on its way
-  always_comb begin
-    grant_pending = |grant_link;
-    for (int k = 0; k < RECORD_DELAY; k++) begin
-      grant_pending = grant_pending | record_valid[k];
+  // The last stage of the link select is kept as one copy for every 32 bits
+  // of data and one for the sideband, so that no register drives the whole
+  // multiplexer. Every copy loads the same value.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 0; s < DATA_SLICES; s++) begin
+        data_select[s] <= '0;
+      end
+      side_select <= '0;
+    end else begin
+      for (int s = 0; s < DATA_SLICES; s++) begin
+        data_select[s] <= record_link[LAST-1];
+      end
+      side_select <= record_link[LAST-1];
     end
   end
 
-  // select the granted link
+  // any grant to this port still on its way, registered before the centre
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_pending <= 1'b0;
+    end else begin
+      grant_pending <= |grant_link | record_any;
+    end
+  end
+
+  always_comb begin
+    record_any = 1'b0;
+    for (int k = 0; k < RECORD_DELAY; k++) begin
+      record_any = record_any | record_valid[k];
+    end
+  end
+
+  // select the granted link, slice by slice
   always_comb begin
     selected_ok = 1'b0;
     selected_data = '0;
     selected_side = '0;
     for (int i = 0; i < 6; i++) begin
-      selected_ok = selected_ok | (record_link[LAST][i] & centre_ok[i]);
-      selected_data = selected_data | (centre_data[256*i +: 256] & {256{record_link[LAST][i]}});
-      selected_side = selected_side | (centre_side[19*i +: 19] & {19{record_link[LAST][i]}});
+      selected_ok = selected_ok | (side_select[i] & centre_ok[i]);
+      selected_side = selected_side | (centre_side[19*i +: 19] & {19{side_select[i]}});
+      for (int s = 0; s < DATA_SLICES; s++) begin
+        selected_data[SLICE*s +: SLICE] = selected_data[SLICE*s +: SLICE]
+                                        | (centre_data[256*i + SLICE*s +: SLICE] & {SLICE{data_select[s][i]}});
+      end
     end
   end
 

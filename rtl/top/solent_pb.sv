@@ -112,6 +112,8 @@ module solent_pb (
   localparam int FAB_LATENCY = 4;
   localparam int READY_DELAY = 16;
   localparam int RB_LATENCY = 2;
+  localparam int RB_REQUEST_STAGES = 3;
+  localparam int RB_RESPONSE_STAGES = 4;
 
   // Eight cycles from the grant register to the partition pins, and four for
   // tel_busy to come back to the gate.
@@ -170,6 +172,8 @@ module solent_pb (
   logic [65:0]  tel_depth;
 
   logic [31:0]  time_now;
+  logic [23:0]  ts_west;
+  logic [23:0]  ts_east;
   logic [31:0]  time_west;
   logic [5:0]   gate_open_west;
   logic [5:0]   wake_ready_west;
@@ -398,7 +402,7 @@ module solent_pb (
   for (genvar i = 0; i < 6; i++) begin : g_link
     pbt_xbar_centre u_xbar_centre (
       .clk          (core_clk),
-      .reset        (reset_link[i]),
+      .reset        (reset_centre),
       .scan_en      (scan_en),
       .cell_granted (cell_granted[i]),
       .cell_ok      (cell_ok[i]),
@@ -457,7 +461,7 @@ module solent_pb (
     ) u_ts_boundary (
       .clk      (port_clk[p]),
       .reset    (reset_port[p]),
-      .data_in  (time_now[27:4]),
+      .data_in  (p < 3 ? ts_west : ts_east),
       .data_out (ts_now[24*p +: 24])
     );
   end
@@ -469,13 +473,38 @@ module solent_pb (
     .time_now (time_now)
   );
 
+  // Strip stages that carry only reset registers have no reset of their own.
+  // They are flushed while the core reset is held, and so need no reset wire
+  // from a distant leaf.
+
+  // timestamp halfway to the west and east partitions
+  pbt_pipe #(
+    .WIDTH (24),
+    .DEPTH (1)
+  ) u_ts_west (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .data_in  (time_now[27:4]),
+    .data_out (ts_west)
+  );
+
+  pbt_pipe #(
+    .WIDTH (24),
+    .DEPTH (1)
+  ) u_ts_east (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .data_in  (time_now[27:4]),
+    .data_out (ts_east)
+  );
+
   // tel_busy near each partition, then at the centre
   pbt_pipe #(
     .WIDTH (6),
     .DEPTH (2)
   ) u_busy_return (
     .clk      (core_clk),
-    .reset    (reset_centre),
+    .reset    (1'b0),
     .data_in  (tel_busy),
     .data_out (busy_centre)
   );
@@ -484,7 +513,8 @@ module solent_pb (
   pbt_telem_out u_telem_out (
     .clk        (core_clk),
     .port_clk   (port_clk),
-    .reset      (reset_centre),
+    .port_reset (reset_port),
+    .reset      (reset_west),
     .port_depth (port_depth),
     .tel_depth  (tel_depth)
   );
@@ -516,7 +546,9 @@ module solent_pb (
   );
 
   pbt_reg_core #(
-    .RB_LATENCY (RB_LATENCY)
+    .RB_LATENCY      (RB_LATENCY),
+    .REQUEST_STAGES  (RB_REQUEST_STAGES),
+    .RESPONSE_STAGES (RB_RESPONSE_STAGES)
   ) u_reg_core (
     .clk             (core_clk),
     .reset           (reset_west),
@@ -546,53 +578,54 @@ module solent_pb (
   // strip stages between the west end and the centre
   pbt_pipe #(
     .WIDTH (20),
-    .DEPTH (1)
+    .DEPTH (2)
   ) u_gate_config (
     .clk      (core_clk),
-    .reset    (reset_centre),
+    .reset    (1'b0),
     .data_in  ({wake, gate_tail, gate_force}),
     .data_out ({wake_centre, gate_tail_centre, gate_force_centre})
   );
 
   pbt_pipe #(
     .WIDTH (44),
-    .DEPTH (1)
+    .DEPTH (2)
   ) u_gate_status (
     .clk      (core_clk),
-    .reset    (reset_west),
+    .reset    (1'b0),
     .data_in  ({wake_ready, gate_open, time_now}),
     .data_out ({wake_ready_west, gate_open_west, time_west})
   );
 
+  // events from as far as the east end
   pbt_pipe #(
     .WIDTH (12),
-    .DEPTH (2)
+    .DEPTH (3)
   ) u_event_return (
     .clk      (core_clk),
-    .reset    (reset_west),
+    .reset    (1'b0),
     .data_in  ({framing_error, ungranted}),
     .data_out (event_west)
   );
 
   // register bus to the partitions and back
   pbt_rb_fanout u_rb_fanout (
-    .clk      (core_clk),
-    .port_clk (port_clk),
-    .reset    (reset_centre),
-    .select   (rb_select),
-    .write    (master_write),
-    .addr     (master_addr),
-    .wdata    (master_wdata),
-    .rb_valid (rb_valid),
-    .rb_write (rb_write),
-    .rb_addr  (rb_addr),
-    .rb_wdata (rb_wdata)
+    .clk        (core_clk),
+    .port_clk   (port_clk),
+    .port_reset (reset_port),
+    .select     (rb_select),
+    .write      (master_write),
+    .addr       (master_addr),
+    .wdata      (master_wdata),
+    .rb_valid   (rb_valid),
+    .rb_write   (rb_write),
+    .rb_addr    (rb_addr),
+    .rb_wdata   (rb_wdata)
   );
 
   pbt_rb_merge u_rb_merge (
     .clk         (core_clk),
     .port_clk    (port_clk),
-    .reset       (reset_centre),
+    .port_reset  (reset_port),
     .port_rvalid (rb_rvalid),
     .port_rdata  (rb_rdata),
     .rvalid      (master_rvalid),
