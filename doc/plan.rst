@@ -70,8 +70,9 @@ units of each link and port above its partition.
        writes the port, start and end bits from the record and sets
        ``enq_error``.
    * - ``tstamp``
-     - 32-bit counter advancing every cycle, with one register stage of equal
-       delay to every partition's ``ts_now``.
+     - 32-bit counter advancing every cycle, with two register stages (the
+       centre, then one in each half of the strip) of equal delay to every
+       partition's ``ts_now``.
    * - ``clkgate``
      - Six root gates at the clock entry, one for each partition, a hold-open
        counter for each, and the ungated top trunk.
