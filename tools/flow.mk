@@ -11,9 +11,11 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 EQCHECK ?= eqcheck
+KLAYOUT ?= klayout
 
 FLOW_STAGES = synth floorplan scan_swap macros pins power stitch global_place detail_place \
-	clock_tree report views picture place flow eqcheck early
+	clock_tree repair report picture place global_route route eco fill final views timing gds handoff \
+	flow eqcheck early
 
 ifndef LEVEL
 
@@ -63,9 +65,11 @@ export LIB_FILES_FF = $(call corner_libs,FF)
 export FLOW_COMMON = flow/common
 export PLACE_SITE = asap7sc7p5t
 export FLOW_SDC = $(SDC_FUNC)
+export EXTRACT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export CORE_UTILIZATION CORE_MARGIN FLOORPLAN_LIMITS_TCL MACRO_HALO PIN_CHANNEL PDN_TCL TAPCELL_DISTANCE \
 	SCAN_CHAINS SCAN_SYNC_FIRST_STAGE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT CTS_BUF_CELL CTS_WIRE_LAYER LINK_RAM_PATTERN RESET_INPUTS
+	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT CTS_BUF_CELL CTS_WIRE_LAYER LINK_RAM_PATTERN RESET_INPUTS \
+	FILL_CELLS
 
 # Content stamps
 # A stamp holds a sum of the stage's scripts, settings and input, and is
@@ -73,7 +77,7 @@ export CORE_UTILIZATION CORE_MARGIN FLOORPLAN_LIMITS_TCL MACRO_HALO PIN_CHANNEL 
 SETTINGS_TEXT = $(foreach name,DESIGN_NAME VT_FLAVOURS DONT_USE_CELLS CORE_UTILIZATION CORE_MARGIN MACRO_HALO \
 	PIN_CHANNEL TAPCELL_DISTANCE SCAN_CHAINS SCAN_SYNC_FIRST_STAGE PLACE_DENSITY MIN_ROUTING_LAYER \
 	MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT \
-	CTS_BUF_CELL CTS_WIRE_LAYER THREADS PLATFORM_DIR,$(name)=$($(name)))
+	CTS_BUF_CELL CTS_WIRE_LAYER CORNERS FILL_CELLS GDS_ALLOW_EMPTY THREADS PLATFORM_DIR,$(name)=$($(name)))
 COMMON_INPUTS = flow/$(LEVEL)/config.mk flow/common/read_libraries.tcl
 
 .SECONDEXPANSION:
@@ -89,9 +93,12 @@ FORCE:
 define run_laypnr
 	@mkdir -p $(LOGS)
 	@echo "flow: $(LEVEL) $(1)"
+	start=$$(date +%s); \
 	$(5) STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) $(LAYPNR) -exit -no_splash -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1 \
-		|| { tail -20 $(LOGS)/$(1).log; exit 1; }
-	@grep -h -E "^(floorplan|macros|pins|power|scan_|stitch|place|clock|report):" $(LOGS)/$(1).log || true
+		|| { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	echo "flow: $(LEVEL) $(1) took $$(( $$(date +%s) - start )) s"
+	@grep -h -E "^(floorplan|macros|pins|power|scan_|stitch|place|clock|repair|report|global_route|route|eco|fill|final|timing):" \
+		$(LOGS)/$(1).log || true
 endef
 
 # Synthesis
@@ -102,6 +109,7 @@ inputs_synth = tools/synth.tcl $(SDC_FUNC) $(RTL_FILE_LIST) $(shell grep -v -E '
 $(B)/1_synth.v: $(STAMPS)/synth.sig
 	@mkdir -p $(LOGS) $(B)/synth
 	@echo "flow: $(LEVEL) synthesis"
+	@date +%s > $(LOGS)/synth.start
 	rm -rf $(B)/synth/stages $(RTL_COPY)
 	mkdir -p $(RTL_COPY)
 	grep -v -E '^[[:space:]]*(#|//|$$)' $(RTL_FILE_LIST) > $(RTL_COPY)/files.list
@@ -112,6 +120,7 @@ $(B)/1_synth.v: $(STAMPS)/synth.sig
 		DONT_USE="$(DONT_USE_CELLS)" RESET_INPUTS="$(RESET_INPUTS)" $(GATESYN) tools/synth.tcl > $(LOGS)/synth.log 2>&1 \
 		|| { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -h -E "FLOW-040|FLOW-046" $(LOGS)/synth.log || true
+	@echo "flow: $(LEVEL) synthesis took $$(( $$(date +%s) - $$(cat $(LOGS)/synth.start) )) s"
 
 # Floorplan, scan swap, macros, pins, taps and grid
 inputs_floorplan = flow/common/floorplan.tcl $(FLOORPLAN_LIMITS_TCL) $(B)/1_synth.v
@@ -148,38 +157,103 @@ inputs_detail_place = flow/common/detail_place.tcl $(PLACE_INPUTS) $(B)/3_2_glob
 $(B)/3_3_place.odb: $(STAMPS)/detail_place.sig
 	$(call run_laypnr,detail_place,flow/common/detail_place.tcl,$(B)/3_2_global_place.odb,$@)
 
-# Clock tree
-inputs_clock_tree = flow/common/clock_tree.tcl $(PLACE_INPUTS) $(B)/3_3_place.odb
+# Clock tree, then repair of setup and hold at the slow and fast corners
+inputs_clock_tree = flow/common/clock_tree.tcl flow/common/tree_sdc.tcl $(PLACE_INPUTS) $(B)/3_3_place.odb
 $(B)/4_cts.odb: $(STAMPS)/clock_tree.sig
 	$(call run_laypnr,clock_tree,flow/common/clock_tree.tcl,$(B)/3_3_place.odb,$@)
 
-# Reports
-inputs_report = flow/common/report.tcl $(PLACE_INPUTS) $(B)/4_cts.odb
+TREE_INPUTS = $(PLACE_INPUTS) flow/common/tree_sdc.tcl
+inputs_repair = flow/common/timing_repair.tcl $(TREE_INPUTS) $(B)/4_cts.odb
+$(B)/4_2_repair.odb: $(STAMPS)/repair.sig
+	$(call run_laypnr,repair,flow/common/timing_repair.tcl,$(B)/4_cts.odb,$@,CORNERS="$(CORNERS)")
+
+# Reports of the repaired placement
+inputs_report = flow/common/report.tcl $(PLACE_INPUTS) $(B)/4_2_repair.odb
 $(B)/reports/timing.rpt: $(STAMPS)/report.sig
 	@mkdir -p $(B)/reports
-	$(call run_laypnr,report,flow/common/report.tcl,$(B)/4_cts.odb,none,REPORTS=$(B)/reports PATHS_FILE=$(PATHS_FILE))
+	$(call run_laypnr,report,flow/common/report.tcl,$(B)/4_2_repair.odb,none,REPORTS=$(B)/reports PATHS_FILE=$(PATHS_FILE))
 
-# Views for the level above: abstract and one timing view per corner, each
-# corner in a session of its own, from an SDC without driving cells
+# Routing
+# The global route stops on overflow, so that detailed routing starts only
+# from a route that fits.
+inputs_global_route = flow/common/global_route.tcl $(TREE_INPUTS) $(B)/4_2_repair.odb
+$(B)/5_1_grt.odb: $(STAMPS)/global_route.sig
+	@mkdir -p $(B)/reports
+	$(call run_laypnr,global_route,flow/common/global_route.tcl,$(B)/4_2_repair.odb,$@,CORNERS="$(CORNERS)" REPORTS=$(B)/reports)
+
+inputs_route = flow/common/detail_route.tcl $(TREE_INPUTS) $(B)/5_1_grt.odb
+$(B)/5_2_route.odb: $(STAMPS)/route.sig
+	$(call run_laypnr,route,flow/common/detail_route.tcl,$(B)/5_1_grt.odb,$@,REPORTS=$(B)/reports)
+
+# Last repairs on the routed database, from extracted parasitics
+inputs_eco = flow/common/extract.tcl flow/common/route_eco.tcl $(TREE_INPUTS) $(B)/5_2_route.odb
+$(B)/5_3_eco.odb: $(STAMPS)/eco.sig
+	$(call run_laypnr,eco_extract,flow/common/extract.tcl,$(B)/5_2_route.odb,$(B)/5_2_route.spef)
+	$(call run_laypnr,eco,flow/common/route_eco.tcl,$(B)/5_2_route.odb,$@,CORNERS="$(CORNERS)" \
+		REPORTS=$(B)/reports STAGE_SPEF=$(B)/5_2_route.spef)
+
+inputs_fill = flow/common/fill.tcl $(B)/5_3_eco.odb
+$(B)/5_4_fill.odb: $(STAMPS)/fill.sig
+	$(call run_laypnr,fill,flow/common/fill.tcl,$(B)/5_3_eco.odb,$@,FILL_CELLS="$(FILL_CELLS)")
+
+# Final database, DEF and netlist
+inputs_final = flow/common/final.tcl $(B)/5_4_fill.odb
+$(B)/6_final.odb: $(STAMPS)/final.sig
+	$(call run_laypnr,final,flow/common/final.tcl,$(B)/5_4_fill.odb,$@)
+
+# Views for the level above: abstract, and parasitics and a timing view for
+# each corner, each corner in a session of its own, from an SDC without
+# driving cells. VIEW_SOURCE=4_2_repair gives early views from placement.
 VIEW_CORNERS = SS TT FF
+VIEW_SOURCE ?= 6_final
 $(B)/views/$(DESIGN_NAME).sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-inputs_views = flow/common/views.tcl $(B)/views/$(DESIGN_NAME).sdc $(B)/4_cts.odb
+inputs_views = flow/common/views.tcl $(B)/views/$(DESIGN_NAME).sdc $(B)/$(VIEW_SOURCE).odb
 $(B)/views/$(DESIGN_NAME).lef: $(STAMPS)/views.sig
 	@mkdir -p $(LOGS)
 	for corner in $(VIEW_CORNERS); do \
 		echo "flow: $(LEVEL) views $$corner"; \
-		CORNER=$$corner FLOW_SDC=$(B)/views/$(DESIGN_NAME).sdc VIEWS=$(B)/views STAGE_INPUT=$(B)/4_cts.odb \
+		start=$$(date +%s); \
+		$(if $(filter 6_final,$(VIEW_SOURCE)),,env -u EXTRACT_RULES) CORNER=$$corner \
+			FLOW_SDC=$(B)/views/$(DESIGN_NAME).sdc VIEWS=$(B)/views STAGE_INPUT=$(B)/$(VIEW_SOURCE).odb \
 			$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+		echo "flow: $(LEVEL) views $$corner took $$(( $$(date +%s) - start )) s"; \
+		grep -h "^views:" $(LOGS)/views_$$corner.log; \
 	done
 
+# Routed timing at the slow and fast corners, from each corner's parasitics
+inputs_timing = flow/common/final_timing.tcl $(TREE_INPUTS) $(B)/views/$(DESIGN_NAME).lef
+$(B)/reports/final_timing.rpt: $(STAMPS)/timing.sig
+	@mkdir -p $(B)/reports
+	$(call run_laypnr,timing,flow/common/final_timing.tcl,$(B)/6_final.odb,none,CORNERS="$(CORNERS)" \
+		REPORTS=$(B)/reports SPEF_STEM=$(B)/views/$(DESIGN_NAME))
+
+# GDS, merged by KLayout with the kit's cell layouts
+GDS_CELLS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+inputs_gds = flow/common/stream_gds.py $(B)/6_final.odb
+$(B)/6_final.gds: $(STAMPS)/gds.sig
+	@echo "flow: $(LEVEL) gds"
+	start=$$(date +%s); \
+	$(KLAYOUT) -zz -rd def_file=$(B)/6_final.def -rd out=$@ -rd top=$(DESIGN_NAME) \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+		-rd cell_gds="$(GDS_CELLS)" -rd empty='$(GDS_ALLOW_EMPTY)' -r flow/common/stream_gds.py > $(LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/gds.log; exit 1; }; \
+	echo "flow: $(LEVEL) gds took $$(( $$(date +%s) - start )) s"
+	@grep -h "^stream_gds:" $(LOGS)/gds.log
+
+# Hand-off: views, netlist, parasitics, constraints and GDS side by side
+$(B)/views/$(DESIGN_NAME).gds: $(B)/6_final.gds $(B)/views/$(DESIGN_NAME).lef
+	cp $(B)/6_final.v $(B)/views/$(DESIGN_NAME).v
+	cp $(B)/6_final.gds $@
+	@ls -l $(B)/views
+
 # Layout picture, drawn by OpenROAD from the DEF
-inputs_picture = flow/common/picture.tcl $(B)/4_cts.odb
+inputs_picture = flow/common/picture.tcl $(B)/4_2_repair.odb
 $(B)/$(DESIGN_NAME)_place.png: $(STAMPS)/picture.sig
 	@echo "flow: $(LEVEL) picture"
-	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(B)/4_cts.def STAGE_OUTPUT=$@ \
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(B)/4_2_repair.def STAGE_OUTPUT=$@ \
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -20 $(LOGS)/picture.log; exit 1; }
 
@@ -228,11 +302,20 @@ global_place: $(B)/3_2_global_place.odb
 detail_place: $(B)/3_3_place.odb
 place: detail_place
 clock_tree: $(B)/4_cts.odb
+repair: $(B)/4_2_repair.odb
 report: $(B)/reports/timing.rpt
-views: $(B)/views/$(DESIGN_NAME).lef
 picture: $(B)/$(DESIGN_NAME)_place.png
+global_route: $(B)/5_1_grt.odb
+route: $(B)/5_2_route.odb
+eco: $(B)/5_3_eco.odb
+fill: $(B)/5_4_fill.odb
+final: $(B)/6_final.odb
+views: $(B)/views/$(DESIGN_NAME).lef
+timing: $(B)/reports/final_timing.rpt
+gds: $(B)/6_final.gds
+handoff: $(B)/views/$(DESIGN_NAME).gds timing
 eqcheck: $(B)/eqcheck/result.txt
-flow: clock_tree report views picture
+flow: repair report picture handoff
 .PHONY: $(FLOW_STAGES)
 
 endif

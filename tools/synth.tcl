@@ -38,7 +38,14 @@ foreach line [split [read $list_file] "\n"] {
     lappend sources $line
 }
 close $list_file
-read_rtl -top $top $sources
+# Modules kept as instances of hardened blocks
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $top {*}$boxes $sources
 link_design $top
 
 # Constraints
