@@ -2,6 +2,9 @@
 
 source $::env(FLOW_COMMON)/read_design.tcl
 
+# Buffer every port, since the top's wires end on the pins
+buffer_ports
+
 # Buffer long and heavy nets, scan_en among them
 estimate_parasitics -placement
 repair_design

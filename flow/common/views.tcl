@@ -2,14 +2,28 @@
 
 source $::env(FLOW_COMMON)/read_libraries.tcl
 read_db $::env(STAGE_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 set name $::env(DESIGN_NAME)
 set corner_name [string tolower $::env(CORNER)]
+
+# Parasitics from the routed wires where there are any, else from placement
+if {[info exists ::env(EXTRACT_RULES)]} {
+    extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+    set spef $::env(VIEWS)/${name}_$corner_name.spef
+    write_spef $spef
+    read_spef $spef
+    puts "views: wrote ${name}_$corner_name.spef"
+} else {
+    estimate_parasitics -placement
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner_name [worst_slack -max] [worst_slack -min]]
+
 write_timing_model -library_name ${name}_$corner_name $::env(VIEWS)/${name}_$corner_name.lib
 puts "views: wrote ${name}_$corner_name.lib"
 if {$::env(CORNER) eq "SS"} {

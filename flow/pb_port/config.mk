@@ -39,6 +39,8 @@ MAX_ROUTING_LAYER = M6
 MIN_CLK_ROUTING_LAYER = M4
 
 # Timing repair
+# Setup at SS and hold at FF are repaired together from the clock tree on.
+CORNERS = SS FF
 SETUP_SLACK_MARGIN = 0
 HOLD_SLACK_MARGIN = 10
 TNS_END_PERCENT = 100
@@ -46,6 +48,15 @@ TNS_END_PERCENT = 100
 # Clock tree
 CTS_BUF_CELL = BUFx12_ASAP7_75t_R
 CTS_WIRE_LAYER = M5
+
+# Fill
+# Decap goes into every gap wide enough for one, fillers into the rest, each
+# in the threshold flavour of the implant around the gap.
+FILL_CELLS = $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))
+
+# GDS
+# The kit ships no layout of its fakerams, so they stay empty cells.
+GDS_ALLOW_EMPTY = fakeram.*
 
 # Reports
 LINK_RAM_PATTERN = *u_link*

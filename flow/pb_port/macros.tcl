@@ -43,8 +43,32 @@ proc bank_of {inst} {
     return $bank
 }
 
+# Lowest row at or above y on which the macro's pins sit on their layer's
+# tracks, since the router reaches a macro pin only on a track
+proc on_pin_tracks {master y} {
+    global row_height
+    set block [ord::get_db_block]
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] eq "SIGNAL"} break
+    }
+    set box [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
+    set grid [$block findTrackGrid [$box getTechLayer]]
+    set offset [lindex [$grid getGridY] 0]
+    set pitch [expr {[lindex [$grid getGridY] 1] - $offset}]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [on_rows $y]
+    for {set step 0} {$step < 64} {incr step} {
+        if {($y + $centre - $offset) % $pitch == 0} {
+            return $y
+        }
+        incr y $row_height
+    }
+    error "macros: no row puts the pins of [$master getName] on tracks"
+}
+
 proc place {inst x y orient} {
     global dbu
+    set y [on_pin_tracks [$inst getMaster] $y]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -81,7 +105,7 @@ if {[dict size $banks] != 4} {
 set pair_width [expr {2 * $data_width + $channel}]
 set row_width [expr {4 * $pair_width + 3 * 2 * $halo}]
 set row_left [expr {[$core xMin] + ([$core dx] - $row_width) / 2}]
-set row_bottom [on_rows [expr {[$core yMin] + round(0.4 * ([$core dy] - $data_height))}]]
+set row_bottom [on_pin_tracks $data_master [expr {[$core yMin] + round(0.4 * ([$core dy] - $data_height))}]]
 set row_top [expr {$row_bottom + $data_height}]
 
 set channel_west_edges {}
