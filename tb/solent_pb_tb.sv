@@ -1,0 +1,1519 @@
+// Top-level testbench of the egress packet buffer
+
+`timescale 1ns/1ps
+
+module solent_pb_tb;
+
+  import pb_model_pkg::*;
+  import pb_agents_pkg::*;
+
+  // clocks and resets
+  localparam real REG_PERIOD_NS = 4.97;
+  real period_ns = 1.0;
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic core_checking = 1'b0;
+  logic reg_checking = 1'b0;
+
+  // fabric links
+  logic         fab_valid [6];
+  logic [255:0] fab_data [6];
+  logic [23:0]  fab_side [6];
+  logic [5:0]   fab_req [6];
+  logic [5:0]   fab_req_eop [6];
+  logic [5:0]   fab_gnt [6];
+  logic         fab_ready [6];
+
+  // MAC ports and telemetry
+  logic         mac_valid [6];
+  logic [255:0] mac_data [6];
+  logic [23:0]  mac_side [6];
+  logic         mac_ready [6];
+  logic [7:0]   mac_pause [6];
+  logic [10:0]  tel_depth [6];
+
+  // register port and scan
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [4:0]   scan_in = 5'd0;
+  logic [4:0]   scan_out;
+
+  initial begin
+    for (int i = 0; i < 6; i++) begin
+      fab_valid[i] = 1'b0;
+      fab_data[i] = '0;
+      fab_side[i] = '0;
+      fab_req[i] = '0;
+      fab_req_eop[i] = '0;
+      mac_ready[i] = 1'b1;
+      mac_pause[i] = '0;
+    end
+  end
+
+  solent_pb dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab0_valid    (fab_valid[0]),
+    .fab0_data     (fab_data[0]),
+    .fab0_side     (fab_side[0]),
+    .fab0_req      (fab_req[0]),
+    .fab0_req_eop  (fab_req_eop[0]),
+    .fab0_gnt      (fab_gnt[0]),
+    .fab0_ready    (fab_ready[0]),
+    .fab1_valid    (fab_valid[1]),
+    .fab1_data     (fab_data[1]),
+    .fab1_side     (fab_side[1]),
+    .fab1_req      (fab_req[1]),
+    .fab1_req_eop  (fab_req_eop[1]),
+    .fab1_gnt      (fab_gnt[1]),
+    .fab1_ready    (fab_ready[1]),
+    .fab2_valid    (fab_valid[2]),
+    .fab2_data     (fab_data[2]),
+    .fab2_side     (fab_side[2]),
+    .fab2_req      (fab_req[2]),
+    .fab2_req_eop  (fab_req_eop[2]),
+    .fab2_gnt      (fab_gnt[2]),
+    .fab2_ready    (fab_ready[2]),
+    .fab3_valid    (fab_valid[3]),
+    .fab3_data     (fab_data[3]),
+    .fab3_side     (fab_side[3]),
+    .fab3_req      (fab_req[3]),
+    .fab3_req_eop  (fab_req_eop[3]),
+    .fab3_gnt      (fab_gnt[3]),
+    .fab3_ready    (fab_ready[3]),
+    .fab4_valid    (fab_valid[4]),
+    .fab4_data     (fab_data[4]),
+    .fab4_side     (fab_side[4]),
+    .fab4_req      (fab_req[4]),
+    .fab4_req_eop  (fab_req_eop[4]),
+    .fab4_gnt      (fab_gnt[4]),
+    .fab4_ready    (fab_ready[4]),
+    .fab5_valid    (fab_valid[5]),
+    .fab5_data     (fab_data[5]),
+    .fab5_side     (fab_side[5]),
+    .fab5_req      (fab_req[5]),
+    .fab5_req_eop  (fab_req_eop[5]),
+    .fab5_gnt      (fab_gnt[5]),
+    .fab5_ready    (fab_ready[5]),
+    .mac0_valid    (mac_valid[0]),
+    .mac0_data     (mac_data[0]),
+    .mac0_side     (mac_side[0]),
+    .mac0_ready    (mac_ready[0]),
+    .mac0_pause    (mac_pause[0]),
+    .mac1_valid    (mac_valid[1]),
+    .mac1_data     (mac_data[1]),
+    .mac1_side     (mac_side[1]),
+    .mac1_ready    (mac_ready[1]),
+    .mac1_pause    (mac_pause[1]),
+    .mac2_valid    (mac_valid[2]),
+    .mac2_data     (mac_data[2]),
+    .mac2_side     (mac_side[2]),
+    .mac2_ready    (mac_ready[2]),
+    .mac2_pause    (mac_pause[2]),
+    .mac3_valid    (mac_valid[3]),
+    .mac3_data     (mac_data[3]),
+    .mac3_side     (mac_side[3]),
+    .mac3_ready    (mac_ready[3]),
+    .mac3_pause    (mac_pause[3]),
+    .mac4_valid    (mac_valid[4]),
+    .mac4_data     (mac_data[4]),
+    .mac4_side     (mac_side[4]),
+    .mac4_ready    (mac_ready[4]),
+    .mac4_pause    (mac_pause[4]),
+    .mac5_valid    (mac_valid[5]),
+    .mac5_data     (mac_data[5]),
+    .mac5_side     (mac_side[5]),
+    .mac5_ready    (mac_ready[5]),
+    .mac5_pause    (mac_pause[5]),
+    .tel_depth0    (tel_depth[0]),
+    .tel_depth1    (tel_depth[1]),
+    .tel_depth2    (tel_depth[2]),
+    .tel_depth3    (tel_depth[3]),
+    .tel_depth4    (tel_depth[4]),
+    .tel_depth5    (tel_depth[5]),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  pb_reg_driver u_regs (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .resets_active (!(core_rst_n && reg_rst_n)),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  solent_pb_checks u_checks (
+    .core_clk      (core_clk),
+    .reg_clk       (reg_clk),
+    .core_checking (core_checking),
+    .reg_checking  (reg_checking),
+    .fab_valid     (fab_valid),
+    .fab_req       (fab_req),
+    .fab_req_eop   (fab_req_eop),
+    .fab_gnt       (fab_gnt),
+    .fab_ready     (fab_ready),
+    .mac_valid     (mac_valid),
+    .mac_data      (mac_data),
+    .mac_side      (mac_side),
+    .tel_depth     (tel_depth),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_out      (scan_out)
+  );
+
+  // models
+  pb_fabric_link links [NUM_LINKS];
+  pb_mac_port macs [NUM_PORTS];
+  pb_port_model ports [NUM_PORTS];
+  pb_random stimulus;
+  string test_name = "workload";
+  int seed = 1;
+  longint limit_cycles = 20000;
+  bit models_ready = 1'b0;
+
+  // Read the options and build the models before the first edge
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) begin
+        period_ns = 1.0;
+      end
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stimulus = new(32'(seed) ^ 32'h00C0_FFEE);
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      links[i] = new(i);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      macs[p] = new(p);
+      ports[p] = new(p);
+    end
+    models_ready = 1'b1;
+  end
+
+  // clocks, with the register clock at no multiple of the core period
+  initial begin
+    #(0.5);
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(1.3);
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // Fabric and MAC models, one step per edge
+  always @(posedge core_clk) begin
+    if (models_ready) begin
+      cycle++;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        links[i].step(fab_ready[i] === 1'b1, fab_gnt[i], ports);
+        fab_valid[i] <= links[i].valid;
+        fab_data[i] <= links[i].data;
+        fab_side[i] <= links[i].side;
+        fab_req[i] <= links[i].req;
+        fab_req_eop[i] <= links[i].req_eop;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        macs[p].step(mac_valid[p], mac_data[p], mac_side[p], ports[p]);
+        mac_ready[p] <= macs[p].ready;
+        mac_pause[p] <= macs[p].pause;
+      end
+    end
+  end
+
+  // Trace of every grant, link cell and egress cell, with +trace
+  bit trace = 1'b0;
+  initial begin
+    trace = $test$plusargs("trace");
+    trace_model = trace;
+  end
+
+  always @(posedge core_clk) begin
+    if (trace && core_checking) begin
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (fab_gnt[i] != 0 || fab_req[i] != 0 || fab_valid[i]) begin
+          $display("cycle %0d link %0d: ready %b req %b eop %b gnt %b valid %b side %h data %h", cycle, i,
+                   fab_ready[i], fab_req[i], fab_req_eop[i], fab_gnt[i], fab_valid[i], fab_side[i],
+                   fab_data[i][255:192]);
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (mac_valid[p]) begin
+          $display("cycle %0d mac %0d: ready %b side %h data %h", cycle, p, mac_ready[p], mac_side[p],
+                   mac_data[p][255:192]);
+        end
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    wait (models_ready);
+    forever begin
+      @(posedge core_clk);
+      if (cycle > limit_cycles) begin
+        report_error($sformatf("watchdog: run %s passed %0d cycles", test_name, limit_cycles));
+        finish_run();
+      end
+      if (error_count >= 40) begin
+        $display("stopping after %0d errors", error_count);
+        finish_run();
+      end
+    end
+  end
+
+  // Helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic int random_header();
+    case (stimulus.range(0, 9))
+      0, 1, 2: return HEADER_IPV4;
+      3, 4: return HEADER_IPV4_VLAN;
+      5: return HEADER_IPV6;
+      6: return HEADER_IPV6_VLAN;
+      7: return HEADER_IPV4_QINQ;
+      8: return HEADER_IPV4_VERSION6;
+      default: return HEADER_NONE;
+    endcase
+  endfunction
+
+  function automatic pb_packet send(int link, int port, int traffic_class, int length, int header = -1,
+                                    int ecn = -1, int precedence = 0, longint release_at = 0);
+    pb_packet packet;
+    int last_bytes;
+    last_bytes = (length == 2) ? 32 : stimulus.range(1, 32);
+    if (header < 0) begin
+      header = random_header();
+    end
+    if (ecn < 0) begin
+      ecn = stimulus.range(0, 3);
+    end
+    packet = new(link, port, traffic_class, length, last_bytes, header, 2'(ecn), precedence);
+    packet.release_cycle = release_at;
+    links[link].push(packet);
+    return packet;
+  endfunction
+
+  function automatic logic [15:0] port_address(int port, int offset);
+    return 16'(((port + 1) << 12) | offset);
+  endfunction
+
+  task automatic top_read(int offset, output logic [31:0] data);
+    u_regs.read(16'(offset), data);
+  endtask
+
+  task automatic top_write(int offset, logic [31:0] data);
+    u_regs.write(16'(offset), data);
+  endtask
+
+  task automatic port_read(int port, int offset, output logic [31:0] data);
+    u_regs.read(port_address(port, offset), data);
+  endtask
+
+  // Port writes also set the model's copy
+  task automatic port_write(int port, int offset, logic [31:0] data);
+    int queue;
+    u_regs.write(port_address(port, offset), data);
+    if (offset == 'h000) begin
+      ports[port].marking_enabled = data[0];
+    end else if (offset == 'h004) begin
+      for (int c = 0; c < NUM_PRIORITIES; c++) begin
+        ports[port].class_map[c] = int'(data[3 * c +: 3]) < NUM_CLASSES ? int'(data[3 * c +: 3]) : NUM_CLASSES - 1;
+      end
+    end else if (offset >= 'h100 && offset < 'h100 + 'h40 * NUM_CLASSES) begin
+      queue = (offset - 'h100) / 'h40;
+      case ((offset - 'h100) % 'h40)
+        'h04: ports[port].mark_min[queue] = longint'(data[23:0]);
+        'h08: ports[port].mark_max[queue] = longint'(data[23:0]);
+        'h0C: ports[port].mark_slope[queue] = longint'(data);
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic expect_top(string name, int offset, longint expected);
+    logic [31:0] data;
+    top_read(offset, data);
+    check_equal(name, longint'(data), expected);
+  endtask
+
+  task automatic expect_port(string name, int port, int offset, longint expected);
+    logic [31:0] data;
+    port_read(port, offset, data);
+    check_equal($sformatf("port %0d %s", port, name), longint'(data), expected);
+  endtask
+
+  task automatic expect_port_range(string name, int port, int offset, longint low, longint high);
+    logic [31:0] data;
+    port_read(port, offset, data);
+    check_range($sformatf("port %0d %s", port, name), longint'(data), low, high);
+  endtask
+
+  longint drain_start = 0;
+
+  function automatic bit traffic_done();
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      if (!links[i].idle()) return 0;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (ports[p].pending() != 0 || macs[p].open || cycle < macs[p].last_cycle + 100 || cycle < drain_start + 100) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Wait for every packet to leave, then let the pipelines empty
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    drain_start = cycle;
+    while (!traffic_done() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!traffic_done()) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (ports[p].pending() != 0) begin
+          report_error($sformatf("port %0d still owes %0d packets after %0d cycles", p, ports[p].pending(), limit));
+        end
+      end
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (links[i].queue[p].items.size() != 0) begin
+            report_error($sformatf("link %0d still holds %0d packets for port %0d (%0d announced)", i,
+                                   links[i].queue[p].items.size(), p, links[i].announced[p]));
+          end
+        end
+      end
+    end
+    cycles(40);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ports[p].settle();
+    end
+    $display("cycle %0d: traffic drained", cycle);
+  endtask
+
+  // Counters of a port against the model, which then starts again from zero
+  task automatic check_port_counts(int port, bit all_queues = 1);
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      if (all_queues || ports[port].refused[q] + ports[port].damaged_start[q] != 0) begin
+        expect_port($sformatf("DROPPED%0d", q), port, 'h120 + 'h40 * q,
+                    ports[port].refused[q] + ports[port].damaged_start[q]);
+      end
+    end
+    expect_port("EGRESS_PKTS", port, 'h03C, ports[port].started);
+    expect_port("DISCARDED", port, 'h030, ports[port].damaged_later);
+    expect_port("ABORTED", port, 'h040, ports[port].aborted);
+    expect_port("FREE_CELLS", port, 'h034, CELL_SLOTS);
+    check_equal($sformatf("tel_depth%0d", port), longint'(tel_depth[port]), 0);
+    expect_top($sformatf("FRAMING%0d", port), 'h040 + 4 * port, ports[port].framing_cells);
+    ports[port].clear_counts();
+  endtask
+
+  task automatic check_all_ports(bit all_queues = 0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_port_counts(p, all_queues);
+    end
+  endtask
+
+  // Resets
+
+  // Release core reset between edges and time fab_ready against its bounds
+  task automatic release_core();
+    int edge_count;
+    bit risen [NUM_LINKS];
+    int high_count;
+
+    @(posedge core_clk);
+    #(period_ns * 0.37);
+    core_rst_n = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ports[p].reset_registers();
+      ports[p].clear_counts();
+      ports[p].may_abort = 0;
+      macs[p].stale_window = 0;
+    end
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      risen[i] = 0;
+    end
+
+    // Outputs are read at the falling edge before the rising edge that
+    // samples them, and the first rising edge here samples core_rst_n high.
+    edge_count = 0;
+    high_count = 0;
+    while (high_count < NUM_LINKS && edge_count <= READY_DELAY + 8) begin
+      @(negedge core_clk);
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (!risen[i] && fab_ready[i] === 1'b1) begin
+          risen[i] = 1;
+          high_count++;
+          check_range($sformatf("cycles from core reset release to fab%0d_ready", i), edge_count,
+                      READY_DELAY, READY_DELAY + 8);
+        end
+      end
+      edge_count++;
+    end
+    if (high_count < NUM_LINKS) begin
+      report_error($sformatf("fab_ready not high on every link %0d cycles after core reset", edge_count));
+    end
+    $display("cycle %0d: core reset released, fab_ready high", cycle);
+  endtask
+
+  // Assert core reset between edges and hold it; the entry bounds are
+  // checked at every edge
+  task automatic hold_core_reset(int hold);
+    @(posedge core_clk);
+    #(period_ns * 0.37);
+    core_rst_n = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      macs[p].reset_epoch();
+      macs[p].stale_window = 1;
+      ports[p].may_abort = 1;
+    end
+    $display("cycle %0d: core reset asserted", cycle);
+    for (int edge_count = 0; edge_count < hold; edge_count++) begin
+      @(negedge core_clk);
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (edge_count >= 8 && (fab_ready[i] !== 1'b0 || fab_gnt[i] !== 6'd0)) begin
+          report_error($sformatf("link %0d ready %b grant %b %0d cycles into core reset", i, fab_ready[i],
+                                 fab_gnt[i], edge_count));
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (edge_count >= 12 && mac_valid[p] !== 1'b0) begin
+          report_error($sformatf("mac%0d_valid high %0d cycles into core reset", p, edge_count));
+        end
+        if (edge_count >= 20 && tel_depth[p] !== 11'd0) begin
+          report_error($sformatf("tel_depth%0d is %0d in core reset", p, tel_depth[p]));
+        end
+      end
+    end
+  endtask
+
+  task automatic core_reset(int hold);
+    hold_core_reset(hold);
+    release_core();
+  endtask
+
+  // Register port reset, with reg_ack held low once it has acted
+  task automatic reg_reset(int hold);
+    @(posedge reg_clk);
+    #(REG_PERIOD_NS * 0.23);
+    reg_rst_n = 1'b0;
+    reg_checking = 1'b0;
+    for (int edge_count = 0; edge_count < hold; edge_count++) begin
+      @(negedge reg_clk);
+      if (edge_count >= 4 && reg_ack !== 1'b0) begin
+        report_error($sformatf("reg_ack is %b %0d reg_clk cycles into register reset", reg_ack, edge_count));
+      end
+    end
+    #(REG_PERIOD_NS * 0.4);
+    reg_rst_n = 1'b1;
+    reg_checking = 1'b1;
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    cycles(20);
+    core_checking = 1'b1;
+    reg_checking = 1'b1;
+    cycles(20);
+    @(posedge reg_clk);
+    #(REG_PERIOD_NS * 0.4);
+    reg_rst_n = 1'b1;
+    release_core();
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      links[i].enabled = 1;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      macs[p].checking = 1;
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("cycle %0d: %0d packets and %0d cells checked, %0d grants checked, %0d register accesses", cycle,
+             packets_checked, cells_checked, u_checks.grants_checked, u_regs.accesses);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : main
+    wait (models_ready);
+    #(0.1);
+    $display("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    if (test_name == "registers") begin
+      limit_cycles = 40000;
+    end
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "voq_tokens": test_voq_tokens();
+      "framing": test_framing();
+      "link_errors": test_link_errors();
+      "gating": test_gating();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "admission": test_admission();
+      "mac_throttle": test_mac_throttle();
+      "marking": test_marking();
+      "registers": test_registers();
+      "random": test_random();
+      default: report_error($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+
+  // Runs
+
+  task automatic test_workload();
+    int lowest;
+    int lowest_mixed;
+    longint window [NUM_PORTS];
+
+    // 2-cell packets on every VOQ
+    $display("workload: 2-cell packets on all 36 VOQs");
+    for (int n = 0; n < 125; n++) begin
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          void'(send(i, p, (i + p + n) % NUM_PRIORITIES, 2));
+        end
+      end
+    end
+    cycles(300);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      window[p] = macs[p].cells;
+    end
+    cycles(1000);
+    lowest = 1000;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      window[p] = macs[p].cells - window[p];
+      $display("workload: port %0d sent %0d cells in 1000 cycles of 2-cell packets", p, window[p]);
+      if (window[p] < lowest) begin
+        lowest = int'(window[p]);
+      end
+      check_range($sformatf("cells for port %0d still at the fabric", p),
+                  links[0].backlog(p) + links[1].backlog(p) + links[2].backlog(p) + links[3].backlog(p) +
+                  links[4].backlog(p) + links[5].backlog(p), 1, 1 << 20);
+    end
+    $display("FIGURE egress_cells_per_kcycle %0d", lowest);
+    check_range("lowest egress cells per 1000 cycles, 2-cell packets", lowest, 990, 1000);
+
+    // mixed lengths once the short packets are all granted
+    while (!(links[0].idle() && links[1].idle() && links[2].idle() && links[3].idle() && links[4].idle() &&
+             links[5].idle()) && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    $display("workload: mixed lengths on all 36 VOQs");
+    for (int n = 0; n < 12; n++) begin
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          void'(send(i, p, stimulus.range(0, NUM_PRIORITIES - 1), stimulus.range(2, 24)));
+        end
+      end
+    end
+    cycles(150);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      window[p] = macs[p].cells;
+    end
+    cycles(500);
+    lowest_mixed = 1000;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      window[p] = 2 * (macs[p].cells - window[p]);
+      $display("workload: port %0d sent %0d cells per 1000 cycles of mixed lengths", p, window[p]);
+      if (window[p] < lowest_mixed) begin
+        lowest_mixed = int'(window[p]);
+      end
+      check_range($sformatf("cells for port %0d still at the fabric", p),
+                  links[0].backlog(p) + links[1].backlog(p) + links[2].backlog(p) + links[3].backlog(p) +
+                  links[4].backlog(p) + links[5].backlog(p), 1, 1 << 20);
+    end
+    $display("FIGURE egress_cells_per_kcycle_mixed %0d", lowest_mixed);
+
+    drain(6000);
+    check_all_ports(1);
+  endtask
+
+  task automatic test_voq_tokens();
+    // one VOQ with back-to-back 2- and 3-cell packets, its link also serving port 1
+    $display("voq_tokens: back-to-back packets on VOQ 0,0 and 0,1");
+    for (int n = 0; n < 30; n++) begin
+      void'(send(0, 0, n % NUM_PRIORITIES, 2 + n % 2));
+      void'(send(0, 1, (n + 3) % NUM_PRIORITIES, 3 - n % 2));
+    end
+
+    // five links to one port
+    $display("voq_tokens: links 1 to 5 to port 2");
+    for (int i = 1; i < NUM_LINKS; i++) begin
+      for (int n = 0; n < 12; n++) begin
+        void'(send(i, 2, (i + n) % NUM_PRIORITIES, 2 + (n + i) % 2));
+      end
+    end
+    drain(3000);
+    for (int p = 0; p < 3; p++) begin
+      check_port_counts(p, 0);
+    end
+
+    // Links 3 and 4 keep requesting through a core reset, so one request
+    // falls in the cycle in which ready rises and must not count
+    $display("voq_tokens: requests through a core reset");
+    links[3].obey_ready = 0;
+    links[4].obey_ready = 0;
+    for (int n = 0; n < 10; n++) begin
+      void'(send(3, 3, n % NUM_PRIORITIES, 2 + n % 2));
+      void'(send(3, 4, (n + 1) % NUM_PRIORITIES, 3 - n % 2));
+      void'(send(4, 3, (n + 2) % NUM_PRIORITIES, 2 + n % 2));
+      void'(send(5, 4, (n + 5) % NUM_PRIORITIES, 2));
+    end
+    cycles(12);
+    core_reset(30);
+    drain(3000);
+    check_equal("grants of unannounced cells on link 3", links[3].grants_unannounced, 0);
+    check_equal("grants of unannounced cells on link 4", links[4].grants_unannounced, 0);
+    check_port_counts(3, 0);
+    check_port_counts(4, 0);
+    links[3].obey_ready = 1;
+    links[4].obey_ready = 1;
+  endtask
+
+  function automatic void faulty(int link, int port, int traffic_class, int length, int cell_index, int kind);
+    pb_packet packet;
+    packet = send(link, port, traffic_class, length);
+    packet.fault_cell = cell_index;
+    packet.fault_kind = kind;
+  endfunction
+
+  task automatic test_framing();
+    $display("framing: corrupted, withheld and stray cells among good packets");
+    links[2].ungranted_pending = 3;
+    links[4].ungranted_pending = 2;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        void'(send(i, p, (i + p) % NUM_PRIORITIES, stimulus.range(2, 6)));
+      end
+    end
+    faulty(0, 0, 1, 4, 0, FAULT_PORT);
+    faulty(1, 1, 2, 4, 2, FAULT_START);
+    faulty(2, 2, 3, 3, 2, FAULT_END);
+    faulty(3, 3, 4, 5, 1, FAULT_WITHHOLD);
+    faulty(4, 4, 5, 6, 3, FAULT_PORT);
+    faulty(5, 5, 6, 3, 0, FAULT_WITHHOLD);
+    faulty(0, 1, 7, 3, 0, FAULT_START);
+    faulty(1, 2, 0, 5, 1, FAULT_END);
+    faulty(2, 3, 1, 2, 1, FAULT_WITHHOLD);
+    faulty(3, 4, 2, 2, 0, FAULT_END);
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        void'(send(i, p, (i + 2 * p) % NUM_PRIORITIES, stimulus.range(2, 6)));
+      end
+    end
+    drain(3000);
+
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      expect_top($sformatf("UNGRANTED%0d", i), 'h020 + 4 * i, links[i].ungranted_sent);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_port_counts(p, 1);
+      expect_port("FREE_DESC", p, 'h038, 512 - NUM_CLASSES);
+    end
+  endtask
+
+  // Wait until a link has granted a number of cells of its head packet
+  task automatic wait_granted(int link, int port, int count);
+    int waited;
+    waited = 0;
+    while (links[link].granted[port] < count && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic test_link_errors();
+    logic [31:0] data;
+
+    // single-bit error
+    $display("link_errors: single-bit error in a 200-cell packet");
+    void'(send(1, 3, 2, 200, HEADER_IPV4, 1));
+    void'(send(0, 0, 0, 10));
+    wait_granted(1, 3, 20);
+    port_write(3, 'h020, 32'h1);
+    drain(2000);
+    expect_port("LINK_CORRECTED", 3, 'h024, 1);
+    expect_port("LINK_FATAL", 3, 'h028, 0);
+    expect_port("ERR_INJECT", 3, 'h020, 0);
+    check_port_counts(3, 1);
+
+    // double-bit error, with packets queued behind it
+    $display("link_errors: double-bit error in a 200-cell packet");
+    ports[3].may_abort = 1;
+    void'(send(2, 3, 4, 200, HEADER_IPV4, 2));
+    for (int n = 0; n < 3; n++) begin
+      void'(send(2, 3, 4, 2));
+      void'(send(0, 3, 0, 3));
+    end
+    wait_granted(2, 3, 20);
+    port_write(3, 'h020, 32'h2);
+    drain(3000);
+    check_equal("aborted frames on port 3", ports[3].aborted, 1);
+    check_range("cells left behind the abort", ports[3].orphaned, 1, 198);
+    expect_port("LINK_FATAL", 3, 'h028, 1);
+    expect_port("LINK_CORRECTED", 3, 'h024, 0);
+    expect_port("ORPHANED", 3, 'h02C, ports[3].orphaned);
+    expect_port("ERR_INJECT", 3, 'h020, 0);
+    expect_port("DEPTH0", 3, 'h114, 0);
+    check_port_counts(3, 1);
+
+    // both bits set: the double flip wins
+    $display("link_errors: both injection bits in a 120-cell packet on port 1");
+    ports[1].may_abort = 1;
+    void'(send(5, 1, 6, 120, HEADER_NONE, 0));
+    void'(send(5, 1, 6, 4));
+    wait_granted(5, 1, 16);
+    port_write(1, 'h020, 32'h3);
+    drain(2000);
+    check_equal("aborted frames on port 1", ports[1].aborted, 1);
+    expect_port("LINK_FATAL", 1, 'h028, 1);
+    expect_port("ORPHANED", 1, 'h02C, ports[1].orphaned);
+    check_port_counts(1, 1);
+    ports[1].may_abort = 0;
+    ports[3].may_abort = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p != 1 && p != 3) begin
+        check_port_counts(p, 0);
+      end
+    end
+  endtask
+
+  task automatic test_gating();
+    logic [31:0] data;
+
+    // closed gates with the tail at zero
+    $display("gating: tail at zero, idle gap, then a 2-cell packet");
+    top_write('h008, 0);
+    expect_top("GATE_TAIL", 'h008, 0);
+    cycles(80);
+    expect_top("GATE_OPEN after an idle gap", 'h00C, 0);
+    void'(send(0, 4, 1, 2, HEADER_IPV4, 2));
+    drain(500);
+    cycles(40);
+    expect_top("GATE_OPEN after the packet", 'h00C, 0);
+
+    // register access to a closed partition
+    $display("gating: register access to a closed partition");
+    expect_port("QUANTUM0", 2, 'h100, 8);
+    port_write(2, 'h144, 32'h123);
+    expect_port("MARK_MIN1", 2, 'h144, 32'h123);
+    port_write(2, 'h144, 32'h400);
+    cycles(64);
+    expect_top("GATE_OPEN after register accesses", 'h00C, 0);
+
+    // forced open
+    top_write('h004, 32'h21);
+    cycles(8);
+    top_read('h00C, data);
+    check_equal("GATE_OPEN with ports 0 and 5 forced", longint'(data & 32'h21), 32'h21);
+    top_write('h004, 0);
+    cycles(64);
+    expect_top("GATE_OPEN after the force", 'h00C, 0);
+
+    // end of a burst
+    $display("gating: a burst to port 5, then one packet to every port");
+    for (int n = 0; n < 40; n++) begin
+      void'(send(n % 3, 5, n % NUM_PRIORITIES, stimulus.range(2, 12)));
+    end
+    drain(2000);
+    cycles(40);
+    expect_top("GATE_OPEN after the burst", 'h00C, 0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      void'(send((p + 1) % NUM_LINKS, p, p, 2));
+    end
+    drain(500);
+    top_write('h008, 16);
+    cycles(16 + 32 + 40);
+    expect_top("GATE_OPEN before the idle window", 'h00C, 0);
+
+    // idle window for power
+    $display("FIGURE idle_start_ns %0.0f", $realtime);
+    cycles(800);
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+    expect_top("GATE_OPEN after the idle window", 'h00C, 0);
+    check_all_ports(0);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    int aborts_before;
+    int waited;
+    realtime release_time;
+    realtime request_time;
+    longint release_cycle;
+    longint ask_cycle;
+
+    // a jumbo frame on port 2 among other traffic
+    $display("core_reset: reset in the middle of a 288-cell frame on port 2");
+    void'(send(0, 2, 3, 288, HEADER_IPV4, 2));
+    for (int i = 1; i < NUM_LINKS; i++) begin
+      for (int n = 0; n < 10; n++) begin
+        void'(send(i, (i + n) % NUM_PORTS == 2 ? 0 : (i + n) % NUM_PORTS, n % NUM_PRIORITIES, stimulus.range(2, 20)));
+      end
+    end
+    waited = 0;
+    while (!(macs[2].open && macs[2].frame_data.size() >= 100) && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check_range("cells of the jumbo frame sent before the reset", macs[2].frame_data.size(), 100, 287);
+    aborts_before = macs[2].aborts;
+
+    // a write raised during the reset waits for its end
+    fork
+      begin
+        hold_core_reset(40);
+        release_time = $realtime;
+        release_core();
+      end
+      begin
+        cycles(6);
+        request_time = $realtime;
+        top_write('h014, 32'hA5A5_0001);
+      end
+    join
+    check_equal("abort cells on port 2 at the core reset", macs[2].aborts - aborts_before, 1);
+    if (u_regs.ack_time < release_time) begin
+      report_error($sformatf("register write raised at %0.1f ns in core reset acknowledged at %0.1f ns, before the release at %0.1f ns",
+                             request_time, u_regs.ack_time, release_time));
+    end
+    expect_top("SCRATCH written during core reset", 'h014, 32'hA5A5_0001);
+    drain(4000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_port_counts(p, 0);
+    end
+
+    // re-announcement, and a register access in the first cycle after release
+    $display("core_reset: short reset under traffic, access right after release");
+    port_write(1, 'h1C0, 5);
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      for (int n = 0; n < 8; n++) begin
+        void'(send(i, (i + 2 * n) % NUM_PORTS, (i + n) % NUM_PRIORITIES, stimulus.range(2, 9)));
+      end
+    end
+    cycles(60);
+    hold_core_reset(12);
+    fork
+      release_core();
+      begin
+        wait (core_rst_n === 1'b1);
+        release_cycle = cycle;
+        @(posedge reg_clk);
+        expect_port("QUANTUM3 after core reset", 1, 'h1C0, 8);
+      end
+    join
+    ask_cycle = cycle;
+    top_read('h010, data);
+    check_range("TIME after core reset", longint'(data), ask_cycle - release_cycle - 16,
+                cycle - release_cycle + 4);
+    expect_top("SCRATCH after core reset", 'h014, 0);
+    drain(4000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_port_counts(p, 1);
+    end
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    logic [31:0] scratch;
+    logic [31:0] slope;
+    logic [31:0] value;
+    bit done;
+
+    $display("reg_reset: register resets during accesses, traffic on ports 0 and 1");
+    for (int n = 0; n < 40; n++) begin
+      void'(send(n % 3, 0, n % NUM_PRIORITIES, stimulus.range(2, 10)));
+      void'(send(3 + n % 3, 1, (n + 1) % NUM_PRIORITIES, stimulus.range(2, 10)));
+    end
+
+    // top register: the write is done whole or not at all
+    scratch = 0;
+    for (int k = 0; k < 8; k++) begin
+      value = 32'h1000_0000 + 32'h0101_1111 * k;
+      fork
+        u_regs.access(1, 16'h0014, value, data, done);
+        begin
+          repeat (k) @(posedge reg_clk);
+          reg_reset(8);
+        end
+      join
+      top_read('h014, data);
+      if (data !== scratch && data !== value) begin
+        report_error($sformatf("SCRATCH is %h after a register reset during its write of %h (before %h)", data,
+                               value, scratch));
+      end
+      $display("reg_reset: reset %0d reg_clk cycles into a write, SCRATCH %s", k,
+               data === value ? "written" : "unchanged");
+      scratch = data;
+      expect_top("ID after register reset", 'h000, 32'h5042_0001);
+    end
+
+    // port register on the partition bus
+    slope = 32'h10_0000;
+    for (int k = 0; k < 4; k++) begin
+      value = 32'hC0DE_0000 + k;
+      fork
+        u_regs.access(1, port_address(1, 'h18C), value, data, done);
+        begin
+          repeat (2 * k + 1) @(posedge reg_clk);
+          reg_reset(8);
+        end
+      join
+      port_read(1, 'h18C, data);
+      if (data !== slope && data !== value) begin
+        report_error($sformatf("port 1 MARK_SLOPE2 is %h after a register reset during its write of %h (before %h)",
+                               data, value, slope));
+      end
+      slope = data;
+    end
+
+    // a clear-on-read register read across a reset is cleared, its data lost
+    fork
+      u_regs.access(0, port_address(5, 'h030), 0, data, done);
+      begin
+        repeat (3) @(posedge reg_clk);
+        reg_reset(8);
+      end
+    join
+    expect_port("DISCARDED", 5, 'h030, 0);
+    drain(3000);
+    check_port_counts(0, 1);
+    check_port_counts(1, 1);
+  endtask
+
+  task automatic test_admission();
+    int depth;
+    int admitted;
+    int outcome;
+    longint start;
+    longint flowing;
+    longint granted_start;
+    longint granted;
+    longint queue_start [2];
+    logic [31:0] data;
+
+    // limits, set before any traffic
+    port_write(2, 'h110 + 'h40 * 2, (20 << 16) | 4);
+    port_write(3, 'h110 + 'h40 * 1, 1024 << 16);
+    port_write(4, 'h008, 5);
+    port_write(1, 'h014, 1100);
+    port_write(1, 'h01C, CELL_SLOTS - 4);
+
+    // a cap of 20 cells on queue 2 of port 2
+    macs[2].pause[2] = 1;
+    ports[2].may_drop[2] = 1;
+    for (int n = 0; n < 15; n++) begin
+      void'(send(4, 2, 2, 2, -1, -1, 0, cycle + 10 * n));
+    end
+
+    // exponent 0 on queue 1 of port 3
+    macs[3].pause[1] = 1;
+    ports[3].may_drop[1] = 1;
+    depth = 0;
+    admitted = 0;
+    for (int n = 0; n < 36; n++) begin
+      void'(send(5, 3, 1, 2, -1, -1, 0, cycle + 10 * n));
+      outcome = admits(depth, 2, CELL_SLOTS - depth, 0, 1024, 0, 287);
+      if (outcome != 0) begin
+        depth += 2;
+        admitted++;
+      end
+    end
+
+    // a length limit of 6 cells on port 4
+    ports[4].may_drop[1] = 1;
+    for (int n = 0; n < 6; n++) begin
+      void'(send(4, 4, 1, 6 + n % 2, -1, -1, 0, cycle + 40 * n));
+    end
+
+    // every dp1 packet refused, dp3 on the edge of its reserve, on port 1
+    ports[1].may_drop[2] = 1;
+    for (int n = 0; n < 2; n++) begin
+      void'(send(5, 1, 2, 3, -1, -1, 0, cycle + 200 * n));
+      void'(send(5, 1, 2, 2, -1, -1, 1, cycle + 200 * n + 40));
+      void'(send(5, 1, 2, 4, -1, -1, 2, cycle + 200 * n + 80));
+      void'(send(5, 1, 2, 4, -1, -1, 3, cycle + 200 * n + 120));
+      void'(send(5, 1, 2, 5, -1, -1, 3, cycle + 200 * n + 160));
+    end
+
+    // class 3 paused and filling, class 0 flowing on port 0
+    $display("admission: class 3 paused, class 0 flowing on port 0");
+    macs[0].pause[3] = 1;
+    ports[0].may_drop[3] = 1;
+    for (int n = 0; n < 150; n++) begin
+      void'(send(0, 0, 3, 2));
+      void'(send(2, 0, 3, 2));
+      void'(send(3, 0, 3, 2));
+    end
+    for (int n = 0; n < 250; n++) begin
+      void'(send(1, 0, 0, 2));
+    end
+
+    start = cycle;
+    // throughput of the flowing class once class 3 is full
+    while (cycle < start + 700) begin
+      @(posedge core_clk);
+    end
+    start = macs[0].queue_cells[0];
+    granted_start = links[1].cells_granted;
+    cycles(400);
+    flowing = macs[0].queue_cells[0] - start;
+    granted = links[1].cells_granted - granted_start;
+    $display("admission: class 0 sent %0d cells in 400 cycles, %0d granted", flowing, granted);
+    check_range("class 0 cells sent in the window", flowing, granted - 24, granted + 24);
+    check_range("class 0 cells granted in the window", granted, 60, 400);
+    expect_port_range("DEPTH3 at the threshold", 0, 'h114 + 'h40 * 3, 500, 512);
+
+    // the capped and thresholded queues, still paused
+    expect_port("DEPTH2", 2, 'h114 + 'h40 * 2, 20);
+    expect_port("WATERMARK2", 2, 'h118 + 'h40 * 2, 20);
+    expect_port("FREE_CELLS", 2, 'h034, CELL_SLOTS - 20);
+    check_equal("tel_depth2", longint'(tel_depth[2]), 20);
+    expect_port("DEPTH1", 3, 'h114 + 'h40 * 1, depth);
+    check_equal("tel_depth3", longint'(tel_depth[3]), depth);
+
+    macs[0].pause = '0;
+    macs[2].pause = '0;
+    macs[3].pause = '0;
+    drain(4000);
+    check_equal("class 3 packets refused on port 0 (model)", ports[0].refused[3] > 0, 1);
+    check_equal("queue 2 packets refused on port 2", ports[2].refused[2], 5);
+    check_equal("queue 1 packets refused on port 3", ports[3].refused[1], 36 - admitted);
+    check_equal("queue 1 packets refused on port 4", ports[4].refused[1], 3);
+    check_equal("queue 2 packets refused on port 1", ports[1].refused[2], 4);
+    for (int p = 0; p < 5; p++) begin
+      check_port_counts(p, 1);
+    end
+    port_write(2, 'h110 + 'h40 * 2, 32'h0400_0004);
+    port_write(3, 'h110 + 'h40 * 1, 32'h0400_0004);
+    port_write(4, 'h008, 287);
+    port_write(1, 'h014, 32);
+    port_write(1, 'h01C, 128);
+
+    // DRR shares of two backlogged queues, quanta 4 and 12
+    $display("admission: DRR shares of queues 1 and 2 on port 5");
+    port_write(5, 'h140, 4);
+    port_write(5, 'h180, 12);
+    macs[5].pause[1] = 1;
+    macs[5].pause[2] = 1;
+    for (int n = 0; n < 40; n++) begin
+      void'(send(0, 5, 1, 4));
+      void'(send(1, 5, 2, 4));
+    end
+    while ((links[0].queue[5].items.size() != 0 || links[1].queue[5].items.size() != 0) && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(40);
+    queue_start[0] = macs[5].queue_cells[1];
+    queue_start[1] = macs[5].queue_cells[2];
+    macs[5].pause = '0;
+    while (macs[5].queue_cells[1] + macs[5].queue_cells[2] - queue_start[0] - queue_start[1] < 120 &&
+           cycle < limit_cycles) begin
+      @(posedge core_clk);
+    end
+    $display("admission: queue 1 sent %0d and queue 2 %0d of the first cells", macs[5].queue_cells[1] - queue_start[0],
+             macs[5].queue_cells[2] - queue_start[1]);
+    check_range("queue 1 cells among the first 120", macs[5].queue_cells[1] - queue_start[0], 14, 46);
+    drain(2000);
+    check_port_counts(5, 1);
+  endtask
+
+  task automatic test_mac_throttle();
+    int priority_bit;
+
+    $display("mac_throttle: ready patterns on every port, pause on ports 0 and 4");
+    macs[0].ready_mode = pb_mac_port::READY_RANDOM;
+    macs[0].ready_percent = 50;
+    macs[1].ready_mode = pb_mac_port::READY_PERIODIC;
+    macs[1].period_high = 3;
+    macs[1].period_low = 5;
+    macs[2].ready_mode = pb_mac_port::READY_PERIODIC;
+    macs[2].period_high = 50;
+    macs[2].period_low = 100;
+    macs[3].ready_mode = pb_mac_port::READY_RANDOM;
+    macs[3].ready_percent = 80;
+    macs[5].ready_mode = pb_mac_port::READY_PERIODIC;
+    macs[5].period_high = 0;
+    macs[5].period_low = 1;
+    for (int n = 0; n < 30; n++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        void'(send(stimulus.range(0, NUM_LINKS - 1), p, stimulus.range(0, NUM_PRIORITIES - 1),
+                   p == 5 ? stimulus.range(2, 12) : stimulus.range(2, 40)));
+      end
+    end
+
+    // pause bits rise and fall under open packets
+    for (int t = 0; t < 40; t++) begin
+      cycles(37);
+      priority_bit = stimulus.range(0, NUM_PRIORITIES - 1);
+      macs[4].pause[priority_bit] = !macs[4].pause[priority_bit];
+      if (t % 3 == 0) begin
+        macs[0].pause[stimulus.range(0, NUM_PRIORITIES - 1)] = 1;
+      end else begin
+        macs[0].pause = '0;
+      end
+      if (t == 8) begin
+        macs[5].ready_mode = pb_mac_port::READY_ALWAYS;
+      end
+    end
+    macs[0].pause = '0;
+    macs[4].pause = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      macs[p].ready_mode = pb_mac_port::READY_ALWAYS;
+    end
+    drain(5000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      $display("mac_throttle: port %0d, at most %0d cells while ready was low", p, macs[p].worst_skid);
+    end
+    check_all_ports(1);
+  endtask
+
+  task automatic check_histogram(int port);
+    logic [31:0] data;
+    longint total;
+    total = 0;
+    for (int b = 0; b < HIST_BINS; b++) begin
+      port_read(port, 'h080 + 4 * b, data);
+      check_range($sformatf("port %0d HIST%0d", port, b), longint'(data), ports[port].hist_certain[b],
+                  ports[port].hist_possible[b]);
+      total += data;
+    end
+    check_equal($sformatf("port %0d packets in the histogram", port), total, ports[port].started);
+  endtask
+
+  function automatic int marking_header(int n);
+    case (n % 10)
+      0, 1, 2: return HEADER_IPV4;
+      3, 4, 5: return HEADER_IPV4_VLAN;
+      6: return HEADER_IPV6;
+      7: return HEADER_IPV4_QINQ;
+      8: return HEADER_IPV4_VERSION6;
+      default: return HEADER_NONE;
+    endcase
+  endfunction
+
+  task automatic test_marking();
+    real expected;
+    real spread;
+    int capable;
+    pb_packet packet;
+
+    $display("marking: thresholds set on ports 0 to 3");
+    // port 0, queue 1: about one in four marked at the sojourn the pause gives
+    port_write(0, 'h144, 0);
+    port_write(0, 'h148, 32'hFF_FFFF);
+    port_write(0, 'h14C, 32'd26_843_545);
+    // port 1, queues 2 and 3: every ECN-capable packet marked
+    port_write(1, 'h184, 0);
+    port_write(1, 'h188, 0);
+    port_write(1, 'h1C4, 0);
+    port_write(1, 'h1C8, 0);
+    // port 2: marking off
+    port_write(2, 'h000, 0);
+    port_write(2, 'h104, 0);
+    port_write(2, 'h108, 0);
+    // port 3, queue 1: marking from a sojourn of 8 up
+    port_write(3, 'h144, 8);
+    port_write(3, 'h14C, 32'hFFFF_FFFF);
+
+    for (int p = 0; p < 4; p++) begin
+      macs[p].pause = 8'hFF;
+    end
+    for (int n = 0; n < 160; n++) begin
+      void'(send(n % 2, 0, 1, 2, n % 5 == 4 ? HEADER_IPV6 : (n % 2 ? HEADER_IPV4 : HEADER_IPV4_VLAN),
+                 n % 7 == 6 ? 0 : 1 + n % 2));
+    end
+    capable = 0;
+    for (int n = 0; n < 40; n++) begin
+      packet = send(2 + n % 2, 1, 2 + n % 2, 2 + n % 4, marking_header(n), n % 4);
+      capable += packet.ecn_capable();
+      void'(send(5, 2, 0, 2, marking_header(n), 1 + n % 2));
+      void'(send(4, 3, 1, 2, n % 3 ? HEADER_IPV4 : HEADER_IPV4_VLAN, 2 - n % 2, 0, cycle + 6 * n));
+    end
+    cycles(200);
+    macs[2].pause = '0;
+    cycles(60);
+    macs[3].pause = '0;
+    cycles(40);
+    macs[1].pause = '0;
+    cycles(340);
+    macs[0].pause = '0;
+    drain(3000);
+
+    expected = ports[0].mark_chances;
+    spread = 4.0 * $sqrt(expected) + 2.0;
+    $display("marking: port 0 marked %0d of %0d packets between the thresholds, %0.1f expected", ports[0].mark_hits,
+             ports[0].mark_trials, expected);
+    check_range("packets between the thresholds on port 0", ports[0].mark_trials, 100, 160);
+    check_range("marks on port 0", ports[0].mark_hits, longint'(expected - spread), longint'(expected + spread));
+    for (int p = 0; p < 4; p++) begin
+      $display("marking: port %0d, %0d decisions checked exactly", p, ports[p].mark_exact);
+    end
+    check_equal("ECN-capable packets marked on port 1", ports[1].marked[2] + ports[1].marked[3], capable);
+    check_range("packets marked on port 3", ports[3].marked[1], 1, 39);
+    expect_port("MARKED1", 0, 'h15C, ports[0].marked[1]);
+    expect_port("MARKED2", 1, 'h19C, ports[1].marked[2]);
+    expect_port("MARKED3", 1, 'h1DC, ports[1].marked[3]);
+    expect_port("MARKED0", 2, 'h11C, 0);
+    expect_port("MARKED1", 3, 'h15C, ports[3].marked[1]);
+    check_histogram(0);
+    check_histogram(1);
+    for (int p = 0; p < 4; p++) begin
+      check_port_counts(p, 0);
+    end
+  endtask
+
+  task automatic test_registers();
+    int kind;
+    logic [31:0] reset;
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [31:0] pattern;
+    bit known;
+    int offsets [$];
+    int count;
+    longint total;
+    realtime first_time;
+    logic [31:0] first_time_value;
+
+    // reset values, top
+    $display("registers: reset values");
+    for (int offset = 0; offset < 'h060; offset += 4) begin
+      pb_register_map::lookup(0, offset, kind, reset, mask, known);
+      if (offset == 'h010) begin
+        continue;
+      end
+      top_read(offset, data);
+      if (kind == REG_NONE) begin
+        check_equal($sformatf("unmapped top offset 0x%03h", offset), longint'(data), 0);
+      end else if (known) begin
+        check_equal($sformatf("top offset 0x%03h after reset", offset), longint'(data), longint'(reset));
+      end else begin
+        check_equal($sformatf("top offset 0x%03h bits outside its field", offset), longint'(data & ~mask), 0);
+      end
+    end
+
+    // reset values, ports: every register of port 0, a share of the others
+    for (int offset = 0; offset < 'h100 + 'h40 * NUM_CLASSES; offset += 4) begin
+      pb_register_map::lookup(1, offset, kind, reset, mask, known);
+      if (kind != REG_NONE) begin
+        offsets.push_back(offset);
+      end
+    end
+    foreach (offsets[i]) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (p == 0 || i % 5 == p - 1 || offsets[i] == 'h034) begin
+          pb_register_map::lookup(1 + p, offsets[i], kind, reset, mask, known);
+          port_read(p, offsets[i], data);
+          if (known) begin
+            check_equal($sformatf("port %0d offset 0x%03h after reset", p, offsets[i]), longint'(data),
+                        longint'(reset));
+          end else if (offsets[i] == 'h038) begin
+            check_equal($sformatf("port %0d FREE_DESC after reset", p), longint'(data), 512 - NUM_CLASSES);
+          end
+        end
+      end
+    end
+
+    // read and write: every RW field, spread over the ports
+    $display("registers: read and write");
+    count = 0;
+    foreach (offsets[i]) begin
+      pb_register_map::lookup(1, offsets[i], kind, reset, mask, known);
+      if (kind == REG_RW) begin
+        pattern = (count % 2) ? 32'hFFFF_FFFF : mix(32'(offsets[i]));
+        port_write(count % 4, offsets[i], pattern);
+        expect_port($sformatf("offset 0x%03h written with %h", offsets[i], pattern), count % 4, offsets[i],
+                    longint'(pattern & mask));
+        port_write(count % 4, offsets[i], reset);
+        count++;
+      end
+    end
+    foreach (offsets[i]) begin
+      pb_register_map::lookup(1, offsets[i], kind, reset, mask, known);
+      if (kind == REG_RO || kind == REG_RC) begin
+        if (offsets[i] % 'h40 == 'h14 || offsets[i] == 'h034 || offsets[i] == 'h03C || offsets[i] == 'h024) begin
+          port_write(5, offsets[i], 32'hFFFF_FFFF);
+          if (offsets[i] == 'h034) begin
+            expect_port("FREE_CELLS after a write", 5, offsets[i], CELL_SLOTS);
+          end else begin
+            expect_port($sformatf("offset 0x%03h after a write", offsets[i]), 5, offsets[i], 0);
+          end
+        end
+      end
+    end
+    top_write('h004, 32'hFFFF_FFFF);
+    expect_top("GATE_FORCE", 'h004, 32'h3F);
+    top_write('h004, 0);
+    top_write('h008, 32'hFFFF_FF5A);
+    expect_top("GATE_TAIL", 'h008, 32'h5A);
+    top_write('h008, 16);
+    top_write('h014, 32'hDEAD_BEEF);
+    expect_top("SCRATCH", 'h014, 32'hDEAD_BEEF);
+    top_write('h016, 32'h1234_5678);
+    expect_top("SCRATCH written with address bits 1:0 set", 'h014, 32'h1234_5678);
+    expect_top("ID read with address bits 1:0 set", 'h003, 32'h5042_0001);
+    top_write('h000, 0);
+    expect_top("ID after a write", 'h000, 32'h5042_0001);
+    top_write('h020, 32'hFFFF_FFFF);
+    expect_top("UNGRANTED0 after a write", 'h020, 0);
+
+    // unmapped addresses
+    $display("registers: unmapped addresses");
+    begin
+      logic [15:0] unmapped [16];
+      unmapped = '{16'h0018, 16'h005C, 16'h0FFC, 16'h100C, 16'h1044, 16'h10C0, 16'h1124, 16'h113C, 16'h1200,
+                   16'h1210, 16'h1FFC, 16'h7000, 16'h7014, 16'hF000, 16'h6FFC, 16'h2300};
+      foreach (unmapped[i]) begin
+        u_regs.write(unmapped[i], 32'hFFFF_FFFF);
+        u_regs.read(unmapped[i], data);
+        check_equal($sformatf("unmapped address 0x%04h", unmapped[i]), longint'(data), 0);
+      end
+    end
+    expect_port("PORT_CTRL beside unmapped writes", 0, 'h000, 1);
+    expect_port("MAX_LENGTH beside unmapped writes", 0, 'h008, 287);
+    expect_port("MARKED0 beside unmapped writes", 0, 'h11C, 0);
+
+    // clear-on-read under traffic
+    $display("registers: EGRESS_PKTS read while it counts");
+    for (int n = 0; n < 20; n++) begin
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        void'(send(i, 5, (i + n) % NUM_PRIORITIES, 2));
+      end
+    end
+    total = 0;
+    for (int n = 0; n < 10; n++) begin
+      port_read(5, 'h03C, data);
+      total += data;
+    end
+
+    // depth and watermark of a paused queue
+    $display("registers: depth and watermark");
+    macs[4].pause[2] = 1;
+    for (int n = 0; n < 10; n++) begin
+      void'(send(n % NUM_LINKS, 4, 2, 3));
+    end
+    while (links[0].queue[4].items.size() + links[1].queue[4].items.size() + links[2].queue[4].items.size() +
+           links[3].queue[4].items.size() + links[4].queue[4].items.size() + links[5].queue[4].items.size() != 0 &&
+           cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(40);
+    expect_port("DEPTH2", 4, 'h194, 30);
+    check_equal("tel_depth4", longint'(tel_depth[4]), 30);
+    expect_port("WATERMARK2", 4, 'h198, 30);
+    expect_port("WATERMARK2 read again", 4, 'h198, 30);
+    expect_port("FREE_CELLS", 4, 'h034, CELL_SLOTS - 30);
+    expect_port("FREE_DESC", 4, 'h038, 512 - NUM_CLASSES - 10);
+    macs[4].pause = '0;
+    drain(2000);
+    expect_port("WATERMARK2 after draining", 4, 'h198, 30);
+    expect_port("WATERMARK2 empty", 4, 'h198, 0);
+    expect_port("DEPTH2 empty", 4, 'h194, 0);
+    port_read(5, 'h03C, data);
+    total += data;
+    check_equal("EGRESS_PKTS of port 5 summed over reads", total, ports[5].started);
+    ports[5].started = 0;
+
+    // time counter
+    first_time = $realtime;
+    top_read('h010, first_time_value);
+    cycles(300);
+    top_read('h010, data);
+    check_range("TIME advance over a known interval", longint'(data - first_time_value),
+                longint'(($realtime - first_time) / period_ns) - 60, longint'(($realtime - first_time) / period_ns) + 60);
+    check_all_ports(0);
+  endtask
+
+  task automatic test_random();
+    int link;
+    int port;
+    int length;
+    int roll;
+    logic [31:0] data;
+    logic [31:0] map;
+
+    $display("random: seed %0d", seed);
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      port_write(0, 'h100 + 'h40 * q, stimulus.range(1, 24));
+      port_write(1, 'h100 + 'h40 * q, stimulus.range(2, 40));
+    end
+    map = 0;
+    for (int c = 0; c < NUM_PRIORITIES; c++) begin
+      map[3 * c +: 3] = 3'(stimulus.range(0, 3));
+    end
+    port_write(4, 'h004, map);
+    macs[2].ready_mode = pb_mac_port::READY_RANDOM;
+    macs[2].ready_percent = 85;
+    macs[3].ready_mode = pb_mac_port::READY_PERIODIC;
+    macs[3].period_high = 7;
+    macs[3].period_low = 2;
+
+    for (int n = 0; n < 400; n++) begin
+      link = stimulus.range(0, NUM_LINKS - 1);
+      port = stimulus.range(0, NUM_PORTS - 1);
+      roll = stimulus.range(0, 99);
+      length = roll < 80 ? stimulus.range(2, 8) : (roll < 95 ? stimulus.range(9, 40) : stimulus.range(41, 160));
+      void'(send(link, port, stimulus.range(0, NUM_PRIORITIES - 1), length, -1, -1, stimulus.range(0, 3),
+                 cycle + stimulus.range(0, 2000)));
+    end
+    for (int t = 0; t < 30; t++) begin
+      cycles(60);
+      macs[0].pause = (t % 2) ? 8'(stimulus.next()) : '0;
+      macs[5].pause = (t % 3 == 1) ? 8'(stimulus.next()) : '0;
+      if (t % 5 == 0) begin
+        port_read(stimulus.range(0, NUM_PORTS - 1), 'h114 + 'h40 * stimulus.range(0, NUM_CLASSES - 1), data);
+      end
+    end
+    macs[0].pause = '0;
+    macs[5].pause = '0;
+    drain(6000);
+    check_all_ports(1);
+  endtask
+
+endmodule
