@@ -98,6 +98,7 @@
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
+    "pb_port",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32"
