@@ -2,7 +2,8 @@
 
 FLOW_TOP_MK := $(lastword $(MAKEFILE_LIST))
 TOP_LEVEL = solent_pb
-TOP_STAGES = synth floorplan pins regions power global_place place report picture early
+TOP_STAGES = synth floorplan pins scan_swap regions power global_place stitch place report picture \
+	clock_tree repair global_route route eco fill final views timing gds handoff early
 
 ifndef TOP_RUN
 
@@ -21,11 +22,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 6
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 SYNTH_TCL ?= tools/synth.tcl
 
@@ -36,7 +38,6 @@ STAMPS := $(B)/stamps
 # Partition views from the partition's own flow
 PARTITION_VIEWS ?= $(BUILD)/$(PARTITION)/views
 PARTITION_LEF ?= $(PARTITION_VIEWS)/$(PARTITION).lef
-PARTITION_LIB ?= $(PARTITION_VIEWS)/$(PARTITION)_ss.lib
 
 # Libraries, standard cells before the partition
 vt_tag = $(patsubst %VT,%,$(1))
@@ -52,22 +53,28 @@ export PLATFORM_DIR DESIGN_NAME THREADS SIGNOFF_DIR DONT_USE_CELLS
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS
 export MACRO_LEFS = $(PARTITION_LEF)
-export LIB_FILES_SS = $(call corner_libs,SS) $(PARTITION_LIB)
+export LIB_FILES_SS = $(call corner_libs,SS) $(PARTITION_VIEWS)/$(PARTITION)_ss.lib
+export LIB_FILES_TT = $(call corner_libs,TT) $(PARTITION_VIEWS)/$(PARTITION)_tt.lib
+export LIB_FILES_FF = $(call corner_libs,FF) $(PARTITION_VIEWS)/$(PARTITION)_ff.lib
+export EXTRACT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export NET_LAYERS_TCL = tools/hooks/$(TOP_LEVEL)_net_layers.tcl
 export FLOW_COMMON = flow/common
 export FLOW_SDC = $(SDC_FUNC)
 export PLACE_SITE = asap7sc7p5t
 FLOW_SETTINGS = CHANNEL_WIDTH STRIP_HEIGHT EDGE_MARGIN SOUTH_MARGIN CORE_MARGIN MACRO_HALO TAPCELL_DISTANCE \
-	IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL LINK_BAND_HEIGHT PORT_BAND_HEIGHT CENTRE_WIDTH GATE_BOX_HEIGHT WEST_WIDTH \
+	IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL LINK_BAND_HEIGHT BOUNDARY_BAND_HEIGHT CENTRE_WIDTH GATE_BOX_HEIGHT WEST_WIDTH \
 	STRAP_PITCH_M5 STRAP_PITCH_M7 STRAP_PITCH_M8 STRAP_PITCH_M9 \
-	PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+	PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+	SCAN_CHAINS SCAN_SYNC_FIRST_STAGE CTS_BUF_CELL CTS_WIRE_LAYER ROOT_GATE_CELL TRUNK_BUF_CELL TRUNK_SPACING \
+	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT FILL_CELLS
 export $(FLOW_SETTINGS) PATHS_FILE
 
 # Content stamps
 # A stamp holds a sum of the stage's scripts, settings and inputs, and is
 # rewritten only when that sum changes, so dates alone redo nothing.
-SETTINGS_TEXT = $(foreach name,DESIGN_NAME PARTITION VT_FLAVOURS DONT_USE_CELLS $(FLOW_SETTINGS) THREADS,$(name)=$($(name)))
+SETTINGS_TEXT = $(foreach name,DESIGN_NAME PARTITION VT_FLAVOURS DONT_USE_CELLS $(FLOW_SETTINGS) CORNERS THREADS,$(name)=$($(name)))
 COMMON_INPUTS = $(FLOW_TOP_MK) flow/$(TOP_LEVEL)/config.mk flow/common/read_libraries.tcl \
-	$(PARTITION_LEF) $(PARTITION_LIB)
+	$(PARTITION_LEF) $(PARTITION_VIEWS)/$(PARTITION)_ss.lib $(PARTITION_VIEWS)/$(PARTITION)_ff.lib
 
 .SECONDEXPANSION:
 $(STAMPS)/%.sig: $$(inputs_$$*) FORCE
@@ -82,9 +89,12 @@ FORCE:
 define run_laypnr
 	@mkdir -p $(LOGS)
 	@echo "flow: $(TOP_LEVEL) $(1)"
+	@start=$$(date +%s); \
 	$(5) STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) $(LAYPNR) -exit -no_splash -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1 \
-		|| { tail -20 $(LOGS)/$(1).log; exit 1; }
-	@grep -h -E "^(floorplan|pins|regions|power|place|report):" $(LOGS)/$(1).log || true
+		|| { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	echo "flow: $(TOP_LEVEL) $(1) took $$(( $$(date +%s) - start )) s"
+	@grep -h -E "^(floorplan|pins|scan_swap|regions|power|net_layers|stitch|place|report|clock|repair|global_route|route|eco|fill|final|views|timing):" \
+		$(LOGS)/$(1).log || true
 endef
 
 # Synthesis
@@ -103,7 +113,8 @@ $(B)/1_synth.v: $(STAMPS)/synth.sig
 	@grep -h -E "FLOW-040|FLOW-046" $(LOGS)/synth.log || true
 	@grep -q "^module $(PARTITION)\b" $@ && { echo "synthesis built $(PARTITION) into the top"; exit 1; } || true
 
-# Floorplan, pins and grid
+# Floorplan, pins, scan flops, regions and grid
+# The flops become scan flops before the regions are drawn, since the swap makes each one anew.
 inputs_floorplan = flow/$(TOP_LEVEL)/floorplan.tcl $(B)/1_synth.v
 $(B)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
 	$(call run_laypnr,floorplan,flow/$(TOP_LEVEL)/floorplan.tcl,$(B)/1_synth.v,$@)
@@ -112,54 +123,159 @@ inputs_pins = flow/$(TOP_LEVEL)/pins.tcl $(B)/2_1_floorplan.odb
 $(B)/2_2_pins.odb: $(STAMPS)/pins.sig
 	$(call run_laypnr,pins,flow/$(TOP_LEVEL)/pins.tcl,$(B)/2_1_floorplan.odb,$@)
 
-inputs_regions = flow/$(TOP_LEVEL)/regions.tcl $(B)/2_2_pins.odb
-$(B)/2_3_regions.odb: $(STAMPS)/regions.sig
-	$(call run_laypnr,regions,flow/$(TOP_LEVEL)/regions.tcl,$(B)/2_2_pins.odb,$@)
+inputs_scan_swap = flow/common/scan_swap.tcl $(B)/2_2_pins.odb
+$(B)/2_3_scan_swap.odb: $(STAMPS)/scan_swap.sig
+	$(call run_laypnr,scan_swap,flow/common/scan_swap.tcl,$(B)/2_2_pins.odb,$@)
 
-inputs_power = flow/$(TOP_LEVEL)/power_grid.tcl $(B)/2_3_regions.odb
-$(B)/2_4_power.odb: $(STAMPS)/power.sig
-	$(call run_laypnr,power,flow/$(TOP_LEVEL)/power_grid.tcl,$(B)/2_3_regions.odb,$@)
+inputs_regions = flow/$(TOP_LEVEL)/regions.tcl $(B)/2_3_scan_swap.odb
+$(B)/2_4_regions.odb: $(STAMPS)/regions.sig
+	$(call run_laypnr,regions,flow/$(TOP_LEVEL)/regions.tcl,$(B)/2_3_scan_swap.odb,$@)
 
-# Placement
-PLACE_INPUTS = flow/common/read_design.tcl $(SDC_FUNC)
-inputs_global_place = flow/common/global_place.tcl $(PLACE_INPUTS) $(B)/2_4_power.odb
+inputs_power = flow/$(TOP_LEVEL)/power_grid.tcl $(B)/2_4_regions.odb
+$(B)/2_5_power.odb: $(STAMPS)/power.sig
+	$(call run_laypnr,power,flow/$(TOP_LEVEL)/power_grid.tcl,$(B)/2_4_regions.odb,$@)
+
+# Placement and chains
+PLACE_INPUTS = flow/common/read_design.tcl flow/$(TOP_LEVEL)/scan_enable.tcl $(SDC_FUNC)
+inputs_global_place = flow/$(TOP_LEVEL)/global_place.tcl $(PLACE_INPUTS) $(B)/2_5_power.odb
 $(B)/3_1_global_place.odb: $(STAMPS)/global_place.sig
-	$(call run_laypnr,global_place,flow/common/global_place.tcl,$(B)/2_4_power.odb,$@)
+	$(call run_laypnr,global_place,flow/$(TOP_LEVEL)/global_place.tcl,$(B)/2_5_power.odb,$@)
 
-inputs_place = flow/$(TOP_LEVEL)/detail_place.tcl $(PLACE_INPUTS) $(B)/3_1_global_place.odb
-$(B)/3_2_place.odb: $(STAMPS)/place.sig
-	$(call run_laypnr,place,flow/$(TOP_LEVEL)/detail_place.tcl,$(B)/3_1_global_place.odb,$@)
+inputs_stitch = flow/$(TOP_LEVEL)/scan_stitch.tcl $(PLACE_INPUTS) $(B)/3_1_global_place.odb
+$(B)/3_2_stitch.odb: $(STAMPS)/stitch.sig
+	$(call run_laypnr,stitch,flow/$(TOP_LEVEL)/scan_stitch.tcl,$(B)/3_1_global_place.odb,$@)
+
+inputs_place = flow/$(TOP_LEVEL)/detail_place.tcl $(NET_LAYERS_TCL) $(PLACE_INPUTS) $(B)/3_2_stitch.odb
+$(B)/3_3_place.odb: $(STAMPS)/place.sig
+	$(call run_laypnr,place,flow/$(TOP_LEVEL)/detail_place.tcl,$(B)/3_2_stitch.odb,$@)
 
 # Placed timing, size and congestion
-inputs_report = flow/$(TOP_LEVEL)/report.tcl $(PLACE_INPUTS) $(B)/3_2_place.odb
+inputs_report = flow/$(TOP_LEVEL)/report.tcl $(NET_LAYERS_TCL) $(PLACE_INPUTS) $(B)/3_3_place.odb
 $(B)/reports/place.txt: $(STAMPS)/report.sig
 	@mkdir -p $(B)/reports $(dir $(PATHS_FILE))
-	$(call run_laypnr,report,flow/$(TOP_LEVEL)/report.tcl,$(B)/3_2_place.odb,none,REPORTS=$(B)/reports)
-	grep -h -E "^report:|GRT-0096|Total" $(LOGS)/report.log > $@
+	$(call run_laypnr,report,flow/$(TOP_LEVEL)/report.tcl,$(B)/3_3_place.odb,none,REPORTS=$(B)/reports)
+	grep -h -E "^report:|GRT-0096|GRT-9038|Total" $(LOGS)/report.log > $@
 
 # Layout picture, drawn by OpenROAD from the DEF
-inputs_picture = flow/$(TOP_LEVEL)/picture.tcl $(B)/3_2_place.odb
+inputs_picture = flow/$(TOP_LEVEL)/picture.tcl $(B)/3_3_place.odb
 $(B)/$(TOP_LEVEL)_place.png: $(STAMPS)/picture.sig
 	@mkdir -p $(LOGS)
 	@echo "flow: $(TOP_LEVEL) picture"
-	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(B)/3_2_place.def STAGE_OUTPUT=$@ \
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(B)/3_3_place.def STAGE_OUTPUT=$@ \
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/$(TOP_LEVEL)/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -20 $(LOGS)/picture.log; exit 1; }
 
+# Clock tree, then repair of setup and hold at the slow and fast corners
+TREE_INPUTS = $(PLACE_INPUTS) flow/common/tree_sdc.tcl
+inputs_clock_tree = flow/$(TOP_LEVEL)/clock_tree.tcl $(TREE_INPUTS) $(B)/3_3_place.odb
+$(B)/4_1_cts.odb: $(STAMPS)/clock_tree.sig
+	$(call run_laypnr,clock_tree,flow/$(TOP_LEVEL)/clock_tree.tcl,$(B)/3_3_place.odb,$@)
+
+inputs_repair = flow/$(TOP_LEVEL)/timing_repair.tcl $(TREE_INPUTS) $(B)/4_1_cts.odb
+$(B)/4_2_repair.odb: $(STAMPS)/repair.sig
+	$(call run_laypnr,repair,flow/$(TOP_LEVEL)/timing_repair.tcl,$(B)/4_1_cts.odb,$@,CORNERS="$(CORNERS)")
+
+# Routing
+# The global route stops on overflow, so that detailed routing starts only from a route that fits.
+inputs_global_route = flow/$(TOP_LEVEL)/global_route.tcl $(NET_LAYERS_TCL) $(TREE_INPUTS) $(B)/4_2_repair.odb
+$(B)/5_1_grt.odb: $(STAMPS)/global_route.sig
+	@mkdir -p $(B)/reports
+	$(call run_laypnr,global_route,flow/$(TOP_LEVEL)/global_route.tcl,$(B)/4_2_repair.odb,$@,CORNERS="$(CORNERS)" REPORTS=$(B)/reports)
+
+inputs_route = flow/common/detail_route.tcl $(TREE_INPUTS) $(B)/5_1_grt.odb
+$(B)/5_2_route.odb: $(STAMPS)/route.sig
+	$(call run_laypnr,route,flow/common/detail_route.tcl,$(B)/5_1_grt.odb,$@,REPORTS=$(B)/reports)
+
+# Last repairs on the routed database, from extracted parasitics
+inputs_eco = flow/common/extract.tcl flow/$(TOP_LEVEL)/route_eco.tcl $(TREE_INPUTS) $(B)/5_2_route.odb
+$(B)/5_3_eco.odb: $(STAMPS)/eco.sig
+	$(call run_laypnr,eco_extract,flow/common/extract.tcl,$(B)/5_2_route.odb,$(B)/5_2_route.spef)
+	$(call run_laypnr,eco,flow/$(TOP_LEVEL)/route_eco.tcl,$(B)/5_2_route.odb,$@,CORNERS="$(CORNERS)" \
+		REPORTS=$(B)/reports STAGE_SPEF=$(B)/5_2_route.spef)
+
+inputs_fill = flow/common/fill.tcl $(B)/5_3_eco.odb
+$(B)/5_4_fill.odb: $(STAMPS)/fill.sig
+	$(call run_laypnr,fill,flow/common/fill.tcl,$(B)/5_3_eco.odb,$@,FILL_CELLS="$(FILL_CELLS)")
+
+# Final database, DEF and netlist
+inputs_final = flow/common/final.tcl $(B)/5_4_fill.odb
+$(B)/6_final.odb: $(STAMPS)/final.sig
+	$(call run_laypnr,final,flow/common/final.tcl,$(B)/5_4_fill.odb,$@)
+
+# Views for the level above: abstract, and parasitics and a timing view for each corner, each corner
+# in a session of its own, from an SDC without driving cells
+VIEW_CORNERS = SS TT FF
+$(B)/views/$(DESIGN_NAME).sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+inputs_views = flow/common/views.tcl $(B)/views/$(DESIGN_NAME).sdc $(B)/6_final.odb
+$(B)/views/$(DESIGN_NAME).lef: $(STAMPS)/views.sig
+	@mkdir -p $(LOGS)
+	for corner in $(VIEW_CORNERS); do \
+		echo "flow: $(TOP_LEVEL) views $$corner"; \
+		start=$$(date +%s); \
+		CORNER=$$corner FLOW_SDC=$(B)/views/$(DESIGN_NAME).sdc VIEWS=$(B)/views STAGE_INPUT=$(B)/6_final.odb \
+			$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+		echo "flow: $(TOP_LEVEL) views $$corner took $$(( $$(date +%s) - start )) s"; \
+		grep -h "^views:" $(LOGS)/views_$$corner.log; \
+	done
+
+# Routed timing at the slow and fast corners, from each corner's parasitics
+inputs_timing = flow/common/final_timing.tcl $(TREE_INPUTS) $(B)/views/$(DESIGN_NAME).lef
+$(B)/reports/final_timing.rpt: $(STAMPS)/timing.sig
+	@mkdir -p $(B)/reports
+	$(call run_laypnr,timing,flow/common/final_timing.tcl,$(B)/6_final.odb,none,CORNERS="$(CORNERS)" \
+		REPORTS=$(B)/reports SPEF_STEM=$(B)/views/$(DESIGN_NAME))
+
+# GDS, merged by KLayout with the kit's cell layouts and the partition's own GDS
+# The partition's SRAMs have no layout in the kit and stay empty cells.
+PARTITION_GDS ?= $(BUILD)/$(PARTITION)/6_final.gds
+GDS_CELLS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(PARTITION_GDS)
+inputs_gds = flow/common/stream_gds.py $(B)/6_final.odb $(PARTITION_GDS)
+$(B)/6_final.gds: $(STAMPS)/gds.sig
+	@echo "flow: $(TOP_LEVEL) gds"
+	@start=$$(date +%s); \
+	$(KLAYOUT) -zz -rd def_file=$(B)/6_final.def -rd out=$@ -rd top=$(DESIGN_NAME) \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+		-rd cell_gds="$(GDS_CELLS)" -rd empty='$(GDS_ALLOW_EMPTY)' -r flow/common/stream_gds.py > $(LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/gds.log; exit 1; }; \
+	echo "flow: $(TOP_LEVEL) gds took $$(( $$(date +%s) - start )) s"
+	@grep -h "^stream_gds:" $(LOGS)/gds.log
+
+# Hand-off: views, netlist, parasitics, constraints and GDS side by side
+$(B)/views/$(DESIGN_NAME).gds: $(B)/6_final.gds $(B)/views/$(DESIGN_NAME).lef
+	cp $(B)/6_final.v $(B)/views/$(DESIGN_NAME).v
+	cp $(B)/6_final.gds $@
+	@ls -l $(B)/views
+
 # Early sign-off on the placed DEF
-early: $(B)/3_2_place.odb
-	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS) --early $(B)/3_2_place.def --out $(EARLY_OUT)
+early: $(B)/3_3_place.odb
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS) --early $(B)/3_3_place.def --out $(EARLY_OUT)
 
 # Stage targets
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
 pins: $(B)/2_2_pins.odb
-regions: $(B)/2_3_regions.odb
-power: $(B)/2_4_power.odb
+scan_swap: $(B)/2_3_scan_swap.odb
+regions: $(B)/2_4_regions.odb
+power: $(B)/2_5_power.odb
 global_place: $(B)/3_1_global_place.odb
-place: $(B)/3_2_place.odb
+stitch: $(B)/3_2_stitch.odb
+place: $(B)/3_3_place.odb
 report: $(B)/reports/place.txt
 picture: $(B)/$(TOP_LEVEL)_place.png
+clock_tree: $(B)/4_1_cts.odb
+repair: $(B)/4_2_repair.odb
+global_route: $(B)/5_1_grt.odb
+route: $(B)/5_2_route.odb
+eco: $(B)/5_3_eco.odb
+fill: $(B)/5_4_fill.odb
+final: $(B)/6_final.odb
+views: $(B)/views/$(DESIGN_NAME).lef
+timing: $(B)/reports/final_timing.rpt
+gds: $(B)/6_final.gds
+handoff: $(B)/views/$(DESIGN_NAME).gds timing
 .PHONY: $(TOP_STAGES)
 
 endif
