@@ -65,6 +65,10 @@ set_input_delay {*}$core 0 $scan_core_in
 set_output_delay {*}$core 0 $scan_core_out
 set_input_delay {*}$register 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$register 0 [get_ports {scan_out[4]}]
+# A chain's last flop sits in the easternmost partition and drives scan_out at the west edge across
+# 1,100 um of strip. Only the tester reads scan_out, and only in shift, where the scan_shift
+# constraints time it at 100 MHz. Nothing samples it in this mode.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]

@@ -30,16 +30,17 @@ IO_LAYER_VERTICAL = M5
 
 # Placement regions
 # A link's pin registers (about 340 flops) fill a band across its partition 10.8 um tall to about a
-# tenth. A port's band holds its boundary registers and the 281 six-way multiplexers, whose inputs
-# come from all 1,686 broadcast wires. In a 10.8 um band they piled along its top edge, which the
-# global route found 140% full, so the port band is three times as tall. A band of 97.2 um, as tall
-# as the broadcast, spread the boundary registers away from the pins and lost 140 ps on the register
-# bus. The centre holds the six centre registers, the allocator and the root gates, about 2,700
+# tenth. A port's crossbar registers and their 281 six-way multiplexers take all 1,686 broadcast
+# wires as inputs. Kept in a band 32.4 um tall, they drew every broadcast trunk into that band, and
+# the first global route overflowed by 2.0 million tracks there. They now fill the strip's height
+# between the link band and a boundary band of 10.8 um, which holds the timestamp, register bus and
+# telemetry stages next to the partition's pins (a band as tall as the strip cost the register bus
+# 140 ps). The centre holds the six centre registers, the allocator and the root gates, about 2,700
 # named cells and 2,000 um2, in a column 64.8 um wide. The six root gates and their counters, about
 # 80 cells, sit in a box at the column's top, under the clock pin. The west end holds the register
 # port and telemetry, about 800 cells.
 LINK_BAND_HEIGHT = 10.8
-PORT_BAND_HEIGHT = 32.4
+BOUNDARY_BAND_HEIGHT = 10.8
 CENTRE_WIDTH = 64.8
 GATE_BOX_HEIGHT = 5.4
 WEST_WIDTH = 43.2
@@ -62,3 +63,29 @@ MIN_CLK_ROUTING_LAYER = M4
 # Reports
 PATHS_FILE = build/flow_top/PATHS.txt
 EARLY_OUT = build/flow_top/early
+
+# Scan
+# Chains 0 to 3 run through the top's core_clk flops and then through chain k of each partition,
+# chain 4 through the reg_clk flops alone.
+SCAN_CHAINS = 5
+SCAN_SYNC_FIRST_STAGE = *_sync.stage1*
+
+# Clock tree
+# A root gate's route to its partition is a chain of placed trunk buffers about 100 um apart. The
+# routes are then evened out with delay buffers at their taps, and the top's own trunk is delayed
+# to the taps' registers, or the other way round.
+CTS_BUF_CELL = BUFx12_ASAP7_75t_R
+CTS_WIRE_LAYER = M5
+ROOT_GATE_CELL = ICGx5_ASAP7_75t_R
+TRUNK_BUF_CELL = BUFx16f_ASAP7_75t_R
+TRUNK_SPACING = 100
+
+# Timing repair
+CORNERS = SS FF
+SETUP_SLACK_MARGIN = 0
+HOLD_SLACK_MARGIN = 10
+TNS_END_PERCENT = 100
+
+# Fill and GDS
+FILL_CELLS = $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))
+GDS_ALLOW_EMPTY = fakeram.*

@@ -22,7 +22,7 @@ foreach name $names {
 }
 set strip_top [$core yMax]
 set link_band [dbu $::env(LINK_BAND_HEIGHT)]
-set port_band [dbu $::env(PORT_BAND_HEIGHT)]
+set boundary_band [dbu $::env(BOUNDARY_BAND_HEIGHT)]
 
 # Put a unit's registers into a region
 # Only named cells carry their unit's name after flat synthesis, so the regions hold registers and
@@ -95,8 +95,11 @@ fence centre [list $column_west $strip_bottom $column_east $gates_bottom] \
 fence gates [list $column_west $gates_bottom $column_east [expr {$strip_top - $link_band}]] \
   {^g_port\[\d\]\.u_gate_ctrl\.}
 
-# Link pin registers under each link's pins, the boundary registers of each partition above it
-# The boxes stop at the west end's box and at the centre column.
+# Link pin registers under each link's pins, the crossbar outputs and boundary registers above each partition
+# The boxes stop at the west end's box and at the centre column. A port's crossbar registers and
+# multiplexers fill the height between the link band and the boundary band, so that the broadcast
+# wires that end on them spread over the strip instead of crowding one row. The timestamp, register
+# bus and telemetry stages keep to the low band next to the partition's pins.
 set index 0
 foreach name $names {
   set box [[dict get $partitions $name] getBBox]
@@ -109,8 +112,11 @@ foreach name $names {
   if {$west < $column_west && $east > $column_west} {
     set east $column_west
   }
-  fence port$index [list $west $strip_bottom $east [expr {$strip_bottom + $port_band}]] \
-    "^(g_port\\\[$index\\\]\\.(u_xbar_out|u_ts_boundary)|u_(telem_out|rb_fanout|rb_merge)\\.g_boundary\\\[$index\\\])\\."
+  set boundary_top [expr {$strip_bottom + $boundary_band}]
+  fence crossbar$index [list $west $boundary_top $east [expr {$strip_top - $link_band}]] \
+    "^g_port\\\[$index\\\]\\.u_xbar_out\\."
+  fence port$index [list $west $strip_bottom $east $boundary_top] \
+    "^(g_port\\\[$index\\\]\\.u_ts_boundary|u_(telem_out|rb_fanout|rb_merge)\\.g_boundary\\\[$index\\\])\\."
   incr index
 }
 

@@ -1,0 +1,42 @@
+# Top timing repair on the routed database
+
+source $::env(FLOW_COMMON)/read_design.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+read_spef $::env(STAGE_SPEF)
+source $::env(FLOW_COMMON)/tree_sdc.tcl
+source flow/solent_pb/scan_enable.tcl
+
+proc report_corners {label} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        puts [format "eco: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $name \
+            [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] [worst_slack -min -scene $name]]
+    }
+}
+report_corners before
+
+# Repair only what misses on the extracted wires
+# Setup is repaired to zero and hold to a quarter of the margin that the
+# placed stages keep, so that few cells move.
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    global_route -start_incremental
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 0
+    }
+    repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 4.0}]
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    report_corners after
+    write_db $::env(STAGE_OUTPUT)
+    write_def [file rootname $::env(STAGE_OUTPUT)].def
+} else {
+    puts "eco: nothing to repair, the routed database passes on"
+    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    file copy -force [file rootname $::env(STAGE_INPUT)].def [file rootname $::env(STAGE_OUTPUT)].def
+    file mtime $::env(STAGE_OUTPUT) [clock seconds]
+}

@@ -1,0 +1,32 @@
+# Top timing repair behind the clock tree
+
+source $::env(FLOW_COMMON)/read_design.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+source $::env(FLOW_COMMON)/tree_sdc.tcl
+source flow/solent_pb/scan_enable.tcl
+
+# Repair slew and load, then setup, then hold at every corner loaded
+# Keep the long wires' repeaters strong
+# Sized down to BUFx2 for area, the broadcast's repeaters took 100 ps a stage on the routes' wires.
+# Hold repair may use the small buffers again.
+set_dont_use {BUFx2_* BUFx3_*}
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+unset_dont_use {BUFx2_* BUFx3_*}
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Report each corner
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "repair: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name \
+        [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] [worst_slack -min -scene $name]]
+}
+report_design_area
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
