@@ -14,3 +14,9 @@ include tools/flow.mk
 all: flow-pb_port
 
 .PHONY: all
+
+# Checks of every landing
+ci:
+	.ci/steps.sh
+
+.PHONY: ci
