@@ -438,6 +438,30 @@ The top's 18,000 cells leave out the repeaters on the broadcast, up to about
 13,000. They are counted at the first placement against the top's ceiling of
 36,000. The locked cell ceilings are twice each level's estimate.
 
+The first runs replaced these estimates (records r001 to r009 in the run
+table). At four classes the partition synthesizes to 30,647 cells with
+4,750 um2 of standard cells, scan flops included. The core is then
+(14,044 + 4,750) / 0.53 = 35,460 um2. The flow keeps the core 190.4 um wide,
+the macro row and its pin channels, rounds the height to 690 rows of 0.27 um
+(186.3 um), and adds a 2.16 um margin on each side for the pin and power ring,
+so the partition's outline is 194.7 x 190.6 um (37,118 um2). Placed and routed,
+it holds 36,564 standard cells at 55.2% utilization, because hold buffers,
+repair and the clock tree add about 2 points to the synthesized area.
+
+The die takes six partitions of 194.7 um and five channels of 11.8 um, which
+gives the 1,227 um row, plus margins to 1,248.0 um. Its height is the
+partition's 190.6 um, the strip of 150 um sized from the 2,529 wires of the
+busiest cut, and margins, which gives 349.1 um. The ratio is 3.57:1. The die
+is 435,706 um2, of which the partitions take 222,710 um2.
+
+The top synthesizes to 27,318 cells, and the routed top holds 124,588, of
+which about 37,000 are repeaters on the broadcast and about 36,500 are hold
+buffers (record r009). Both are far over the estimates above and the 36,000
+ceiling. The repeaters follow from the 2.2 million um of broadcast and link
+wire, which the repair buffers about every 100 um to meet the slew limit at
+SS. The hold buffers follow from the spread of clock arrival between the
+branches of the first clock structure. The count is an open item.
+
 Clock
 ~~~~~
 
