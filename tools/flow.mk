@@ -257,18 +257,25 @@ $(B)/$(DESIGN_NAME)_place.png: $(STAMPS)/picture.sig
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -20 $(LOGS)/picture.log; exit 1; }
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the routed netlist with the RTL
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real build folder with its inputs one below.
+# An x of the reference is taken as any value, as synthesis takes it. With
+# NUM_CLASSES below eight the 3-bit queue index reads the queue tables past
+# the last queue, where the reference holds x. CLASS_MAP and the enqueue
+# clamp every queue to NUM_CLASSES - 1, so those reads are never used.
 EQ_DIR = $(realpath $(BUILD))/$(LEVEL)/eqcheck
+EQ_SOURCE = 6_final
+EQ_THREADS ?= $(THREADS)
 comma := ,
 space := $(subst ,, )
-inputs_eqcheck = $(B)/4_cts.odb $(B)/1_synth.v
+inputs_eqcheck = $(FLOW_MK) $(B)/$(EQ_SOURCE).odb $(B)/1_synth.v
 $(B)/eqcheck/result.txt: $(STAMPS)/eqcheck.sig
-	@echo "flow: $(LEVEL) eqcheck"
+	@echo "flow: $(LEVEL) eqcheck of $(EQ_SOURCE)"
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(LOGS)
-	STAGE_INPUT=$(B)/4_cts.odb STAGE_OUTPUT=$(EQ_DIR)/in/net.v REMOVE_PORTS=scan_out* \
-		$(LAYPNR) -exit -no_splash flow/common/write_netlist.tcl > $(LOGS)/eqcheck_netlist.log 2>&1
+	STAGE_INPUT=$(B)/$(EQ_SOURCE).odb STAGE_OUTPUT=$(EQ_DIR)/in/net.v REMOVE_PORTS=scan_out* \
+		$(LAYPNR) -exit -no_splash flow/common/write_netlist.tcl > $(LOGS)/eqcheck_netlist.log 2>&1 \
+		|| { tail -20 $(LOGS)/eqcheck_netlist.log; exit 1; }
 	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES_SS),--lib $(lib)) \
 		--remove-port scan_out -f $(RTL_COPY)/files.f -o $(EQ_DIR)/in/ref.v > $(LOGS)/eqcheck_ref.log 2>&1 \
 		|| { tail -20 $(LOGS)/eqcheck_ref.log; exit 1; }
@@ -279,12 +286,15 @@ $(B)/eqcheck/result.txt: $(STAMPS)/eqcheck.sig
 		"verilog_design1_top: '$(DESIGN_NAME)'" \
 		"verilog_design2_top: '$(DESIGN_NAME)'" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIB_FILES_SS),'$(lib)')))]" \
-		"mode: replace" "golden_x: free" "coarse_cells: true" \
+		"mode: replace" "golden_x: dont_care" "coarse_cells: true" \
 		"clock: ['core_clk']" "constants: {scan_en: 0}" "hints: ['in/stages']" \
-		"budget_wall_s: 1800" > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > result.log 2>&1; echo "exit $$?" > result.txt
-	@tail -5 $(EQ_DIR)/result.log; cat $(EQ_DIR)/result.txt
-	@grep -q "exit 0" $(EQ_DIR)/result.txt
+		"threads: $(EQ_THREADS)" "budget_wall_s: 300" > $(EQ_DIR)/job.yaml
+	start=$$(date +%s); \
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > result.log 2>&1; echo "exit $$?" > status.txt; \
+	echo "flow: $(LEVEL) eqcheck took $$(( $$(date +%s) - start )) s"
+	@tail -5 $(EQ_DIR)/result.log; cat $(EQ_DIR)/status.txt
+	@grep -q "exit 0" $(EQ_DIR)/status.txt
+	cp $(EQ_DIR)/status.txt $@
 
 # Early sign-off on the placed DEF
 early: $(B)/3_3_place.odb
