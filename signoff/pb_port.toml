@@ -48,11 +48,17 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops become scan flops and the chains are stitched after the floorplan"
+reason = "the layout swaps every flop for a scan flop after the floorplan and stitches four chains after a first placement, so the synthesized netlist has no scan; scan_in is unread and scan_out tied low in the RTL, and scan_en low gives functional mode"
+
+# Clocks and reset
+# core_clk is the only clock. core_rst_n is synchronized in the top and
+# launched by a boundary register on this partition's clock tap, so the SDC
+# times it as a synchronous input and no crossing entry is needed.
 
 # Supply feed
 # The top drops each rail onto this partition through M7 straps 10.8 um
