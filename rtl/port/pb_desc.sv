@@ -24,6 +24,7 @@ module pb_desc #(
   input  logic                   write_discard,
 
   output logic [NUM_CLASSES-1:0] queue_ready,
+  output logic [NUM_CLASSES-1:0] queue_waiting,
   input  logic                   pick_valid,
   input  logic [2:0]             pick_queue,
 
@@ -173,6 +174,15 @@ module pb_desc #(
   always_comb begin
     for (int q = 0; q < NUM_CLASSES; q++) begin
       queue_ready[q] = (packets[q] != '0);
+    end
+  end
+
+  // A queue whose last packet was picked in the previous cycle still counts
+  // it until the read. Leave it out of the waiting set so that the turn
+  // passes in that cycle and the next pick slot is not lost.
+  always_comb begin
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      queue_waiting[q] = queue_ready[q] && !(pick_valid && pick_queue == 3'(q) && packets[q] == 10'd1);
     end
   end
 

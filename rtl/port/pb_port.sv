@@ -197,6 +197,7 @@ module pb_port #(
 
   // Descriptors and class queues
   logic [NUM_CLASSES-1:0] queue_ready;
+  logic [NUM_CLASSES-1:0] queue_waiting;
   logic                   pick_valid;
   logic [2:0]             pick_queue;
   logic                   desc_valid;
@@ -231,6 +232,7 @@ module pb_port #(
     .write_precedence  (desc_write_precedence),
     .write_discard     (desc_write_discard),
     .queue_ready       (queue_ready),
+    .queue_waiting     (queue_waiting),
     .pick_valid        (pick_valid),
     .pick_queue        (pick_queue),
     .read_valid        (desc_valid),
@@ -299,7 +301,7 @@ module pb_port #(
   ) u_sched (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
-    .queue_backlog   (queue_ready),
+    .queue_backlog   (queue_waiting),
     .queue_ready     (queue_ready),
     .queue_paused    (queue_paused),
     .quantum         (quantum),
