@@ -11,6 +11,7 @@ package pb_agents_pkg;
     pb_packet_queue queue [NUM_PORTS];
     int granted [NUM_PORTS];
     int announced [NUM_PORTS];
+    longint announced_at [NUM_PORTS];
     bit issued [NUM_PORTS];
     longint local_cycle;
 
@@ -57,6 +58,7 @@ package pb_agents_pkg;
         queue[p] = new();
         granted[p] = 0;
         announced[p] = 0;
+        announced_at[p] = 0;
         issued[p] = 0;
       end
       for (int s = 0; s < 8; s++) begin
@@ -199,16 +201,20 @@ package pb_agents_pkg;
         side[21:13] = 9'd1;
       end
 
-      // announce one cell_index per VOQ at most
+      // Announce one cell per VOQ at most. A start cell waits for its
+      // release, and the later cells of a packet with a cell gap are spaced
+      // by that many cycles.
       req = '0;
       req_eop = '0;
       if (enabled && (ready || !obey_ready)) begin
         for (int p = 0; p < NUM_PORTS; p++) begin
           if (announced[p] < MAX_ANNOUNCED && next_cell(p, packet, cell_index)) begin
-            if (cell_index != 0 || packet.release_cycle <= local_cycle) begin
+            if (cell_index == 0 ? packet.release_cycle <= local_cycle
+                                : local_cycle >= announced_at[p] + packet.cell_gap) begin
               req[p] = 1;
               req_eop[p] = (cell_index == packet.length - 1);
               issued[p] = 1;
+              announced_at[p] = local_cycle;
             end
           end
         end

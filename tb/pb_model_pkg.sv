@@ -24,6 +24,7 @@ package pb_model_pkg;
   localparam int HEADER_IPV6_VLAN = 4;
   localparam int HEADER_IPV4_QINQ = 5;
   localparam int HEADER_IPV4_VERSION6 = 6;
+  localparam int HEADER_IPV4_ODD_TAG = 7;
 
   // injected link faults
   localparam int FAULT_NONE = 0;
@@ -168,6 +169,7 @@ package pb_model_pkg;
     int fault_cell;
     int fault_kind;
     longint release_cycle;
+    int cell_gap;
     logic [255:0] cells [];
     logic [255:0] marked_head;
 
@@ -191,12 +193,13 @@ package pb_model_pkg;
       this.fault_cell = -1;
       this.fault_kind = FAULT_NONE;
       this.release_cycle = 0;
+      this.cell_gap = 0;
       build();
     endfunction
 
     function int ip_offset();
       case (header)
-        HEADER_IPV4_VLAN, HEADER_IPV6_VLAN: return 18;
+        HEADER_IPV4_VLAN, HEADER_IPV6_VLAN, HEADER_IPV4_ODD_TAG: return 18;
         HEADER_IPV4_QINQ: return 22;
         default: return 14;
       endcase
@@ -204,7 +207,7 @@ package pb_model_pkg;
 
     function bit is_ipv4();
       return header == HEADER_IPV4 || header == HEADER_IPV4_VLAN || header == HEADER_IPV4_QINQ ||
-             header == HEADER_IPV4_VERSION6;
+             header == HEADER_IPV4_VERSION6 || header == HEADER_IPV4_ODD_TAG;
     endfunction
 
     function bit ecn_capable();
@@ -260,9 +263,11 @@ package pb_model_pkg;
         bytes[10] = 8'h00;
         bytes[11] = 8'h01;
         offset = 12;
+        // A tag type of 0x8110 differs from 0x8100 in one bit only, and the
+        // IPv4 header behind it must not be taken as ECN-capable.
         while (offset < ip_offset() - 2) begin
           bytes[offset] = 8'h81;
-          bytes[offset + 1] = 8'h00;
+          bytes[offset + 1] = (header == HEADER_IPV4_ODD_TAG) ? 8'h10 : 8'h00;
           bytes[offset + 2] = {3'(traffic_class), 5'h0};
           bytes[offset + 3] = 8'(id);
           offset += 4;

@@ -581,7 +581,7 @@ module solent_pb_tb;
     #(0.1);
     $display("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
     if (test_name == "registers") begin
-      limit_cycles = 40000;
+      limit_cycles = 80000;
     end
     start_up();
     case (test_name)
@@ -605,6 +605,42 @@ module solent_pb_tb;
 
   // Runs
 
+  // Bring every VOQ up to 64 cells at the fabric. Mixed lengths run from
+  // 2 to 24 cells.
+  int workload_packets = 0;
+
+  function automatic void top_up(bit mixed);
+    int length;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        while (links[i].backlog(p) < 64) begin
+          length = mixed ? 2 + (workload_packets * 7 + i * 5 + p * 3) % 23 : 2;
+          void'(send(i, p, (i + p + workload_packets) % NUM_PRIORITIES, length));
+          workload_packets++;
+        end
+      end
+    end
+  endfunction
+
+  // Keep every VOQ backlogged for a number of cycles, and flag one that ran
+  // dry meanwhile
+  task automatic keep_backlogged(int count, bit mixed, string phase);
+    int dry;
+    dry = 0;
+    for (int t = 0; t < count; t += 16) begin
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (links[i].backlog(p) == 0) begin
+            dry++;
+          end
+        end
+      end
+      top_up(mixed);
+      cycles(count - t < 16 ? count - t : 16);
+    end
+    check_equal($sformatf("VOQs found without cells in the %s window", phase), dry, 0);
+  endtask
+
   task automatic test_workload();
     int lowest;
     int lowest_mixed;
@@ -612,18 +648,12 @@ module solent_pb_tb;
 
     // 2-cell packets on every VOQ
     $display("workload: 2-cell packets on all 36 VOQs");
-    for (int n = 0; n < 125; n++) begin
-      for (int i = 0; i < NUM_LINKS; i++) begin
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          void'(send(i, p, (i + p + n) % NUM_PRIORITIES, 2));
-        end
-      end
-    end
-    cycles(300);
+    top_up(0);
+    keep_backlogged(300, 0, "2-cell start");
     for (int p = 0; p < NUM_PORTS; p++) begin
       window[p] = macs[p].cells;
     end
-    cycles(1000);
+    keep_backlogged(1000, 0, "2-cell");
     lowest = 1000;
     for (int p = 0; p < NUM_PORTS; p++) begin
       window[p] = macs[p].cells - window[p];
@@ -631,45 +661,28 @@ module solent_pb_tb;
       if (window[p] < lowest) begin
         lowest = int'(window[p]);
       end
-      check_range($sformatf("cells for port %0d still at the fabric", p),
-                  links[0].backlog(p) + links[1].backlog(p) + links[2].backlog(p) + links[3].backlog(p) +
-                  links[4].backlog(p) + links[5].backlog(p), 1, 1 << 20);
     end
     $display("FIGURE egress_cells_per_kcycle %0d", lowest);
-    check_range("lowest egress cells per 1000 cycles, 2-cell packets", lowest, 990, 1000);
+    check_range("lowest egress cells per 1000 cycles, 2-cell packets", lowest, 1000, 1000);
 
-    // mixed lengths once the short packets are all granted
-    while (!(links[0].idle() && links[1].idle() && links[2].idle() && links[3].idle() && links[4].idle() &&
-             links[5].idle()) && cycle < limit_cycles) begin
-      cycles(10);
-    end
+    // mixed lengths straight after
     $display("workload: mixed lengths on all 36 VOQs");
-    for (int n = 0; n < 12; n++) begin
-      for (int i = 0; i < NUM_LINKS; i++) begin
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          void'(send(i, p, stimulus.range(0, NUM_PRIORITIES - 1), stimulus.range(2, 24)));
-        end
-      end
-    end
-    cycles(150);
+    keep_backlogged(300, 1, "mixed start");
     for (int p = 0; p < NUM_PORTS; p++) begin
       window[p] = macs[p].cells;
     end
-    cycles(500);
+    keep_backlogged(1000, 1, "mixed");
     lowest_mixed = 1000;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      window[p] = 2 * (macs[p].cells - window[p]);
-      $display("workload: port %0d sent %0d cells per 1000 cycles of mixed lengths", p, window[p]);
+      window[p] = macs[p].cells - window[p];
+      $display("workload: port %0d sent %0d cells in 1000 cycles of mixed lengths", p, window[p]);
       if (window[p] < lowest_mixed) begin
         lowest_mixed = int'(window[p]);
       end
-      check_range($sformatf("cells for port %0d still at the fabric", p),
-                  links[0].backlog(p) + links[1].backlog(p) + links[2].backlog(p) + links[3].backlog(p) +
-                  links[4].backlog(p) + links[5].backlog(p), 1, 1 << 20);
     end
     $display("FIGURE egress_cells_per_kcycle_mixed %0d", lowest_mixed);
 
-    drain(6000);
+    drain(8000);
     check_all_ports(1);
   endtask
 
@@ -713,6 +726,33 @@ module solent_pb_tb;
     check_port_counts(4, 0);
     links[3].obey_ready = 1;
     links[4].obey_ready = 1;
+
+    // Two requests at a time, in each phase of the rotating priority: one
+    // link to two neighbouring ports, then two neighbouring links to one
+    // port. Slots 7 cycles apart in rounds of 37 move every pair through all
+    // six phases, so each step of the sweep meets a pair alone.
+    $display("voq_tokens: request pairs in every priority phase");
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < NUM_LINKS * NUM_PORTS; k++) begin
+        void'(send(k / NUM_PORTS, k % NUM_PORTS, k % NUM_PRIORITIES, 2, -1, -1, 0,
+                   cycle + 7 * (37 * round + k)));
+        void'(send(k / NUM_PORTS, (k + 1) % NUM_PORTS, k % NUM_PRIORITIES, 2, -1, -1, 0,
+                   cycle + 7 * (37 * round + k)));
+      end
+    end
+    drain(3000);
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < NUM_LINKS * NUM_PORTS; k++) begin
+        void'(send(k / NUM_PORTS, k % NUM_PORTS, k % NUM_PRIORITIES, 2, -1, -1, 0,
+                   cycle + 7 * (37 * round + k)));
+        void'(send((k / NUM_PORTS + 1) % NUM_LINKS, k % NUM_PORTS, k % NUM_PRIORITIES, 2, -1, -1, 0,
+                   cycle + 7 * (37 * round + k)));
+      end
+    end
+    drain(3000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_port_counts(p, 0);
+    end
   endtask
 
   function automatic void faulty(int link, int port, int traffic_class, int length, int cell_index, int kind);
@@ -723,6 +763,8 @@ module solent_pb_tb;
   endfunction
 
   task automatic test_framing();
+    logic [31:0] data;
+
     $display("framing: corrupted, withheld and stray cells among good packets");
     links[2].ungranted_pending = 3;
     links[4].ungranted_pending = 2;
@@ -754,6 +796,32 @@ module solent_pb_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       check_port_counts(p, 1);
       expect_port("FREE_DESC", p, 'h038, 512 - NUM_CLASSES);
+    end
+
+    // Hold 400 packets on paused port 4, so that the descriptor search
+    // reaches its upper half. Near the end the bank term of admission is
+    // undetermined, so a refusal is accepted there.
+    $display("framing: 400 packets held on port 4");
+    macs[4].pause = 8'hFF;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      ports[4].may_drop[q] = 1;
+    end
+    for (int n = 0; n < 400; n++) begin
+      void'(send(n % NUM_LINKS, 4, n % NUM_CLASSES, 2));
+    end
+    while (!(links[0].idle() && links[1].idle() && links[2].idle() && links[3].idle() && links[4].idle() &&
+             links[5].idle()) && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(40);
+    port_read(4, 'h038, data);
+    $display("framing: port 4 holds %0d packets", 512 - NUM_CLASSES - int'(data));
+    macs[4].pause = '0;
+    drain(3000);
+    check_port_counts(4, 1);
+    expect_port("FREE_DESC", 4, 'h038, 512 - NUM_CLASSES);
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      ports[4].may_drop[q] = 0;
     end
   endtask
 
@@ -814,6 +882,25 @@ module solent_pb_tb;
     expect_port("LINK_FATAL", 1, 'h028, 1);
     expect_port("ORPHANED", 1, 'h02C, ports[1].orphaned);
     check_port_counts(1, 1);
+
+    // double-bit errors while the MAC throttles, so that an error can meet
+    // a stalled read
+    $display("link_errors: double-bit errors on port 0 with mac_ready at random");
+    ports[0].may_abort = 1;
+    macs[0].ready_mode = pb_mac_port::READY_RANDOM;
+    macs[0].ready_percent = 50;
+    for (int n = 0; n < 3; n++) begin
+      void'(send(4, 0, 5, 60, HEADER_NONE, 0));
+      wait_granted(4, 0, 10 + 7 * n);
+      port_write(0, 'h020, 32'h2);
+      drain(2000);
+    end
+    macs[0].ready_mode = pb_mac_port::READY_ALWAYS;
+    check_equal("aborted frames on port 0", ports[0].aborted, 3);
+    expect_port("LINK_FATAL", 0, 'h028, 3);
+    expect_port("ORPHANED", 0, 'h02C, ports[0].orphaned);
+    check_port_counts(0, 1);
+    ports[0].may_abort = 0;
     ports[1].may_abort = 0;
     ports[3].may_abort = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1026,7 +1113,18 @@ module solent_pb_tb;
     check_port_counts(1, 1);
   endtask
 
+  function automatic bit links_idle();
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      if (!links[i].idle()) return 0;
+    end
+    return 1;
+  endfunction
+
   task automatic test_admission();
+    int waited;
+    longint credit_start [NUM_PORTS][NUM_CLASSES];
+    int credit_cells [NUM_PORTS][NUM_CLASSES];
+    longint total;
     int depth;
     int admitted;
     int outcome;
@@ -1036,6 +1134,72 @@ module solent_pb_tb;
     longint granted;
     longint queue_start [2];
     logic [31:0] data;
+
+    // A queue found empty loses its credit. Every queue of every port is
+    // left with 38 cells of credit and runs empty. With quanta of 1 the four
+    // queues must then share the first 40 cells about evenly.
+    $display("admission: credit of emptied queues on every port");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_CLASSES; q++) begin
+        port_write(p, 'h100 + 'h40 * q, 40);
+        void'(send((p + q) % NUM_LINKS, p, q, 2));
+      end
+    end
+    drain(500);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      macs[p].pause = 8'hFF;
+      for (int q = 0; q < NUM_CLASSES; q++) begin
+        port_write(p, 'h100 + 'h40 * q, 1);
+        for (int n = 0; n < 10; n++) begin
+          void'(send((p + q + n) % NUM_LINKS, p, q, 2));
+        end
+      end
+    end
+    waited = 0;
+    while (!links_idle() && waited < 800) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(40);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_CLASSES; q++) begin
+        credit_start[p][q] = macs[p].queue_cells[q];
+        credit_cells[p][q] = -1;
+      end
+      macs[p].pause = '0;
+    end
+    waited = 0;
+    while (waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        total = 0;
+        for (int q = 0; q < NUM_CLASSES; q++) begin
+          total += macs[p].queue_cells[q] - credit_start[p][q];
+        end
+        if (total >= 40 && credit_cells[p][0] < 0) begin
+          for (int q = 0; q < NUM_CLASSES; q++) begin
+            credit_cells[p][q] = int'(macs[p].queue_cells[q] - credit_start[p][q]);
+          end
+        end
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      $display("admission: port %0d sent %0d, %0d, %0d and %0d cells of queues 0 to 3 among the first 40", p,
+               credit_cells[p][0], credit_cells[p][1], credit_cells[p][2], credit_cells[p][3]);
+      for (int q = 0; q < NUM_CLASSES; q++) begin
+        check_range($sformatf("port %0d queue %0d cells among the first 40 after the pause", p, q),
+                    credit_cells[p][q], 4, 16);
+      end
+    end
+    drain(1000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_CLASSES; q++) begin
+        port_write(p, 'h100 + 'h40 * q, 8);
+        expect_port($sformatf("WATERMARK%0d", q), p, 'h118 + 'h40 * q, 20);
+      end
+      check_port_counts(p, 1);
+    end
 
     // limits, set before any traffic
     port_write(2, 'h110 + 'h40 * 2, (20 << 16) | 4);
@@ -1227,12 +1391,13 @@ module solent_pb_tb;
   endtask
 
   function automatic int marking_header(int n);
-    case (n % 10)
+    case (n % 11)
       0, 1, 2: return HEADER_IPV4;
       3, 4, 5: return HEADER_IPV4_VLAN;
       6: return HEADER_IPV6;
       7: return HEADER_IPV4_QINQ;
       8: return HEADER_IPV4_VERSION6;
+      9: return HEADER_IPV4_ODD_TAG;
       default: return HEADER_NONE;
     endcase
   endfunction
@@ -1243,7 +1408,7 @@ module solent_pb_tb;
     int capable;
     pb_packet packet;
 
-    $display("marking: thresholds set on ports 0 to 3");
+    $display("marking: thresholds set on every port");
     // port 0, queue 1: about one in four marked at the sojourn the pause gives
     port_write(0, 'h144, 0);
     port_write(0, 'h148, 32'hFF_FFFF);
@@ -1260,8 +1425,15 @@ module solent_pb_tb;
     // port 3, queue 1: marking from a sojourn of 8 up
     port_write(3, 'h144, 8);
     port_write(3, 'h14C, 32'hFFFF_FFFF);
+    // ports 4 and 5, queues 0 and 3: as port 0, so that their own LFSRs decide
+    port_write(4, 'h104, 0);
+    port_write(4, 'h108, 32'hFF_FFFF);
+    port_write(4, 'h10C, 32'd26_843_545);
+    port_write(5, 'h1C4, 0);
+    port_write(5, 'h1C8, 32'hFF_FFFF);
+    port_write(5, 'h1CC, 32'd26_843_545);
 
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
       macs[p].pause = 8'hFF;
     end
     for (int n = 0; n < 160; n++) begin
@@ -1274,6 +1446,8 @@ module solent_pb_tb;
       capable += packet.ecn_capable();
       void'(send(5, 2, 0, 2, marking_header(n), 1 + n % 2));
       void'(send(4, 3, 1, 2, n % 3 ? HEADER_IPV4 : HEADER_IPV4_VLAN, 2 - n % 2, 0, cycle + 6 * n));
+      void'(send(3, 4, 0, 2, n % 2 ? HEADER_IPV4 : HEADER_IPV4_VLAN, 1 + n % 2));
+      void'(send(1, 5, 3, 2, n % 2 ? HEADER_IPV4_VLAN : HEADER_IPV4, 2 - n % 2));
     end
     cycles(200);
     macs[2].pause = '0;
@@ -1283,6 +1457,8 @@ module solent_pb_tb;
     macs[1].pause = '0;
     cycles(340);
     macs[0].pause = '0;
+    macs[4].pause = '0;
+    macs[5].pause = '0;
     drain(3000);
 
     expected = ports[0].mark_chances;
@@ -1291,19 +1467,28 @@ module solent_pb_tb;
              ports[0].mark_trials, expected);
     check_range("packets between the thresholds on port 0", ports[0].mark_trials, 100, 160);
     check_range("marks on port 0", ports[0].mark_hits, longint'(expected - spread), longint'(expected + spread));
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
       $display("marking: port %0d, %0d decisions checked exactly", p, ports[p].mark_exact);
     end
     check_equal("ECN-capable packets marked on port 1", ports[1].marked[2] + ports[1].marked[3], capable);
     check_range("packets marked on port 3", ports[3].marked[1], 1, 39);
-    expect_port("MARKED1", 0, 'h15C, ports[0].marked[1]);
-    expect_port("MARKED2", 1, 'h19C, ports[1].marked[2]);
-    expect_port("MARKED3", 1, 'h1DC, ports[1].marked[3]);
-    expect_port("MARKED0", 2, 'h11C, 0);
-    expect_port("MARKED1", 3, 'h15C, ports[3].marked[1]);
-    check_histogram(0);
-    check_histogram(1);
-    for (int p = 0; p < 4; p++) begin
+    check_equal("packets marked on port 2", ports[2].marked[0], 0);
+    check_range("packets marked on port 4", ports[4].marked[0], 1, 39);
+    check_range("packets marked on port 5", ports[5].marked[3], 1, 39);
+
+    // Every marked counter, last class first, after a read of another
+    // register, so that a read clears only its own counter
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_port("PORT_CTRL", p, 'h000, p == 2 ? 0 : 1);
+      for (int q = NUM_CLASSES - 1; q >= 0; q--) begin
+        expect_port($sformatf("MARKED%0d", q), p, 'h11C + 'h40 * q, ports[p].marked[q]);
+      end
+    end
+    expect_port("MARKED3 of port 5 read again", 5, 'h1DC, 0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_histogram(p);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
       check_port_counts(p, 0);
     end
   endtask
@@ -1316,7 +1501,6 @@ module solent_pb_tb;
     logic [31:0] pattern;
     bit known;
     int offsets [$];
-    int count;
     longint total;
     realtime first_time;
     logic [31:0] first_time_value;
@@ -1360,20 +1544,8 @@ module solent_pb_tb;
       end
     end
 
-    // read and write: every RW field, spread over the ports
-    $display("registers: read and write");
-    count = 0;
-    foreach (offsets[i]) begin
-      pb_register_map::lookup(1, offsets[i], kind, reset, mask, known);
-      if (kind == REG_RW) begin
-        pattern = (count % 2) ? 32'hFFFF_FFFF : mix(32'(offsets[i]));
-        port_write(count % 4, offsets[i], pattern);
-        expect_port($sformatf("offset 0x%03h written with %h", offsets[i], pattern), count % 4, offsets[i],
-                    longint'(pattern & mask));
-        port_write(count % 4, offsets[i], reset);
-        count++;
-      end
-    end
+    // writes to read-only registers
+    $display("registers: writes to read-only registers");
     foreach (offsets[i]) begin
       pb_register_map::lookup(1, offsets[i], kind, reset, mask, known);
       if (kind == REG_RO || kind == REG_RC) begin
@@ -1460,10 +1632,33 @@ module solent_pb_tb;
     check_equal("EGRESS_PKTS of port 5 summed over reads", total, ports[5].started);
     ports[5].started = 0;
 
-    // time counter
+    // Write every RW field of every port, each port with its own pattern
+    // and port 5 with all ones, then read them back
+    $display("registers: read and write of every RW field of every port");
+    foreach (offsets[i]) begin
+      pb_register_map::lookup(1, offsets[i], kind, reset, mask, known);
+      if (kind == REG_RW) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          pattern = (p == 5) ? 32'hFFFF_FFFF : mix(32'(offsets[i] + 'h1000 * p));
+          port_write(p, offsets[i], pattern);
+        end
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          pattern = (p == 5) ? 32'hFFFF_FFFF : mix(32'(offsets[i] + 'h1000 * p));
+          expect_port($sformatf("offset 0x%03h written with %h", offsets[i], pattern), p, offsets[i],
+                      longint'(pattern & mask));
+        end
+      end
+    end
+
+    // Time an interval across the carry into the counter's upper half,
+    // which comes 65,536 cycles after the core reset
+    $display("registers: TIME across 65,536 ns");
+    while (cycle < 65000) begin
+      cycles(100);
+    end
     first_time = $realtime;
     top_read('h010, first_time_value);
-    cycles(300);
+    cycles(1000);
     top_read('h010, data);
     check_range("TIME advance over a known interval", longint'(data - first_time_value),
                 longint'(($realtime - first_time) / period_ns) - 60, longint'(($realtime - first_time) / period_ns) + 60);
@@ -1471,6 +1666,7 @@ module solent_pb_tb;
   endtask
 
   task automatic test_random();
+    pb_packet packet;
     int link;
     int port;
     int length;
@@ -1485,7 +1681,7 @@ module solent_pb_tb;
     end
     map = 0;
     for (int c = 0; c < NUM_PRIORITIES; c++) begin
-      map[3 * c +: 3] = 3'(stimulus.range(0, 3));
+      map[3 * c +: 3] = 3'(stimulus.range(0, 7));
     end
     port_write(4, 'h004, map);
     macs[2].ready_mode = pb_mac_port::READY_RANDOM;
@@ -1499,8 +1695,11 @@ module solent_pb_tb;
       port = stimulus.range(0, NUM_PORTS - 1);
       roll = stimulus.range(0, 99);
       length = roll < 80 ? stimulus.range(2, 8) : (roll < 95 ? stimulus.range(9, 40) : stimulus.range(41, 160));
-      void'(send(link, port, stimulus.range(0, NUM_PRIORITIES - 1), length, -1, -1, stimulus.range(0, 3),
-                 cycle + stimulus.range(0, 2000)));
+      packet = send(link, port, stimulus.range(0, NUM_PRIORITIES - 1), length, -1, -1, stimulus.range(0, 3),
+                    cycle + stimulus.range(0, 2000));
+      if (stimulus.chance(25)) begin
+        packet.cell_gap = stimulus.range(1, 4);
+      end
     end
     for (int t = 0; t < 30; t++) begin
       cycles(60);
