@@ -171,8 +171,11 @@ on the other cells. The bytes field is 31 on every cell but the last, which
 carries the value of the packet's last cell at enqueue. Data bytes past the
 byte count of a last cell are sent as they arrived. Apart from the CE rewrite,
 every data byte leaves as it arrived. The minimum packet is two cells (64
-bytes). A one-cell packet is outside the protocol: the partition refuses it
-at admission and counts it in ``DROPPED{q}``.
+bytes). A one-cell packet is outside the protocol: the partition refuses a
+start cell that is also an end cell at admission and counts it in
+``DROPPED{q}``. A start cell whose length field gives one cell but which is
+not an end cell is admitted, and its packet is discarded because its length
+disagrees with its end of packet.
 
 Fabric links
 ------------
