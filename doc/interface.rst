@@ -221,11 +221,31 @@ The lock ends with the grant of the end cell. From the next cycle, link i and
 port p may each be granted to any VOQ, so a new packet can follow without a
 gap. A packet's grants need not be consecutive when its cells are announced
 late. Cells of a VOQ are granted in the order announced. Allocation among
-competing VOQs is rotating and maximal, and its order is not specified.
+competing VOQs is rotating and maximal. Its order is not specified beyond the
+bound below.
 
 The fabric must put the granted cell on link i exactly ``FAB_LATENCY`` cycles
 after the grant: a grant sampled at edge k is answered by ``fab{i}_valid``
 high at edge k + ``FAB_LATENCY``, with the cell's data and sideband.
+
+Fairness
+~~~~~~~~
+
+The allocator's priority rotates by one step at every edge that carries a
+start-of-packet grant on any link, and stays put at other edges. Six steps
+bring every VOQ to the front once, which gives the following bound.
+
+A VOQ (i, p) is free at edge k when, by the grants sampled up to edge k-1,
+link i is not locked to another port and port p is not locked to another link.
+It holds a cell at edge k when its requests counted up to edge k-4 exceed its
+grants sampled up to edge k-1, because a request counted at edge k can be
+granted at edge k+4 at the earliest. A VOQ that holds a cell and is free at
+six consecutive edges with a start-of-packet grant is granted at one of them.
+
+Note that the bound does not cover a VOQ whose link and port are taken in turn
+by other packets. The match is maximal, so a free link is always granted to
+some waiting VOQ of a free port, and a VOQ that needs both can wait for as
+long as the locks of its link and its port keep alternating.
 
 Ready and re-announcement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -658,7 +678,8 @@ follows.
    * - ``mac{p}_ready`` low during the abort cell on core reset
      - the abort cell is sent and counts toward ``MAC_SKID``
    * - two grants of one cycle to different ports
-     - independent. The order among competing VOQs is free
+     - independent. The order among competing VOQs is free within the bound
+       in Fairness
 
 Port timing
 -----------

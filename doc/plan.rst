@@ -61,7 +61,10 @@ units of each link and port above its partition.
        wavefront allocator with rotating priority, packet locks and the grant
        record. Requests take one cycle to the centre, allocation one, and the
        grants one back to the pin registers. The record is delayed to match
-       ``FAB_LATENCY`` and the crossbar.
+       ``FAB_LATENCY`` and the crossbar. The priority diagonal moves only in
+       cycles that start a packet, because with 2-cell packets new matches
+       form every second cycle, and a diagonal that moved every cycle led
+       with only three of its six positions and starved 18 VOQs.
    * - ``xbar``
      - Each link register drives the strip to a register near the centre, so
        that no cycle covers more than about 560 um. From there a 6:1

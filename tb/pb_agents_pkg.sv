@@ -410,4 +410,143 @@ package pb_agents_pkg;
     endfunction
   endclass
 
+  // Locks and start-of-packet grants rebuilt from the link pins, and the
+  // bound on how often the rotating priority passes a free VOQ over
+  class pb_allocation_monitor;
+    localparam int PASS_LIMIT = 6;
+    localparam int GRANT_DELAY = 4;
+
+    bit ready_before [NUM_LINKS];
+    int waiting [NUM_LINKS][NUM_PORTS];
+    bit recent [GRANT_DELAY-1][NUM_LINKS][NUM_PORTS];
+    logic [15:0] eop_bits [NUM_LINKS][NUM_PORTS];
+    int link_lock [NUM_LINKS];
+    int port_lock [NUM_PORTS];
+    int passed [NUM_LINKS][NUM_PORTS];
+
+    longint start_edges;
+    longint grants;
+    int longest;
+
+    function new();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_lock[p] = -1;
+      end
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        forget(i);
+      end
+      start_edges = 0;
+      grants = 0;
+      longest = 0;
+    endfunction
+
+    // A link whose ready is low has no counted cells and no lock
+    function void forget(int link);
+      ready_before[link] = 0;
+      link_lock[link] = -1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        waiting[link][p] = 0;
+        passed[link][p] = 0;
+        eop_bits[link][p] = '0;
+        for (int d = 0; d < GRANT_DELAY - 1; d++) begin
+          recent[d][link][p] = 0;
+        end
+        if (port_lock[p] == link) begin
+          port_lock[p] = -1;
+        end
+      end
+    endfunction
+
+    function void step(logic ready [NUM_LINKS], logic [5:0] gnt [NUM_LINKS], logic [5:0] req [NUM_LINKS],
+                       logic [5:0] req_eop [NUM_LINKS]);
+      bit open [NUM_LINKS][NUM_PORTS];
+      bit start_edge;
+      int held;
+      bit last_cell;
+
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (ready[i] !== 1'b1) begin
+          forget(i);
+        end
+      end
+
+      // Find the VOQs that hold a cell the allocator can see and are free of
+      // other locks, and whether this edge starts a packet
+      start_edge = 0;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          held = waiting[i][p];
+          for (int d = 0; d < GRANT_DELAY - 1; d++) begin
+            held -= int'(recent[d][i][p]);
+          end
+          open[i][p] = held > 0 && (link_lock[i] < 0 || link_lock[i] == p) && (port_lock[p] < 0 || port_lock[p] == i);
+          if (gnt[i][p] === 1'b1 && link_lock[i] < 0) begin
+            start_edge = 1;
+          end
+        end
+      end
+
+      // count the start edges that pass each open VOQ over
+      if (start_edge) begin
+        start_edges++;
+      end
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (gnt[i][p] === 1'b1) begin
+            passed[i][p] = 0;
+          end else if (start_edge && open[i][p]) begin
+            passed[i][p]++;
+            if (passed[i][p] > longest) begin
+              longest = passed[i][p];
+            end
+            if (passed[i][p] == PASS_LIMIT) begin
+              report_error($sformatf("VOQ %0d,%0d passed over at %0d start edges in a row while free of other locks",
+                                     i, p, PASS_LIMIT));
+            end
+          end else if (start_edge) begin
+            passed[i][p] = 0;
+          end
+        end
+      end
+
+      // take the grants and move the locks
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (ready[i] === 1'b1 && gnt[i][p] === 1'b1 && waiting[i][p] > 0) begin
+            grants++;
+            waiting[i][p]--;
+            last_cell = eop_bits[i][p][0];
+            eop_bits[i][p] = eop_bits[i][p] >> 1;
+            if (last_cell) begin
+              link_lock[i] = -1;
+              if (port_lock[p] == i) begin
+                port_lock[p] = -1;
+              end
+            end else begin
+              link_lock[i] = p;
+              port_lock[p] = i;
+            end
+          end
+        end
+      end
+
+      // Count this edge's requests, which the allocator sees GRANT_DELAY
+      // edges later at the pins
+      for (int d = GRANT_DELAY - 2; d > 0; d--) begin
+        recent[d] = recent[d-1];
+      end
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          recent[0][i][p] = 0;
+          if (ready[i] === 1'b1 && ready_before[i] && req[i][p] === 1'b1) begin
+            eop_bits[i][p][waiting[i][p]] = req_eop[i][p] === 1'b1;
+            waiting[i][p]++;
+            recent[0][i][p] = 1;
+          end
+        end
+        ready_before[i] = ready[i] === 1'b1;
+      end
+    endfunction
+  endclass
+
 endpackage

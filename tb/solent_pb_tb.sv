@@ -605,6 +605,24 @@ module solent_pb_tb;
 
   // Runs
 
+  // Check the allocation bound at every edge for the rest of the run
+  pb_allocation_monitor allocation;
+
+  task automatic watch_allocation();
+    allocation = new();
+    fork
+      forever begin
+        @(posedge core_clk);
+        allocation.step(fab_ready, fab_gnt, fab_req, fab_req_eop);
+      end
+    join_none
+  endtask
+
+  function automatic void report_allocation(string run);
+    $display("%s: %0d grants, %0d start edges, at most %0d passes of a free VOQ in a row (limit %0d)", run,
+             allocation.grants, allocation.start_edges, allocation.longest, allocation.PASS_LIMIT - 1);
+  endfunction
+
   // Bring every VOQ up to 64 cells at the fabric. Mixed lengths run from
   // 2 to 24 cells.
   int workload_packets = 0;
@@ -647,6 +665,7 @@ module solent_pb_tb;
     longint window [NUM_PORTS];
 
     // 2-cell packets on every VOQ
+    watch_allocation();
     $display("workload: 2-cell packets on all 36 VOQs");
     top_up(0);
     keep_backlogged(300, 0, "2-cell start");
@@ -664,6 +683,7 @@ module solent_pb_tb;
     end
     $display("FIGURE egress_cells_per_kcycle %0d", lowest);
     check_range("lowest egress cells per 1000 cycles, 2-cell packets", lowest, 1000, 1000);
+    report_allocation("workload");
 
     // mixed lengths straight after
     $display("workload: mixed lengths on all 36 VOQs");
@@ -684,10 +704,12 @@ module solent_pb_tb;
 
     drain(8000);
     check_all_ports(1);
+    report_allocation("workload");
   endtask
 
   task automatic test_voq_tokens();
     // one VOQ with back-to-back 2- and 3-cell packets, its link also serving port 1
+    watch_allocation();
     $display("voq_tokens: back-to-back packets on VOQ 0,0 and 0,1");
     for (int n = 0; n < 30; n++) begin
       void'(send(0, 0, n % NUM_PRIORITIES, 2 + n % 2));
@@ -753,6 +775,7 @@ module solent_pb_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       check_port_counts(p, 0);
     end
+    report_allocation("voq_tokens");
   endtask
 
   function automatic void faulty(int link, int port, int traffic_class, int length, int cell_index, int kind);

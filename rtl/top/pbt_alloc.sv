@@ -32,6 +32,7 @@ module pbt_alloc #(
   logic [5:0]  link_locked;
   logic [5:0]  port_locked;
   logic [5:0]  first_diagonal;
+  logic        new_match;
   logic [4:0]  ready_count;
 
   // requests arrive at the centre
@@ -60,6 +61,12 @@ module pbt_alloc #(
 
   // match free links and ports
   assign eligible = available & lock_ok;
+
+  // Rotate the first diagonal only in cycles that start a packet, because
+  // with 2-cell packets a rotation every cycle never brought half of the
+  // diagonals to the front. An eligible VOQ outside a lock always ends in a
+  // start grant in a maximal match, so the wavefront's output is not needed.
+  assign new_match = |(eligible & ~lock);
 
   pbt_wavefront u_wavefront (
     .request        (eligible),
@@ -95,10 +102,16 @@ module pbt_alloc #(
     if (reset) begin
       lock <= '0;
       lock_ok <= '1;
-      first_diagonal <= 6'b000001;
     end else begin
       lock <= next_lock;
       lock_ok <= next_lock_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_diagonal <= 6'b000001;
+    end else if (new_match) begin
       first_diagonal <= {first_diagonal[4:0], first_diagonal[5]};
     end
   end
