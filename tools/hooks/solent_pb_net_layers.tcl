@@ -28,3 +28,15 @@ if {[llength $broadcast] == 0 || [llength $links] == 0} {
 set_net_routing -layers M4-M7 [get_nets $broadcast]
 set_net_routing -layers M4-M7 [get_nets $links]
 puts "net_layers: [llength $broadcast] broadcast nets and [llength $links] link nets on M4-M7"
+
+# Keep the clock spine on the upper layers, once the tree has built it
+set spine {}
+foreach net [$block getNets] {
+  if {[string match clock_spine_* [$net getName]]} {
+    lappend spine [$net getName]
+  }
+}
+if {[llength $spine]} {
+  set_net_routing -layers $::env(SPINE_LAYERS) [get_nets $spine]
+  puts "net_layers: [llength $spine] clock spine nets on $::env(SPINE_LAYERS)"
+}
