@@ -1,10 +1,10 @@
 # Solent-PB top, functional mode
 
 # Clocks, in ps
-# core_clk enters at the centre of the north edge. Six root gates beside the entry drive balanced
-# routes to the partitions' clock pins. The top's boundary registers for a partition hang on a tap of
-# its gated route just before the pin, so they share that route with the partition's flops, and the
-# rest of the top hangs on the ungated trunk.
+# core_clk enters at the centre of the north edge and runs along a balanced spine to a tap above
+# each partition's clock pin. The partition's root gate stands at its tap, and the top's boundary
+# registers for that partition hang below the gate, so they share the whole route with the
+# partition's flops. The other top registers hang on the nearest tap.
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -9,3 +9,5 @@ r007,2026-12-20,solent_pb,uncommitted,global route,-245.7,-62658,-151.8,"49,920 
 r008,2026-12-20,solent_pb,uncommitted,detailed route (failed),,,,,"552,279 (212,216 shorts on M6)",,,r008_top_detailed_route.rst
 r009,2026-12-20,solent_pb,uncommitted,routed (final and GDS),-30.3,-837,3.1,"253,978 first, 8 on 3 edges final",0,"124,588 placed (103,572 buffers and inverters)","14,279 cells",r009_top_routed.rst
 r010,2026-12-20,pb_port,uncommitted,routed (logic and project checks),25.8,0.0,8.1,0,0,"30,633 synthesized with 6,777 registers; 36,564 placed","35,472 core, 55.2%",r010_pb_port_logic.rst
+r011,2026-12-20,solent_pb,uncommitted,routed (final and GDS),-43.7,-18194,5.0,"316,362 first, 11 on 8 edges final",0,"94,831 placed (23,691 hold buffers, 73,845 buffers and inverters)",,r011_top_clock_spine.rst
+r012,2026-12-20,solent_pb,uncommitted,clock tree and repair,-361.5,-35928,-41.2,,,"15,255 hold buffers behind the tree (r011: 12,201)",,r012_top_clock_padding.rst

@@ -1,22 +1,14 @@
 # Top clock tree
 
 source $::env(FLOW_COMMON)/read_design.tcl
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env(CLOCK_WIRE_CAPACITANCE)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-proc um {dbu} { ord::dbu_to_microns $dbu }
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+proc um {value} { ord::dbu_to_microns $value }
 proc centre_of {box} {
   list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc loads_of {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      lappend pins [get_pins [$term getName]]
-    }
-  }
-  return $pins
 }
 proc output_net {inst} {
   foreach term [$inst getITerms] {
@@ -25,232 +17,243 @@ proc output_net {inst} {
     }
   }
 }
-
-# Find the clock entry and the root gates
-set clock_port [$block findBTerm core_clk]
-lassign [centre_of [$clock_port getBBox]] entry_x entry_y
-set root_net [$clock_port getNet]
-set strip_bottom 0
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set strip_bottom [expr {max($strip_bottom, [um [[$inst getBBox] yMax]])}]
-  }
-}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_root_gate* [$inst getName]]} {
-    lappend gates $inst
-  }
-}
-if {[llength $gates] != 6} {
-  error "clock: found [llength $gates] root gates, not 6"
-}
-puts [format "clock: entry at %.1f %.1f um, 6 root gates" $entry_x $entry_y]
-
-# Size up the root gates and put them in a row under the clock pin
-set gate_master [[ord::get_db] findMaster $::env(ROOT_GATE_CELL)]
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [um [$site getHeight]]
-set index 0
-foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-  set x [expr {$entry_x + ($index - 2.5) * 2.16}]
-  set y [expr {floor(($entry_y - 3 * $row_height) / $row_height) * $row_height}]
-  $gate swapMaster $gate_master
-  $gate setLocation [expr {round($x * 1000)}] [expr {round($y * [$block getDbUnitsPerMicron])}]
-  $gate setPlacementStatus PLACED
-  incr index
-}
-
-# Route each root gate to its partition's clock pin
-# A chain of trunk buffers runs at a fixed height to above the pin and down to a tap just north of
-# it. The tap drives the pin and the top's boundary registers of that partition, so that they share
-# the route with the partition's own flops.
-set trunk_y [expr {$strip_bottom + 70.0}]
-set tap_y [expr {$strip_bottom + 2 * $row_height}]
-set taps {}
-set feeds {}
-create_ndr -name trunk_rule -width {M4:M7 *2} -spacing {M4:M7 *2}
-foreach gate $gates {
-  set net [output_net $gate]
-  set pin ""
+proc driver_of {net} {
   foreach term [$net getITerms] {
-    if {[[[$term getInst] getMaster] isBlock]} {
-      set pin $term
-    }
-  }
-  if {$pin eq ""} {
-    error "clock: [$gate getName] drives no partition"
-  }
-  set partition [[$pin getInst] getName]
-  lassign [centre_of [$pin getBBox]] pin_x pin_y
-  lassign [centre_of [$gate getBBox]] gate_x gate_y
-  set across [expr {abs($pin_x - $gate_x)}]
-  set down [expr {$gate_y - $tap_y}]
-  set length [expr {$across + $down}]
-  set stages [expr {max(2, int(ceil($length / $::env(TRUNK_SPACING))))}]
-  set step [expr {$length / $stages}]
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set travel [expr {$stage * $step}]
-    if {$travel <= $across} {
-      set x [expr {$gate_x + ($pin_x > $gate_x ? 1 : -1) * $travel}]
-      set y [expr {$gate_y - ($gate_y - $trunk_y) * $travel / max($across, 1.0)}]
-    } else {
-      set x $pin_x
-      set y [expr {$trunk_y - ($trunk_y - $tap_y) * ($travel - $across) / max($down - ($gate_y - $trunk_y), 1.0)}]
-    }
-    if {$stage == $stages} {
-      set x $pin_x
-      set y $tap_y
-    }
-    set name "${partition}_trunk_$stage"
-    set buffer [insert_buffer -buffer_cell $::env(TRUNK_BUF_CELL) -load_pins [loads_of $net] \
-      -location [list $x $y] -buffer_name $name -net_name $name]
-    set net [output_net [$block findInst [get_full_name $buffer]]]
-    if {$stage < $stages} {
-      assign_ndr -ndr trunk_rule -net [$net getName]
-    }
-    if {$stage == $stages - 1} {
-      dict set feeds $partition [$net getName]
-    }
-  }
-  lappend taps [$net getName]
-  puts [format "clock: %s route %.0f um in %d stages, tap %s" $partition $length $stages [$net getName]]
-}
-
-# Hang the rest of the top on its own trunk from the entry
-set other_loads {}
-foreach term [$root_net getITerms] {
-  if {[lsearch -exact $gates [$term getInst]] < 0 && ![$term isOutputSignal]} {
-    lappend other_loads [get_pins [$term getName]]
-  }
-}
-set top_buffer [insert_buffer -buffer_cell $::env(TRUNK_BUF_CELL) -load_pins $other_loads \
-  -location [list $entry_x [expr {$entry_y - 8 * $row_height}]] -buffer_name top_trunk -net_name top_trunk]
-set top_net [output_net [$block findInst [get_full_name $top_buffer]]]
-
-# Local gates of the ungated trunk
-set local_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $gates $inst] < 0} {
-    lappend local_nets [[output_net $inst] getName]
-  }
-}
-puts "clock: [llength $local_nets] local gates on the top trunk"
-
-# Keep the hand-placed routes as they are
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[string match *_trunk_* [$inst getName]] || [lsearch -exact $gates $inst] >= 0} {
-    $inst setPlacementStatus FIRM
-  }
-}
-
-# Trees below the taps, the top trunk, the local gates and reg_clk
-# reg_clk has to be listed too, or its 140 flops stay on the bare port net (352 ps of slew).
-set register_net [[$block findBTerm reg_clk] getNet]
-clock_tree_synthesis -root_buf $::env(CTS_BUF_CELL) -buf_list $::env(CTS_BUF_CELL) \
-  -clk_nets [concat $taps [list [$top_net getName] [$register_net getName]] $local_nets]
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-
-# Even out the routes
-# Delay buffers go in front of each tap until its pin is clocked within 15 ps of the latest one.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-proc pin_arrivals {} {
-  set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      dict set arrivals [$inst getName] [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
-    }
-  }
-  return $arrivals
-}
-proc delay_before {pins location name} {
-  set buffer [insert_buffer -buffer_cell $::env(TRUNK_BUF_CELL) -load_pins $pins \
-    -location $location -buffer_name $name -net_name $name]
-  [ord::get_db_block] findInst [get_full_name $buffer]
-}
-proc driver_of {net_name} {
-  foreach term [[[ord::get_db_block] findNet $net_name] getITerms] {
     if {[$term isOutputSignal]} {
       return [$term getInst]
     }
   }
+  return ""
 }
-for {set round 0} {$round < 12} {incr round} {
-  estimate_parasitics -placement
-  set arrivals [pin_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set added 0
-  dict for {partition arrival} $arrivals {
-    if {$arrival < $latest - 15} {
-      set feed [dict get $feeds $partition]
-      lassign [centre_of [[driver_of $feed] getBBox]] x y
-      set buffer [delay_before [loads_of [$block findNet $feed]] [list $x [expr {$y - $row_height}]] \
-        ${partition}_delay_$round]
-      dict set feeds $partition [[output_net $buffer] getName]
-      incr added
-    }
-  }
-  if {$added == 0} break
-}
-dict for {partition arrival} [pin_arrivals] {
-  puts [format "clock: %s pin at %.1f ps" $partition $arrival]
+proc place_at {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
 }
 
-# Report the clock arrival of each group of sinks
-# Each register is traced back through the tree to the trunk or tap that feeds it.
-proc source_of {net roots} {
-  while {[lsearch -exact $roots [$net getName]] < 0} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    foreach term [$driver getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getMTerm] getName] in {A CLK}} {
-        set net [$term getNet]
-      }
-    }
+# Find the clock entry, the partitions' clock pins and their root gates
+set clock_port [$block findBTerm core_clk]
+lassign [centre_of [$clock_port getBBox]] entry_x entry_y
+set root_net [$clock_port getNet]
+set strip_bottom 0.0
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_bottom [expr {max($strip_bottom, [um [[$inst getBBox] yMax]])}]
+    lappend partitions $inst
   }
-  $net getName
 }
-set roots [concat $taps [list [$top_net getName]]]
-proc arrival_groups {roots} {
-  set groups {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set term [$inst findITerm core_clk]
-    } elseif {[string match SDFH* [$master getName]]} {
-      set term [$inst findITerm CLK]
-    } else {
-      continue
-    }
-    set root [source_of [$term getNet] $roots]
-    if {$root eq ""} continue
-    set kind [expr {[$master isBlock] ? "pin" : "flops"}]
-    dict lappend groups "$root $kind" [get_property [get_pins [$term getName]] arrival_max_rise]
+set strip_top [um [[$block getCoreArea] yMax]]
+set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+set gate_master [[ord::get_db] findMaster $::env(ROOT_GATE_CELL)]
+set pins {}
+set gates {}
+foreach partition $partitions {
+  set pin [$partition findITerm core_clk]
+  set gate [driver_of [$pin getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "clock: [$partition getName] is not clocked by a root gate"
   }
-  return $groups
+  lappend pins [centre_of [$pin getBBox]]
+  lappend gates $gate
 }
-proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+puts [format "clock: entry at %.1f %.1f um, strip from %.1f to %.1f um" $entry_x $entry_y $strip_bottom $strip_top]
 
-# Feed each local gate early enough for its own subtree
-# The tree builder does not balance a listed gate's subtree against the ungated branch, which left
-# the gated registers up to 300 ps after the rest. Each local gate is taken off the tree and fed
-# from the trunk's root by a chain of trunk buffers, padded with delay buffers until its registers
-# meet the ungated ones.
+# Take every sink off the port net
+set sinks {}
+foreach term [$root_net getITerms] {
+  lappend sinks $term
+  $term disconnect
+}
+set local_gates {}
+set registers {}
+foreach term $sinks {
+  set inst [$term getInst]
+  if {[lsearch -exact $gates $inst] >= 0} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend local_gates $inst
+  } else {
+    lappend registers $term
+  }
+}
+puts "clock: [llength $registers] registers and [llength $local_gates] local gates on the ungated clock"
+
+# Spine buffers and nets
+# A net never takes its driver's name, since sign-off's timer then finds no parasitics for it.
+set spine_master [[ord::get_db] findMaster $::env(SPINE_BUF_CELL)]
+set spine_nets {}
+set spine_insts {}
+proc spine_buffer {name x y input} {
+  global block spine_master spine_nets spine_insts
+  set inst [odb::dbInst_create $block $spine_master clock_spine_$name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block clock_spine_${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend spine_nets $net
+  lappend spine_insts $inst
+  return $net
+}
+
+# Drop from the entry to the middle of the strip
+set spine_y [expr {($strip_bottom + $strip_top) / 2}]
+set tap_y [expr {$strip_bottom + 2 * $row_height}]
+set stage $::env(SPINE_STAGE)
+set entry_net [spine_buffer entry $entry_x [expr {$strip_top - 2 * $row_height}] $root_net]
+
+# Run each half to the clock pin of its middle partition, then branch to its three taps
+# The three branches of a half get the same number of stages, so that only the wire differs.
+set leaf_nets {}
+foreach side {west east} members {{0 1 2} {3 4 5}} {
+  set quarter_x [lindex $pins [lindex $members 1] 0]
+  set run [expr {abs($quarter_x - $entry_x)}]
+  set count [expr {max(1, int(ceil($run / $stage)))}]
+  set net $entry_net
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {$entry_x + ($quarter_x - $entry_x) * $index / double($count)}]
+    set net [spine_buffer ${side}_$index $x $spine_y $net]
+  }
+  set branch_length 0.0
+  foreach member $members {
+    lassign [lindex $pins $member] pin_x pin_y
+    set branch_length [expr {max($branch_length, abs($pin_x - $quarter_x) + $spine_y - $tap_y)}]
+  }
+  set branch_count [expr {max(1, int(ceil($branch_length / $stage)))}]
+  foreach member $members {
+    lassign [lindex $pins $member] pin_x pin_y
+    set across [expr {abs($pin_x - $quarter_x)}]
+    set length [expr {$across + $spine_y - $tap_y}]
+    set branch $net
+    for {set index 0} {$index < $branch_count} {incr index} {
+      set travel [expr {$length * $index / double($branch_count)}]
+      if {$travel <= $across} {
+        set x [expr {$quarter_x + ($pin_x > $quarter_x ? 1 : -1) * $travel}]
+        set y $spine_y
+      } else {
+        set x $pin_x
+        set y [expr {$spine_y - ($travel - $across)}]
+      }
+      set branch [spine_buffer tap${member}_$index $x $y $branch]
+    }
+    # End each branch on a buffer of its own above the pin
+    # Driven straight from the branch, the root gate, the top's feed and the local gates' feeds
+    # put about 90 fF and 300 ps of wire delay on the branch's last net.
+    set branch [spine_buffer leaf$member $pin_x $spine_y $branch]
+    dict set leaf_nets $member $branch
+    puts [format "clock: tap %d at %.1f um, %.0f um from the entry in %d stages" $member $pin_x \
+      [expr {$entry_y - $spine_y + $run + $length}] [expr {2 + $count + $branch_count}]]
+  }
+}
+
+# Double width on M6 and M7
+create_ndr -name spine_rule -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $spine_nets {
+  assign_ndr -ndr spine_rule -net [$net getName]
+}
+
+# Put each root gate on its tap, just above its partition's pin
+foreach gate $gates partition $partitions member {0 1 2 3 4 5} {
+  lassign [lindex $pins $member] pin_x pin_y
+  $gate swapMaster $gate_master
+  place_at $gate [expr {$pin_x - 1.0}] $tap_y
+  [$gate findITerm CLK] connect [dict get $leaf_nets $member]
+}
+
+# Hang the top's registers and local gates on the nearest tap
+proc nearest_member {x} {
+  global pins
+  set best 0
+  for {set member 1} {$member < 6} {incr member} {
+    if {abs($x - [lindex $pins $member 0]) < abs($x - [lindex $pins $best 0])} {
+      set best $member
+    }
+  }
+  return $best
+}
+
+# Split each tap's registers into a grid of small groups
+# One tree over a tap's whole share of the strip (206 x 150 um, up to 960 registers) came out 230 to
+# 450 ps deep. Each row of the grid gets a buffer on the tap, and each cell of the grid a feed
+# buffer at its registers' centre with a tree of its own.
+set rows $::env(TOP_GRID_ROWS)
+set columns $::env(TOP_GRID_COLUMNS)
+set row_pitch [expr {($strip_top - $strip_bottom) / $rows}]
+set groups {}
+foreach term $registers {
+  lassign [centre_of [[$term getInst] getBBox]] x y
+  set member [nearest_member $x]
+  set span [expr {[lindex $pins 1 0] - [lindex $pins 0 0]}]
+  set offset [expr {$x - [lindex $pins $member 0] + $span / 2}]
+  set column [expr {min($columns - 1, max(0, int(floor($offset * $columns / $span))))}]
+  set row [expr {min($rows - 1, max(0, int(floor(($y - $strip_bottom) / $row_pitch))))}]
+  dict lappend groups "$member $row $column" $term
+}
+set cts_master [[ord::get_db] findMaster $::env(CTS_BUF_CELL)]
+set row_nets {}
+set top_nets {}
+foreach key [lsort [dict keys $groups]] {
+  lassign $key member row column
+  set terms [dict get $groups $key]
+  if {![dict exists $row_nets "$member $row"]} {
+    set inst [odb::dbInst_create $block $spine_master clock_row_${member}_$row]
+    place_at $inst [lindex $pins $member 0] [expr {$strip_bottom + ($row + 0.5) * $row_pitch}]
+    [$inst findITerm A] connect [dict get $leaf_nets $member]
+    set net [odb::dbNet_create $block clock_row_${member}_${row}_out]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    dict set row_nets "$member $row" $net
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term $terms {
+    lassign [centre_of [[$term getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set name clock_top_${member}_${row}_$column
+  set inst [odb::dbInst_create $block $cts_master $name]
+  place_at $inst [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
+  [$inst findITerm A] connect [dict get $row_nets "$member $row"]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach term $terms {
+    $term connect $net
+  }
+  dict lappend top_nets $member $net
+}
+dict for {member nets} $top_nets {
+  set count 0
+  foreach net $nets {
+    incr count [expr {[llength [$net getITerms]] - 1}]
+  }
+  puts [format "clock: tap %d feeds %d registers of the top in %d groups" $member $count [llength $nets]]
+}
+
+# Feed each local gate from its tap
+set local_feeds {}
+foreach gate $local_gates {
+  lassign [centre_of [$gate getBBox]] x y
+  set member [nearest_member $x]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_CELL)] clock_local_[llength $local_feeds]]
+  place_at $inst $x [expr {$y + $row_height}]
+  [$inst findITerm A] connect [dict get $leaf_nets $member]
+  set net [odb::dbNet_create $block [$inst getName]_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  lappend local_feeds [list $member $inst $gate]
+}
+
+# Legalize and hold the spine
+detailed_placement
+foreach inst [concat $spine_insts $gates] {
+  $inst setPlacementStatus FIRM
+}
+
+# Arrivals
+proc arrival {pin} { get_property $pin arrival_max_rise }
 proc sinks_below {net} {
   set pins {}
   set queue [list $net]
@@ -260,7 +263,7 @@ proc sinks_below {net} {
       if {[$term isOutputSignal]} continue
       set inst [$term getInst]
       set name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $name]} {
+      if {[regexp {^(BUF|INV|ICG)} $name]} {
         lappend queue [output_net $inst]
       } elseif {[string match SDFH* $name]} {
         lappend pins [get_pins [$term getName]]
@@ -269,7 +272,6 @@ proc sinks_below {net} {
   }
   return $pins
 }
-proc arrival {pin} { get_property $pin arrival_max_rise }
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -277,145 +279,175 @@ proc mean_arrival {pins} {
   }
   expr {$total / max([llength $pins], 1)}
 }
-proc chain_to {source_net pin_name from to spacing name} {
-  set block [ord::get_db_block]
-  set target [$block findITerm $pin_name]
-  $target disconnect
-  lassign $from from_x from_y
-  lassign $to to_x to_y
-  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set stages [expr {max(1, int(ceil($length / $spacing)))}]
-  set master [[ord::get_db] findMaster $::env(TRUNK_BUF_CELL)]
-  set net $source_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$from_x + ($to_x - $from_x) * $stage / double($stages)}]
-    set y [expr {$from_y + ($to_y - $from_y) * $stage / double($stages)}]
-    set inst [odb::dbInst_create $block $master ${name}_$stage]
-    $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$stage]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-  }
-  $target connect $net
-  return $stages
+proc pin_arrival {member} {
+  arrival [get_pins [[lindex $::partitions $member] getName]/core_clk]
 }
-estimate_parasitics -placement
-set direct [sinks_below $top_net]
-set direct_mean [mean_arrival $direct]
-set top_name [get_full_name $top_buffer]
-lassign [centre_of [[$block findInst $top_name] getBBox]] root_x root_y
-foreach net_name $local_nets {
-  set gate [driver_of $net_name]
-  set gate_name [$gate getName]
-  set below [sinks_below [$block findNet $net_name]]
-  set depth [expr {[mean_arrival $below] - [arrival [get_pins $gate_name/CLK]]}]
-  lassign [centre_of [$gate getBBox]] gate_x gate_y
-  set stages [chain_to $top_net $gate_name/CLK [list $root_x $root_y] [list $gate_x [expr {$gate_y + $row_height}]] \
-    $::env(TRUNK_SPACING) ${gate_name}_feed]
-  set target [expr {$direct_mean - $depth}]
-  for {set round 0} {$round < 30} {incr round} {
-    estimate_parasitics -placement
-    if {[arrival [get_pins $gate_name/CLK]] >= $target - 15} break
-    delay_before [list [get_pins $gate_name/CLK]] [list $gate_x [expr {$gate_y + $row_height}]] ${gate_name}_delay_$round
-  }
-  puts [format "clock: local gate %s fed in %d stages and %d delays, registers at %.1f ps against %.1f ps" \
-    $gate_name $stages $round [mean_arrival $below] $direct_mean]
+proc delay_before {inst name} {
+  global block row_height
+  lassign [centre_of [$inst getBBox]] x y
+  set buffer [insert_buffer -buffer_cell $::env(CTS_BUF_CELL) -load_pins [get_pins [$inst getName]/A] \
+    -location [list $x [expr {$y - $row_height}]] -buffer_name $name -net_name ${name}_out]
+  $block findInst [get_full_name $buffer]
 }
 
-# Meet the taps' registers with the top's own trunk
-# Delay buffers go in front of the later of the two, at the entry.
-for {set round 0} {$round < 20} {incr round} {
-  estimate_parasitics -placement
-  set groups [arrival_groups $roots]
-  set boundary {}
-  foreach tap $taps {
-    lappend boundary {*}[dict get $groups "$tap flops"]
+# Pad the shorter branches of the spine
+# The middle branch of each half has no wire across, so delay buffers go in front of its first
+# buffer until its root gate is clocked within 15 ps of the latest one.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc gate_arrival {member} {
+  arrival [get_pins [[lindex $::gates $member] getName]/CLK]
+}
+set latest [tcl::mathfunc::max {*}[lmap member {0 1 2 3 4 5} { gate_arrival $member }]]
+set padding {}
+foreach member {0 1 2 3 4 5} {
+  set head [$block findInst clock_spine_tap${member}_0]
+  for {set round 0} {$round < 12 && [gate_arrival $member] < $latest - 15} {incr round} {
+    set head [delay_before $head clock_pad_${member}_$round]
+    dict set padding $member [expr {$round + 1}]
+    estimate_parasitics -placement
   }
-  set top_mean [mean [dict get $groups "[$top_net getName] flops"]]
-  set boundary_mean [mean $boundary]
-  if {abs($top_mean - $boundary_mean) < 20} break
-  if {$top_mean < $boundary_mean} {
-    set pins [list [get_pins [get_full_name $top_buffer]/A]]
-  } else {
-    set pins {}
-    foreach gate $gates {
-      lappend pins [get_pins [$gate getName]/CLK]
+}
+foreach member {0 1 2 3 4 5} {
+  puts [format "clock: root gate %d at %.1f ps, %d delay buffers" $member [gate_arrival $member] \
+    [expr {[dict exists $padding $member] ? [dict get $padding $member] : 0}]]
+}
+
+# Take each partition's pin off its gate's tree
+# Left on the gate's net, the pin was hung two levels down and everything was balanced against its
+# insertion, which put the pin 114 to 153 ps after the gate and every register 100 ps late. The pin
+# goes straight on the gate once the trees stand.
+foreach partition $partitions {
+  [$partition findITerm core_clk] disconnect
+}
+
+# Trees below the root gates, the top's feeds, the local gates and reg_clk
+set tree_nets [list [[[$block findBTerm reg_clk] getNet] getName]]
+foreach gate $gates {
+  lappend tree_nets [[output_net $gate] getName]
+}
+dict for {member nets} $top_nets {
+  foreach net $nets {
+    lappend tree_nets [$net getName]
+  }
+}
+foreach feed $local_feeds {
+  lappend tree_nets [[output_net [lindex $feed 2]] getName]
+}
+
+# Build the trees by skew alone
+# The padding below sets every group's arrival, so the builder is kept from skewing clocks for the
+# data paths.
+clock_tree_synthesis -root_buf $::env(CTS_BUF_CELL) -buf_list $::env(CTS_BUF_CELL) -max_skew $::env(CTS_MAX_SKEW) \
+  -max_slew $::env(CTS_MAX_SLEW) -no_timing -clk_nets $tree_nets
+detailed_placement
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Put each pin back on its gate, and the boundary registers behind a buffer of their own
+set boundary_buffers {}
+foreach gate $gates partition $partitions member {0 1 2 3 4 5} {
+  set net [output_net $gate]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads [get_pins [$term getName]]
     }
   }
-  set buffer [delay_before $pins [list $entry_x [expr {$entry_y - 5 * $row_height}]] entry_delay_$round]
-  if {$top_mean < $boundary_mean} {
-    set top_buffer [get_cells [$buffer getName]]
-  }
+  [$partition findITerm core_clk] connect $net
+  set buffer [insert_buffer -buffer_cell $::env(CTS_BUF_CELL) -load_pins $loads -location [centre_of [$gate getBBox]] \
+    -buffer_name clock_boundary_$member -net_name clock_boundary_${member}_out]
+  dict set boundary_buffers $member [$block findInst [get_full_name $buffer]]
 }
-puts [format "clock: top trunk registers at %.1f ps, boundary registers at %.1f ps" $top_mean $boundary_mean]
-
-# Clock the root gates' control registers between the gates and the top
-# A root gate at the entry is clocked about 1 ns before the top's registers, and its enable comes from
-# them, so the enable would miss by 300 ps. Its control registers get their own buffer, fed from the
-# gates' clock and delayed to a period less 300 ps after it, which leaves 300 ps for the enable and
-# the rest of the period, less that skew, for the counters' inputs.
-set gate_clock [[[lindex $gates 0] findITerm CLK] getNet]
-set control_pins {}
-set sum_x 0.0
-set sum_y 0.0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {^g_port\[\d\]\.u_gate_ctrl\.} [string map {\\ {}} [$inst getName]]]} {
-    lappend control_pins [$inst findITerm CLK]
-    lassign [centre_of [$inst getBBox]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-}
-set control_count [llength $control_pins]
-if {$control_count == 0} {
-  error "clock: no control registers of the root gates found"
-}
-set control_driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRUNK_BUF_CELL)] gate_control_clock]
-set control_x [expr {$sum_x / $control_count}]
-set control_y [expr {$sum_y / $control_count}]
-$control_driver setLocation [expr {round($control_x * [$block getDbUnitsPerMicron])}] [expr {round($control_y * [$block getDbUnitsPerMicron])}]
-$control_driver setPlacementStatus PLACED
-set control_net [odb::dbNet_create $block gate_control_clock]
-$control_net setSigType CLOCK
-[$control_driver findITerm Y] connect $control_net
-foreach term $control_pins {
-  $term disconnect
-  $term connect $control_net
-}
-lassign [centre_of [[lindex $gates 0] getBBox]] gate_x gate_y
-chain_to $gate_clock gate_control_clock/A [list $gate_x $gate_y] [list $control_x $control_y] $::env(TRUNK_SPACING) gate_control_feed
 estimate_parasitics -placement
-set gate_arrival [arrival [get_pins [[lindex $gates 0] getName]/CLK]]
-set period [get_property [get_clocks core_clk] period]
-set target [expr {$gate_arrival + $period - 300}]
-set control_sinks [lmap term $control_pins { get_pins [$term getName] }]
+foreach member {0 1 2 3 4 5} {
+  puts [format "clock: %s pin at %.1f ps, root gate at %.1f ps" [[lindex $partitions $member] getName] \
+    [pin_arrival $member] [gate_arrival $member]]
+}
+
+# Bring every group of registers to the partition's flops
+# A partition's flops are clocked PARTITION_INSERTION after its pin. The boundary registers below each
+# gate, the top's registers on the tap and each local gate's registers are delayed to that time.
+set targets {}
+foreach member {0 1 2 3 4 5} {
+  dict set targets $member [expr {[pin_arrival $member] + $::env(PARTITION_INSERTION)}]
+}
+set feeds {}
+foreach member {0 1 2 3 4 5} {
+  set inst [dict get $boundary_buffers $member]
+  lappend feeds [list $member $inst [output_net $inst]]
+}
+dict for {member nets} $top_nets {
+  foreach net $nets {
+    lappend feeds [list $member [driver_of $net] $net]
+  }
+}
+foreach feed $local_feeds {
+  lassign $feed member inst gate
+  lappend feeds [list $member $inst [output_net $gate]]
+}
+set heads {}
 for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
-  if {[mean_arrival $control_sinks] >= $target - 15} break
-  delay_before [list [get_pins gate_control_clock/A]] [list $control_x [expr {$control_y - $row_height}]] gate_control_delay_$round
+  set added 0
+  foreach feed $feeds {
+    lassign $feed member inst net
+    set target [dict get $targets $member]
+    if {[mean_arrival [sinks_below $net]] < $target - 15} {
+      set head [expr {[dict exists $heads [$inst getName]] ? [dict get $heads [$inst getName]] : $inst}]
+      dict set heads [$inst getName] [delay_before $head [$inst getName]_delay_$round]
+      incr added
+    }
+  }
+  if {$added == 0} break
 }
-puts [format "clock: %d control registers of the root gates at %.1f ps, gates at %.1f ps" \
-  $control_count [mean_arrival $control_sinks] $gate_arrival]
+estimate_parasitics -placement
+foreach feed $feeds {
+  lassign $feed member inst net
+  set below [sinks_below $net]
+  puts [format "clock: %-16s tap %d, %5d registers at %.1f ps against %.1f ps" [$inst getName] $member \
+    [llength $below] [mean_arrival $below] [dict get $targets $member]]
+}
 
 # Legalize and hold the hand-placed cells
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {_(trunk|delay|feed)_|^gate_control} [$inst getName]] || [lsearch -exact $gates $inst] >= 0} {
+  if {[regexp {^clock_(spine|pad|row|top|local|boundary)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+set_dont_touch [get_nets [lmap net $spine_nets { $net getName }]]
 check_placement -verbose
 
+# Report the spine's stages and each tap's registers
 estimate_parasitics -placement
-set groups [arrival_groups $roots]
-foreach key [lsort [dict keys $groups]] {
-  set values [dict get $groups $key]
-  puts [format "clock: %-28s %5d sinks, arrival %.1f to %.1f ps, mean %.1f ps" $key [llength $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+foreach inst $spine_insts {
+  puts [format "clock: %-22s in at %6.1f ps, out at %6.1f ps" [$inst getName] \
+    [arrival [get_pins [$inst getName]/A]] [arrival [get_pins [$inst getName]/Y]]]
 }
+set all_registers {}
+foreach gate $gates member {0 1 2 3 4 5} {
+  set groups [list boundary [sinks_below [output_net $gate]]]
+  if {[dict exists $top_nets $member]} {
+    set below {}
+    foreach net [dict get $top_nets $member] {
+      lappend below {*}[sinks_below $net]
+    }
+    lappend groups top $below
+  }
+  foreach {kind below} $groups {
+    set values [lmap pin $below { arrival $pin }]
+    lappend all_registers {*}$values
+    puts [format "clock: tap %d %-8s %5d registers, arrival %.1f to %.1f ps, mean %.1f ps" $member $kind \
+      [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+puts [format "clock: core_clk registers of the top, arrival %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$all_registers] [tcl::mathfunc::max {*}$all_registers]]
 
 source $::env(FLOW_COMMON)/tree_sdc.tcl
 source flow/solent_pb/scan_enable.tcl

@@ -34,15 +34,13 @@ IO_LAYER_VERTICAL = M5
 # wires as inputs. Kept in a band 32.4 um tall, they drew every broadcast trunk into that band, and
 # the first global route overflowed by 2.0 million tracks there. They now fill the strip's height
 # between the link band and a boundary band of 10.8 um, which holds the timestamp, register bus and
-# telemetry stages next to the partition's pins (a band as tall as the strip cost the register bus
-# 140 ps). The centre holds the six centre registers, the allocator and the root gates, about 2,700
-# named cells and 2,000 um2, in a column 64.8 um wide. The six root gates and their counters, about
-# 80 cells, sit in a box at the column's top, under the clock pin. The west end holds the register
-# port and telemetry, about 800 cells.
+# telemetry stages and the partition's root gate counter next to the partition's pins (a band as
+# tall as the strip cost the register bus 140 ps). The centre holds the six centre registers and
+# the allocator, about 2,700 named cells and 2,000 um2, in a column 64.8 um wide. The west end holds
+# the register port and telemetry, about 800 cells.
 LINK_BAND_HEIGHT = 10.8
 BOUNDARY_BAND_HEIGHT = 10.8
 CENTRE_WIDTH = 64.8
-GATE_BOX_HEIGHT = 5.4
 WEST_WIDTH = 43.2
 
 # Power grid
@@ -71,14 +69,39 @@ SCAN_CHAINS = 5
 SCAN_SYNC_FIRST_STAGE = *_sync.stage1*
 
 # Clock tree
-# A root gate's route to its partition is a chain of placed trunk buffers about 100 um apart. The
-# routes are then evened out with delay buffers at their taps, and the top's own trunk is delayed
-# to the taps' registers, or the other way round.
+# core_clk drops from the entry to the middle of the strip and splits there into an H-shaped spine:
+# one branch each way to the clock pin of partition 1 or 4 (310 um), then three branches to the
+# taps above partitions 0 to 2 or 3 to 5 (206 um across and 73 um down). Every tap is 665 um of wire
+# from the entry, so the six taps match at every corner, except the middle ones, which are padded.
+# At SS a BUFx16f stage on double-width M6 takes 39 ps per 100 um from 150 to 300 um (M5 at single
+# width 62 ps, the first tree's trunk 80 to 90), with a slew of 60 to 150 ps. Four stages of 76,
+# 155, 155 and 279 um and a buffer above each pin clock the root gates at about 330 ps. No spine
+# buffer drives more than SPINE_STAGE um of wire, which keeps its slew near 150 ps. Note that the
+# router draws the double-width rule at the layers' least width, so the routed spine is slower than
+# this (partition pins at 425 to 473 ps in run r011, against 382 to 388 ps at placement).
 CTS_BUF_CELL = BUFx12_ASAP7_75t_R
-CTS_WIRE_LAYER = M5
+CTS_MAX_SKEW = 30
+# Aim leaves at 50 ps at SS, which stays under sign-off's 60 ps at typical. The builder's own aim of
+# 36 ps added levels to every tree.
+CTS_MAX_SLEW = 50
+# Each tap's share of the top's registers is split into a grid of 3 x 3 groups, each with its own
+# tree, so that no tree spans more than about 70 x 50 um.
+TOP_GRID_ROWS = 3
+TOP_GRID_COLUMNS = 3
 ROOT_GATE_CELL = ICGx5_ASAP7_75t_R
-TRUNK_BUF_CELL = BUFx16f_ASAP7_75t_R
-TRUNK_SPACING = 100
+SPINE_BUF_CELL = BUFx16f_ASAP7_75t_R
+SPINE_STAGE = 300
+SPINE_LAYERS = M6-M7
+# The partition's SS view gives 270 to 285 ps from its pin to its flops at a clock edge of 10 to 60 ps.
+PARTITION_INSERTION = 280
+
+# Clock wires at placement
+# The spine is most of the clock wire, so the tree and its repair estimate clock nets as
+# double-width M6 (half of its 11.9 ohm/um, and its 0.176 fF/um). The local trees are short and
+# their buffers dominate. The routing stages read routes or extracted wires.
+CLOCK_WIRE_RESISTANCE = 5.93E-03
+CLOCK_WIRE_CAPACITANCE = 1.76E-01
+CTS_WIRE_LAYER = M5
 
 # Timing repair
 CORNERS = SS FF

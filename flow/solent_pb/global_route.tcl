@@ -2,7 +2,7 @@
 
 source $::env(FLOW_COMMON)/read_design.tcl
 source $::env(NET_LAYERS_TCL)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env(CLOCK_WIRE_CAPACITANCE)
 estimate_parasitics -placement
 source $::env(FLOW_COMMON)/tree_sdc.tcl
 source flow/solent_pb/scan_enable.tcl

@@ -87,15 +87,10 @@ set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set half [dbu [expr {$::env(CENTRE_WIDTH) / 2.0}]]
 set column_west [expr {$centre - $half}]
 set column_east [expr {$centre + $half}]
-set gates_bottom [expr {$strip_top - $link_band - [dbu $::env(GATE_BOX_HEIGHT)]}]
-fence centre [list $column_west $strip_bottom $column_east $gates_bottom] \
+fence centre [list $column_west $strip_bottom $column_east [expr {$strip_top - $link_band}]] \
   {^(g_link\[\d\]\.u_xbar_centre\.|u_alloc\.|u_tstamp\.|u_rst\.u_core_sync\.|u_rst\.core_stage_n)}
 
-# Root gates and their counters at the top of the column, next to the clock entry
-fence gates [list $column_west $gates_bottom $column_east [expr {$strip_top - $link_band}]] \
-  {^g_port\[\d\]\.u_gate_ctrl\.}
-
-# Link pin registers under each link's pins, the crossbar outputs and boundary registers above each partition
+# Link pin registers under each link's pins, the crossbar outputs, boundary registers and root gate counter above each partition
 # The boxes stop at the west end's box and at the centre column. A port's crossbar registers and
 # multiplexers fill the height between the link band and the boundary band, so that the broadcast
 # wires that end on them spread over the strip instead of crowding one row. The timestamp, register
@@ -116,7 +111,7 @@ foreach name $names {
   fence crossbar$index [list $west $boundary_top $east [expr {$strip_top - $link_band}]] \
     "^g_port\\\[$index\\\]\\.u_xbar_out\\."
   fence port$index [list $west $strip_bottom $east $boundary_top] \
-    "^(g_port\\\[$index\\\]\\.u_ts_boundary|u_(telem_out|rb_fanout|rb_merge)\\.g_boundary\\\[$index\\\])\\."
+    "^(g_port\\\[$index\\\]\\.(u_ts_boundary|u_gate_ctrl)|u_(telem_out|rb_fanout|rb_merge)\\.g_boundary\\\[$index\\\])\\."
   incr index
 }
 

@@ -1,7 +1,7 @@
 # Top timing repair behind the clock tree
 
 source $::env(FLOW_COMMON)/read_design.tcl
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env(CLOCK_WIRE_CAPACITANCE)
 estimate_parasitics -placement
 source $::env(FLOW_COMMON)/tree_sdc.tcl
 source flow/solent_pb/scan_enable.tcl
