@@ -77,8 +77,8 @@ units of each link and port above its partition.
        centre, then one in each half of the strip) of equal delay to every
        partition's ``ts_now``.
    * - ``clkgate``
-     - Six root gates at the clock entry, one for each partition, a hold-open
-       counter for each, and the ungated top trunk.
+     - Six root gates, one for each partition, at the clock spine's taps
+       above the partitions, and a hold-open counter beside each.
    * - ``regif``
      - The ``reg_clk`` front end, the four-phase crossing into ``core_clk``,
        the top's registers and the ``rb_`` bus, pipelined along the strip to
@@ -325,16 +325,33 @@ Clocks, resets and modes
 Clocks
 ~~~~~~
 
-``core_clk`` enters at the centre of the north edge. Six root gates sit at the
-entry and drive balanced routes on a double-width trunk on M6 and M7 to each
-partition's clock pin at the centre of its north edge. The top's boundary
-registers for partition p (the crossbar's last register and the ``ts_now``,
-``rb_`` and ``tel_`` stages) are clocked from a tap of p's gated route just
-before its pin, so that they share that route with the partition's flops. All
-other top registers hang on the ungated top trunk, with local gates for the
-datapath. The trunk is built to the same insertion delay as the partitions'
-flops, because every port register of the block must see about 595 ps at SS
-(see `Budgets`_).
+``core_clk`` enters at the centre of the north edge and runs along one
+balanced spine for the whole strip. The spine drops to the middle of the strip
+and splits east and west to the clock pins of partitions 1 and 4, then
+branches to a tap above each partition's clock pin. Every outer tap is 669 um
+of wire from the entry, and the two middle branches are padded to match. The
+spine is built of BUFx16f buffers on double-width M6 and M7, with no stage
+longer than 300 um. At SS a stage takes about 39 ps per 100 um of
+double-width wire.
+
+Each partition's root gate stands at its tap, just above the partition's clock
+pin, and drives the pin directly. The top's boundary registers for partition
+p (the crossbar's last register and the ``ts_now``, ``rb_`` and ``tel_``
+stages) hang below p's root gate, so they share the whole route with the
+partition's flops. The gate's counter sits beside it in the partition's
+boundary band. The other top registers hang in small groups on the nearest
+tap, and the local gates of the datapath on their own feeds from it. Every
+group is delayed to the partition's flops, about 280 ps after the pin.
+
+The root gates were first placed at the clock entry, with a separate route to
+each partition and a trunk of its own for the rest of the top (records r005 to
+r009). The launch and capture registers of the boundary paths then sat on
+branches that shared nothing below the entry and arrived hundreds of ps
+apart, which cost about 36,500 hold buffers and about 1,000 to 1,100 ps of
+insertion. With the gates at the taps (record r011), the routed partition pins
+arrive at 406 to 433 ps, the insertion to partition flops is 745 ps, and the
+hold buffers number 23,691. This change of the plan has not yet been reviewed
+as the first plan was.
 
 Each partition's root gate is held open by a counter. The counter is reloaded
 by a grant to that port anywhere in the grant record, by a register access to
@@ -469,8 +486,12 @@ Clock
 ~~~~~
 
 Insertion delay is the latest clock arrival at a partition flop at SS with the
-late derate. Its 595 ps are split as about 300 ps in the top (entry, root gate
-and trunk) and 295 ps in the partition.
+late derate. Its 595 ps are split as about 300 ps in the top (entry, spine and
+root gate) and 295 ps in the partition. Measured on the routed top (record
+r011), the top's share is 406 to 433 ps and the partition's about 280 ps, so
+the 595 ps target is missed by about 150 ps and stands as an open item. The
+spine's 669 um at about 39 ps per 100 um, with the gate and the last branch,
+does not fit in 300 ps at SS.
 
 Skew is the largest difference in clock arrival between the launch and capture
 registers of a timed path, at SS with the 5% derates and CRPR and without
@@ -482,13 +503,13 @@ below it are unshared, and 5% late plus 5% early on that gives about 30 ps.
 Flops on different root gates would add the derate of the whole 595 ps, which
 is why the boundary registers sit on the partition's own tap.
 
-Note that the paths inside the top from the ungated trunk to a tap (the
-crossbar's centre register to the multiplexer register above a partition, and
-the ``rb_``, ``ts_now`` and ``tel_`` pipelines) share only the clock entry. With
-the root gates at the entry they see about 60 ps of derate, twice the share
-above. They stay within 100 ps only if the raw skew between the trunk and the
-taps is held to about 30 ps, so the skew and insertion-delay script reports
-them as a group of their own.
+Note that paths inside the top between taps on opposite halves of the strip
+(the crossbar's centre register to the multiplexer register above a
+partition, and the ``rb_``, ``ts_now`` and ``tel_`` pipelines) share only the
+first two stages of the spine, so they see about 65 ps of derate, twice the
+share above. They stay within 100 ps only if their raw skew is held to about
+25 ps, so the skew and insertion-delay script reports them as a group of
+their own.
 
 Power
 ~~~~~
