@@ -194,3 +194,78 @@ specification. Every fix is now part of the plan or of Solent-PB interface.
        ``reg_rst_n`` the front end accepts no request until the synchronized
        acknowledge and busy have both been low for three ``reg_clk`` cycles.
      - ``+test=reg_reset``
+
+Findings from implementation
+----------------------------
+
+The rows below were found by the testbench, the project's checks and the
+layout runs after the review. Each names the run or test that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I-1
+     - With every VOQ backlogged by 2-cell packets, a queue whose last packet
+       had just been picked still looked backlogged for a cycle, kept the
+       turn and lost the next pick slot. The slowest port sent 998 cells per
+       1,000 cycles, and a lost slot never came back.
+     - high
+     - The scheduler's waiting set leaves out a queue whose only packet was
+       picked in the previous cycle. The figure is 1,000.
+     - ``+test=workload``
+   * - I-2
+     - With 2-cell packets new matches form every second cycle, so a priority
+       diagonal that moved every cycle led with only three of its six
+       positions, and 18 VOQs got no grant for 1,000 cycles while
+       backlogged.
+     - high
+     - The diagonal moves only in cycles that start a packet, and the
+       interface bounds the wait to six start edges. A VOQ whose link and
+       port are locked by other packets in turn is outside that bound, and
+       mixed lengths can still make it wait long. That is left open, because
+       only a non-maximal allocator could remove it.
+     - ``+test=workload``, ``+test=voq_tokens``
+   * - I-3
+     - Root gates at the clock entry put the launch and capture registers of
+       every boundary path on branches that shared nothing below the entry.
+       The insertion was about 1,000 to 1,100 ps and the top needed about
+       36,500 hold buffers (record r009).
+     - high
+     - One spine with the root gates at its taps (record r011): insertion
+       745 ps and 23,691 hold buffers. The 595 ps target is still missed by
+       about 150 ps and stands open.
+     - clock-tree script, sign-off timing of the top
+   * - I-4
+     - The top holds 94,831 placed cells against the ceiling of 36,000: the
+       broadcast's 2.2 million um of wire takes a repeater about every
+       100 um at SS, and the clock spread still costs hold buffers.
+     - medium
+     - None yet. Fewer broadcast wires would need a change of the crossbar's
+       architecture. Open.
+     - placed-cell count in the run records
+   * - I-5
+     - The register master's write flag and address reached every
+       partition's ``rb_`` pins unknown after reset, until the first access.
+     - low
+     - Both registers are reset.
+     - ``check-reset-x``
+   * - I-6
+     - Timing repair folded the buffer of ``mac_ready`` into the gate behind
+       it, so the port had no buffer.
+     - low
+     - The port buffers are kept through repair.
+     - sign-off's electrical check of the partition
+   * - I-7
+     - The partition's setup slack at SS after routing is 10 to 26 ps, short
+       of the 50 ps (5%) margin that the plan asks for at freeze. About
+       30 ps of the worst path, from one link RAM to another, is derate on
+       the RAMs' unshared clock insertion.
+     - medium
+     - None yet. Open until a structural change is made.
+     - partition sign-off timing, records r003 and r013
