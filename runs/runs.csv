@@ -1,13 +1,13 @@
 run,date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,record
 r001,2026-12-20,pb_port,221f95b,synthesis,,,,,,"35,818 (NUM_CLASSES 8); 33,115 (6); 30,647 (4)","18,720 / 18,368 / 18,016",r001_num_classes.rst
 r002,2026-12-20,pb_port,de3846e,clock tree (placed),3.5,0.0,10.5,1 track (trial route),,"34,716 placed, 6,174 taps, 14 macros","35,472 core, 54.3%",r002_pb_port_placed.rst
-r003,2026-12-20,pb_port,uncommitted,routed (final and GDS),25.8,0.0,8.1,0,0,"36,564 placed, 6,174 taps, 71,373 fill and decap, 14 macros","35,472 core, 55.2%",r003_pb_port_routed.rst
-r004,2026-12-20,solent_pb,uncommitted,placement and trial global route,-243.4,-17504,20.3,"82,552 first, 0 final (was 2,007,984)",,"61,297 placed (was 55,053)","8,428 cells in strip, 4.3%",r004_top_congestion.rst
-r005,2026-12-20,solent_pb,uncommitted,clock tree and repair,-444.8,-34087,-271.2,"51,268 first, 6 after detours",,"about 77,000 placed with 15,139 hold buffers",,r005_top_clock_tree.rst
-r006,2026-12-20,pb_port,uncommitted,routed (power IR DRC LVS),25.8,0.0,8.1,0,0,"36,564 placed, 6,174 taps, 71,373 fill and decap, 14 macros","35,472 core, 55.2%",r006_pb_port_power_decks.rst
-r007,2026-12-20,solent_pb,uncommitted,global route,-245.7,-62658,-151.8,"49,920 first, 6 on 3 edges final",,"about 75,000 placed with 13,507 hold buffers",,r007_top_hold_enables.rst
-r008,2026-12-20,solent_pb,uncommitted,detailed route (failed),,,,,"552,279 (212,216 shorts on M6)",,,r008_top_detailed_route.rst
-r009,2026-12-20,solent_pb,uncommitted,routed (final and GDS),-30.3,-837,3.1,"253,978 first, 8 on 3 edges final",0,"124,588 placed (103,572 buffers and inverters)","14,279 cells",r009_top_routed.rst
-r010,2026-12-20,pb_port,uncommitted,routed (logic and project checks),25.8,0.0,8.1,0,0,"30,633 synthesized with 6,777 registers; 36,564 placed","35,472 core, 55.2%",r010_pb_port_logic.rst
-r011,2026-12-20,solent_pb,uncommitted,routed (final and GDS),-43.7,-18194,5.0,"316,362 first, 11 on 8 edges final",0,"94,831 placed (23,691 hold buffers, 73,845 buffers and inverters)",,r011_top_clock_spine.rst
-r012,2026-12-20,solent_pb,uncommitted,clock tree and repair,-361.5,-35928,-41.2,,,"15,255 hold buffers behind the tree (r011: 12,201)",,r012_top_clock_padding.rst
+r003,2026-12-20,pb_port,17fc75b,routed (final and GDS),25.8,0.0,8.1,0,0,"36,564 placed, 6,174 taps, 71,373 fill and decap, 14 macros","35,472 core, 55.2%",r003_pb_port_routed.rst
+r004,2026-12-20,solent_pb,749ae19,placement and trial global route,-243.4,-17504,20.3,"82,552 first, 0 final (was 2,007,984)",,"61,297 placed (was 55,053)","8,428 cells in strip, 4.3%",r004_top_congestion.rst
+r005,2026-12-20,solent_pb,749ae19,clock tree and repair,-444.8,-34087,-271.2,"51,268 first, 6 after detours",,"about 77,000 placed with 15,139 hold buffers",,r005_top_clock_tree.rst
+r006,2026-12-20,pb_port,17fc75b,routed (power IR DRC LVS),25.8,0.0,8.1,0,0,"36,564 placed, 6,174 taps, 71,373 fill and decap, 14 macros","35,472 core, 55.2%",r006_pb_port_power_decks.rst
+r007,2026-12-20,solent_pb,749ae19,global route,-245.7,-62658,-151.8,"49,920 first, 6 on 3 edges final",,"about 75,000 placed with 13,507 hold buffers",,r007_top_hold_enables.rst
+r008,2026-12-20,solent_pb,749ae19,detailed route (failed),,,,,"552,279 (212,216 shorts on M6)",,,r008_top_detailed_route.rst
+r009,2026-12-20,solent_pb,749ae19,routed (final and GDS),-30.3,-837,3.1,"253,978 first, 8 on 3 edges final",0,"124,588 placed (103,572 buffers and inverters)","14,279 cells",r009_top_routed.rst
+r010,2026-12-20,pb_port,17fc75b,routed (logic and project checks),25.8,0.0,8.1,0,0,"30,633 synthesized with 6,777 registers; 36,564 placed","35,472 core, 55.2%",r010_pb_port_logic.rst
+r011,2026-12-20,solent_pb,cfa6d32,routed (final and GDS),-43.7,-18194,5.0,"316,362 first, 11 on 8 edges final",0,"94,831 placed (23,691 hold buffers, 73,845 buffers and inverters)",,r011_top_clock_spine.rst
+r012,2026-12-20,solent_pb,cfa6d32,clock tree and repair,-361.5,-35928,-41.2,,,"15,255 hold buffers behind the tree (r011: 12,201)",,r012_top_clock_padding.rst
