@@ -15,28 +15,32 @@ SRAMs in all.
 
 ## Status
 
-**Not signed off.** The partition passes the sign-off command's timing,
-layout and deck groups on its routed GDS; the top level is routed in the flow
-but has not been through sign-off, and misses its cell ceiling and clock
+**Not signed off.** The partition `pb_port` passes every check of the
+sign-off command on its routed GDS except the record of its figures, which
+this run writes (run r013). The top level is routed in the flow, but its
+sign-off timing group failed on the first build of the clock spine, its other
+groups have not run, and it misses the plan's cell ceiling and clock
 insertion target. Every open item stands in `signoff/pending` with its figure.
-The figures below are from the runs named, whose records are in `runs/`.
+The figures below are from the runs named, whose records are in `runs/`; the
+status is that of the commit that carries this README.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | partition setup +25.8 ps, hold +31.7 ps (SS) and +8.1 ps (FF), sign-off timing; top -30.3 ps setup at SS in the flow | r003, r009 |
-| Setup margin at freeze | 50 ps (5%) | partition 25.8 ps | r003 |
-| Throughput | 1,000 egress cells per 1,000 cycles | 998 on the slowest port | bench `+test=workload` |
-| Partition cells | about 22,000, ceiling 44,000 | 36,564 placed, 30,647 synthesized at four classes | r001, r003 |
-| Top cells | about 18,000, ceiling 36,000 | 124,588 placed, 27,318 synthesized | r009 |
-| SRAMs | 84 | 84 | r003, r009 |
-| Partition utilization | 53% | 55.2% | r003 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | partition: setup and hold met in sign-off at SS and FF (routed SS setup +10.1 ps in the flow); top: -43.7 ps setup at SS in the flow, -205.4 ps in sign-off on the first spine build | r013, r011 |
+| Setup margin at freeze | 50 ps (5%) | partition 10.1 ps | r013 |
+| Throughput | 1,000 egress cells per 1,000 cycles | 1,000 on the slowest port | bench `+test=workload` |
+| Partition cells | about 22,000, ceiling 44,000 | 36,314 placed, 30,702 synthesized (four classes) | r001, r013 |
+| Top cells | about 18,000, ceiling 36,000 | 94,831 placed, 27,318 synthesized | r011 |
+| SRAMs | 84 | 84 | r013, r011 |
+| Partition utilization | 53% | 55.2% | r013 |
 | Channels between partitions | at most 12 um | 11.8 um | `check-channels-solent_pb` |
-| Insertion delay, pin to partition flops | 595 ps | partition 274 ps mean; top about 1,000 to 1,100 ps | r003, r009 |
-| Skew | 100 ps | partition 19.7 ps; top not measured | r003 |
-| Static IR drop | 1% partition, 2% top | partition 0.41% (estimate, SRAM power from fixed figures); top not run | r006 |
+| Insertion delay, pin to partition flops | 595 ps | 744.6 ps (partition pins at 406 to 433 ps, partition about 280 ps) | r011 |
+| Skew | 100 ps | partition 19.7 ps; top not yet measured by the project's script on a clean build | r003 |
+| Static IR drop | 1% partition, 2% top | partition 0.41% (SRAM power from fixed figures); top not run | r006 |
 | SLVT share | at most 35% | 0% at both levels | `check-slvt-*` |
 | Idle power | at most 15% of full load | not measured | |
-| DRC and LVS | no class beyond a stock block's | partition passes; top not run | r006 |
+| DRC and LVS | no class beyond a stock block's | partition passes; top not run | r013 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels; coverage over 99% | CI, r013 |
 
 ## Using the repository
 
@@ -56,6 +60,29 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
 run the sign-off of each level; run one at a time.
+
+## Project checks
+
+The sign-off command does not measure every target, so the project runs a few
+checks of its own. Each prints its progress, ends with a PASS or FAIL line
+against its target, and exits non-zero on FAIL; a missing input, an
+unreadable report or a tool that stops is a FAIL. `make checks` runs them all,
+and `make checks-bad` shows each one failing on its small bad input in
+`tests/cases/`. Their command lines are in `tools/checks.mk`.
+
+| Target | Measures | Limit |
+| --- | --- | --- |
+| `check-reset-x`, `check-reset-x-netlist` | four-state simulation of both resets: no control output unknown after reset | none unknown |
+| `check-scan-shift-pb_port`, `check-scan-shift-solent_pb` | a pattern shifted through every scan chain | every flop on a chain |
+| `check-flat-timing` | setup and hold across the hierarchy, both modes, SS and FF | no negative slack |
+| `check-clock-tree` | insertion delay to partition flops and skew of timed paths, flat, at SS | 595 ps and 100 ps |
+| `check-utilization-pb_port`, `check-channels-solent_pb` | partition utilization, gap between partitions | 52 to 58%, 12 um |
+| `check-idle-power` | standard-cell power of the idle window against full load, at TT | 15% |
+| `check-slvt-pb_port`, `check-slvt-solent_pb` | SLVT share of the standard cells | 35% |
+| `check-floorplan-pb_port` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | the plan's floorplan |
+
+The flat timing, clock-tree, idle-power and top scan checks read the final
+netlists and parasitics of both levels, and fail until both are built.
 
 ## Documents
 
