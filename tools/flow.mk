@@ -15,7 +15,7 @@ KLAYOUT ?= klayout
 
 FLOW_STAGES = synth floorplan scan_swap macros pins power stitch global_place detail_place \
 	clock_tree repair report picture place global_route route eco fill final views timing gds handoff \
-	flow eqcheck early
+	flow equivalence early
 
 ifndef LEVEL
 
@@ -324,7 +324,7 @@ views: $(B)/views/$(DESIGN_NAME).lef
 timing: $(B)/reports/final_timing.rpt
 gds: $(B)/6_final.gds
 handoff: $(B)/views/$(DESIGN_NAME).gds timing
-eqcheck: $(B)/eqcheck/result.txt
+equivalence: $(B)/eqcheck/result.txt
 flow: repair report picture handoff
 .PHONY: $(FLOW_STAGES)
 
