@@ -41,7 +41,7 @@ step function-solent_pb signoff_step build/ci/function-solent_pb.verdict \
 
 # Flow of the partition through placement, and its equivalence with the RTL
 step place-pb_port make place-pb_port
-step eqcheck-pb_port make eqcheck-pb_port
+step equivalence-pb_port make equivalence-pb_port
 
 # Floorplan and scan targets, and the check's own bad case
 step floorplan-pb_port make check-floorplan-pb_port
