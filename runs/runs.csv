@@ -12,3 +12,4 @@ r010,2026-12-20,pb_port,17fc75b,routed (logic and project checks),25.8,0.0,8.1,0
 r011,2026-12-20,solent_pb,cfa6d32,routed (final and GDS),-43.7,-18194,5.0,"316,362 first, 11 on 8 edges final",0,"94,831 placed (23,691 hold buffers, 73,845 buffers and inverters)",,r011_top_clock_spine.rst
 r012,2026-12-20,solent_pb,cfa6d32,clock tree and repair,-361.5,-35928,-41.2,,,"15,255 hold buffers behind the tree (r011: 12,201)",,r012_top_clock_padding.rst
 r013,2026-12-20,pb_port,384a296,sign-off (whole run),10.7,0.0,10.5,0,0,"36,314 placed, 6,174 taps, 71,820 fill and decap, 14 macros; 30,702 synthesized","35,472 core, 55.2%",r013_pb_port_signoff.rst
+r014,2026-12-20,solent_pb,cfa6d32,sign-off timing group,-101.1,-17610,-63.9,,,"94,831 placed",,r014_top_signoff_timing.rst

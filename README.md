@@ -15,19 +15,18 @@ SRAMs in all.
 
 ## Status
 
-**Not signed off.** The partition `pb_port` passes every check of the
-sign-off command on its routed GDS except the record of its figures, which
-this run writes (run r013). The top level is routed in the flow, but its
-sign-off timing group failed on the first build of the clock spine, its other
-groups have not run, and it misses the plan's cell ceiling and clock
+**Not signed off as a whole.** The partition `pb_port` passes a whole run of
+the sign-off command on its routed GDS (SIGNOFF PASS, run r013). The top level
+is routed in the flow, but its sign-off timing group still fails (run r014),
+its other groups have not run, and it misses the plan's cell ceiling and clock
 insertion target. Every open item stands in `signoff/pending` with its figure.
 The figures below are from the runs named, whose records are in `runs/`; the
 status is that of the commit that carries this README.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | partition: setup and hold met in sign-off at SS and FF (routed SS setup +10.1 ps in the flow); top: -43.7 ps setup at SS in the flow, -205.4 ps in sign-off on the first spine build | r013, r011 |
-| Setup margin at freeze | 50 ps (5%) | partition 10.1 ps | r013 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | partition: setup +10.7 ps, hold +10.5 ps in sign-off; top: -101.1 ps setup at SS and -63.9 ps hold in scan shift in sign-off | r013, r014 |
+| Setup margin at freeze | 50 ps (5%) | partition 10.7 ps | r013 |
 | Throughput | 1,000 egress cells per 1,000 cycles | 1,000 on the slowest port | bench `+test=workload` |
 | Partition cells | about 22,000, ceiling 44,000 | 36,314 placed, 30,702 synthesized (four classes) | r001, r013 |
 | Top cells | about 18,000, ceiling 36,000 | 94,831 placed, 27,318 synthesized | r011 |
