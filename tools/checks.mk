@@ -180,14 +180,14 @@ check-flat-timing-bad:
 # activity of each window is dumped by a second top module. Power is taken at
 # the typical corner, as the sign-off power check takes it.
 IDLE_DIR = $(CHECKS_DIR)/idle_power
-GATE_BENCH = $(POPPY) sim -nospecify -initreg random:1 -f tb/files.f $(FLAT_NETLISTS) $(CHECK_CELL_MODELS) $(CHECK_RAM_MODELS) \
+GATE_BENCH = $(POPPY) sim --threads $(CHECK_THREADS) -nospecify -initreg random:1 -f tb/files.f $(FLAT_NETLISTS) $(CHECK_CELL_MODELS) $(CHECK_RAM_MODELS) \
 	tb/checks/activity_window.sv --top solent_pb_tb --top activity_window
 FULL_LOAD_CYCLES = 1000
 check-idle-power: $(CHECK_CELL_DIR)/done
 	$(call require,idle_power,$(FLAT_NETLISTS) $(call final_spef,$(CHECK_TOP),TT) $(call final_spef,$(CHECK_PARTITION),TT))
 	@mkdir -p $(IDLE_DIR)
 	@echo "idle_power: finding the idle window in the bench's gating run"
-	@timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify -initreg random:1 -f tb/files.f $(FLAT_NETLISTS) $(CHECK_CELL_MODELS) \
+	@timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) -nospecify -initreg random:1 -f tb/files.f $(FLAT_NETLISTS) $(CHECK_CELL_MODELS) \
 		$(CHECK_RAM_MODELS) --top solent_pb_tb +test=gating > $(IDLE_DIR)/gating.log 2>&1; \
 	grep -q "^BENCH PASS" $(IDLE_DIR)/gating.log || { echo "idle_power: FAIL, the gating run did not pass"; exit 1; }
 	@start=$$(sed -n 's/^FIGURE idle_start_ns //p' $(IDLE_DIR)/gating.log); \
@@ -236,7 +236,7 @@ check-scan-shift-$(CHECK_PARTITION): $(CHECK_CELL_DIR)/done
 check-scan-shift-$(CHECK_TOP): $(CHECK_CELL_DIR)/done
 	$(call require,scan_shift,$(FLAT_NETLISTS))
 	$(call run_check,scan_shift,$(CHECKS_DIR)/scan_shift/$(CHECK_TOP)/sim.log,\
-		$(POPPY) sim -nospecify -DSCAN_TOP $(FLAT_NETLISTS) $(CHECK_CELL_MODELS) $(CHECK_RAM_MODELS) $(SCAN_BENCH) --top scan_shift_tb \
+		$(POPPY) sim --threads $(CHECK_THREADS) -nospecify -DSCAN_TOP $(FLAT_NETLISTS) $(CHECK_CELL_MODELS) $(CHECK_RAM_MODELS) $(SCAN_BENCH) --top scan_shift_tb \
 		+flops=$$(( $$($(call scan_flops,$(call final_netlist,$(CHECK_TOP)))) + \
 		$$(grep -c -E '^\s*$(CHECK_PARTITION) ' $(call final_netlist,$(CHECK_TOP))) * \
 		$$($(call scan_flops,$(call final_netlist,$(CHECK_PARTITION)))) )))

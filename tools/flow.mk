@@ -5,7 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
 BUILD ?= build
-THREADS ?= 6
+# The partition signed off was built at four threads, and a run repeats exactly only at its own
+# thread count.
+THREADS ?= 4
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -224,7 +226,7 @@ $(B)/views/$(DESIGN_NAME).lef: $(STAMPS)/views.sig
 	done
 
 # Routed timing at the slow and fast corners, from each corner's parasitics
-inputs_timing = flow/common/final_timing.tcl $(TREE_INPUTS) $(B)/views/$(DESIGN_NAME).lef
+inputs_timing = flow/common/final_timing.tcl $(TREE_INPUTS) $(B)/6_final.v $(foreach corner,ss ff,$(B)/views/$(DESIGN_NAME)_$(corner).spef)
 $(B)/reports/final_timing.rpt: $(STAMPS)/timing.sig
 	@mkdir -p $(B)/reports
 	$(call run_laypnr,timing,flow/common/final_timing.tcl,$(B)/6_final.odb,none,CORNERS="$(CORNERS)" \

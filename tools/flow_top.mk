@@ -58,6 +58,7 @@ export LIB_FILES_TT = $(call corner_libs,TT) $(PARTITION_VIEWS)/$(PARTITION)_tt.
 export LIB_FILES_FF = $(call corner_libs,FF) $(PARTITION_VIEWS)/$(PARTITION)_ff.lib
 export EXTRACT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export NET_LAYERS_TCL = tools/hooks/$(TOP_LEVEL)_net_layers.tcl
+export REPAIR_TCL = tools/hooks/$(TOP_LEVEL)_repair.tcl
 export FLOW_COMMON = flow/common
 export FLOW_SDC = $(SDC_FUNC)
 export PLACE_SITE = asap7sc7p5t
@@ -137,7 +138,7 @@ $(B)/2_5_power.odb: $(STAMPS)/power.sig
 	$(call run_laypnr,power,flow/$(TOP_LEVEL)/power_grid.tcl,$(B)/2_4_regions.odb,$@)
 
 # Placement and chains
-PLACE_INPUTS = flow/common/read_design.tcl flow/$(TOP_LEVEL)/scan_enable.tcl $(SDC_FUNC)
+PLACE_INPUTS = flow/common/read_design.tcl flow/$(TOP_LEVEL)/scan_enable.tcl $(REPAIR_TCL) $(SDC_FUNC)
 inputs_global_place = flow/$(TOP_LEVEL)/global_place.tcl $(PLACE_INPUTS) $(B)/2_5_power.odb
 $(B)/3_1_global_place.odb: $(STAMPS)/global_place.sig
 	$(call run_laypnr,global_place,flow/$(TOP_LEVEL)/global_place.tcl,$(B)/2_5_power.odb,$@)
@@ -223,7 +224,7 @@ $(B)/views/$(DESIGN_NAME).lef: $(STAMPS)/views.sig
 	done
 
 # Routed timing at the slow and fast corners, from each corner's parasitics
-inputs_timing = flow/common/final_timing.tcl $(TREE_INPUTS) $(B)/views/$(DESIGN_NAME).lef
+inputs_timing = flow/common/final_timing.tcl $(TREE_INPUTS) $(B)/6_final.v $(foreach corner,ss ff,$(B)/views/$(DESIGN_NAME)_$(corner).spef)
 $(B)/reports/final_timing.rpt: $(STAMPS)/timing.sig
 	@mkdir -p $(B)/reports
 	$(call run_laypnr,timing,flow/common/final_timing.tcl,$(B)/6_final.odb,none,CORNERS="$(CORNERS)" \
