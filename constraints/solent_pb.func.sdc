@@ -65,14 +65,16 @@ set_input_delay {*}$core 0 $scan_core_in
 set_output_delay {*}$core 0 $scan_core_out
 set_input_delay {*}$register 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$register 0 [get_ports {scan_out[4]}]
-# A chain's last flop sits in the easternmost partition and drives scan_out at the west edge across
-# 1,100 um of strip. Only the tester reads scan_out, and only in shift, where the scan_shift
-# constraints time it at 100 MHz. Nothing samples it in this mode.
+# A scan input reaches only the SI pins of its chain's first flops, which scan_en held low deselects
+# in this mode, so no functional path starts at scan_in. The shift constraints time it.
+set_false_path -from [get_ports {scan_in[*]}]
+# Only the tester reads scan_out, and only in shift, where the scan_shift constraints time it at
+# 100 MHz. Nothing samples it in this mode.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$register 0 [get_ports reg_rst_n]
 # Each reset pin enters a two-flop synchronizer, so only the first stage is timed, bounded by one period of
 # its own clock, and hold is not checked at an asynchronous pin.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]

@@ -161,8 +161,14 @@ foreach gate $gates partition $partitions member {0 1 2 3 4 5} {
 }
 
 # Hang the top's registers and local gates on the nearest tap
+# The centre column lies halfway between taps 2 and 3, so the nearest tap would split the
+# allocator's one-cycle loops between the two halves of the spine. The whole column hangs on tap 2.
+set column_half [expr {$::env(CENTRE_WIDTH) / 2.0}]
 proc nearest_member {x} {
-  global pins
+  global pins entry_x column_half
+  if {abs($x - $entry_x) <= $column_half} {
+    return 2
+  }
   set best 0
   for {set member 1} {$member < 6} {incr member} {
     if {abs($x - [lindex $pins $member 0]) < abs($x - [lindex $pins $best 0])} {

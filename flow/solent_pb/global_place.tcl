@@ -1,6 +1,7 @@
 # Top global placement
 
 source $::env(FLOW_COMMON)/read_design.tcl
+source $::env(REPAIR_TCL)
 
 # Place by timing, but leave the netlist alone
 # The placer's own buffering put 20,000 repeaters on the broadcast at the strip's lowest layers. The

@@ -6,6 +6,7 @@ set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env
 estimate_parasitics -placement
 source $::env(FLOW_COMMON)/tree_sdc.tcl
 source flow/solent_pb/scan_enable.tcl
+source $::env(REPAIR_TCL)
 set reports $::env(REPORTS)
 
 # Keep a share of every layer's tracks from the global route
@@ -27,7 +28,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 unset_dont_use {BUFx2_* BUFx3_*}
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose

@@ -5,6 +5,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 read_spef $::env(STAGE_SPEF)
 source $::env(FLOW_COMMON)/tree_sdc.tcl
 source flow/solent_pb/scan_enable.tcl
+source $::env(REPAIR_TCL)
 
 proc report_corners {label} {
     foreach scene [sta::scenes] {
@@ -22,10 +23,11 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -start_incremental
+    repair_design
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 0
     }
-    repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 4.0}]
+    repair_hold [expr {$::env(HOLD_SLACK_MARGIN) / 4.0}]
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -88,20 +88,38 @@ proc output_net {term name} {
 }
 
 # Free a scan output port from the constant that the RTL gives it
-proc free_output {name} {
-  set term [[ord::get_db_block] findBTerm $name]
-  set net [$term getNet]
-  if {$net eq "NULL"} return
-  $term disconnect
+# Synthesis drives the port from a tie cell through a buffer, so the buffers and ties left without
+# a load go too. Left in place, the buffer's net keeps the port's name and reads as a second driver.
+proc remove_unloaded_drivers {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} return
+  }
+  if {[llength [$net getBTerms]]} return
   foreach driver [$net getITerms] {
     set inst [$driver getInst]
-    if {[$driver isOutputSignal] && [string match TIE* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs [$term getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded_drivers $input
     }
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
   }
+}
+
+proc free_output {name} {
+  set term [[ord::get_db_block] findBTerm $name]
+  set net [$term getNet]
+  if {$net eq "NULL"} return
+  $term disconnect
+  remove_unloaded_drivers $net
 }
 
 # Join a list of flops behind a net and return the last one's output
@@ -132,9 +150,10 @@ foreach inst [$block getInsts] {
 }
 set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
 
-# Chains 0 to 3: the top's core_clk flops, then chain k of each partition, west to east
-# The four chains take turns along one serpentine from the east end, so that each link is short and
-# every chain ends at the west end next to the first partition.
+# Chains 0 to 3: chain k of each partition, west to east, then the top's core_clk flops
+# The RTL already joins the partitions' chains, so that equivalence finds their scan inputs as
+# written. The four chains take turns along one serpentine of the top's flops from the east end,
+# so that each link is short and every chain ends at the west end next to its scan_out pin.
 set ordered [serpentine $core_flops]
 set chain_members {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -179,16 +198,17 @@ set chain_members [follow_first_stages $chain_members]
 
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set members [lindex $chain_members $chain]
-  set previous [join_flops [port_net "scan_in\[$chain\]"] $members $chain]
+  set previous [port_net "scan_in\[$chain\]"]
   foreach partition $partitions {
     set scan_input [$partition findITerm "scan_in\[$chain\]"]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [output_net [$partition findITerm "scan_out\[$chain\]"] "[$partition getName]_scan_out_$chain"]
   }
+  set previous [join_flops $previous $members $chain]
   free_output "scan_out\[$chain\]"
   [$block findBTerm "scan_out\[$chain\]"] connect $previous
-  puts "stitch: chain $chain has [llength $members] top flops and [llength $partitions] partition chains"
+  puts "stitch: chain $chain has [llength $partitions] partition chains and [llength $members] top flops"
 }
 
 # Chain 4: the reg_clk flops alone

@@ -6,7 +6,10 @@ estimate_parasitics -placement
 source $::env(FLOW_COMMON)/tree_sdc.tcl
 source flow/solent_pb/scan_enable.tcl
 
-# Repair slew and load, then setup, then hold at every corner loaded
+# Repair slew and load, then setup at every corner loaded
+# Hold waits for the global route. On placement wires the tree's local branches read up to 70 ps
+# later at FF than once routed, and the 12,100 hold buffers put in here in run r011 left the fabric
+# inputs with 87 ps more hold than they needed.
 # Keep the long wires' repeaters strong
 # Sized down to BUFx2 for area, the broadcast's repeaters took 100 ps a stage on the routes' wires.
 # Hold repair may use the small buffers again.
@@ -15,7 +18,6 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 unset_dont_use {BUFx2_* BUFx3_*}
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 
