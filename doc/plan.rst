@@ -44,8 +44,9 @@ Top logic
 
 The top logic sits in a strip above the partitions. The register port, the
 reset synchronizers and the telemetry output registers are at the west end,
-the allocator, timestamp counter and root clock gates at the centre, and the
-units of each link and port above its partition.
+the allocator and timestamp counter at the centre, and the units of each link
+and port above its partition, with the partition's root clock gate and its
+counter next to the partition's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +338,10 @@ double-width wire.
 Each partition's root gate stands at its tap, just above the partition's clock
 pin, and drives the pin directly. The top's boundary registers for partition
 p (the crossbar's last register and the ``ts_now``, ``rb_`` and ``tel_``
-stages) hang below p's root gate, so they share the whole route with the
-partition's flops. The gate's counter sits beside it in the partition's
-boundary band. The other top registers hang in small groups on the nearest
+stages) hang below p's root gate through a buffer of their own, so they share
+the route down to the gate's output with the partition's flops. The gate's
+counter sits beside it in the partition's boundary band, clocked from the tap
+ahead of the gate. The other top registers hang in small groups on the nearest
 tap, and the local gates of the datapath on their own feeds from it. Every
 group is delayed to the partition's flops, about 280 ps after the pin.
 
@@ -350,8 +352,8 @@ branches that shared nothing below the entry and arrived hundreds of ps
 apart, which cost about 36,500 hold buffers and about 1,000 to 1,100 ps of
 insertion. With the gates at the taps (record r011), the routed partition pins
 arrive at 406 to 433 ps, the insertion to partition flops is 745 ps, and the
-hold buffers number 23,691. This change of the plan has not yet been reviewed
-as the first plan was.
+hold buffers number 23,691. This change was reviewed as the first plan was,
+and its findings are rows CR-1 to CR-5 of the design review.
 
 Each partition's root gate is held open by a counter. The counter is reloaded
 by a grant to that port anywhere in the grant record, by a register access to
@@ -383,8 +385,11 @@ high and both clocks run at 100 MHz. Constraints are written for each mode and
 level.
 
 Every flop is a scan flop. Each partition has four chains. Top chains 0 to 3
-run through the top's own ``core_clk`` flops and then through chain k of
-partitions 0 to 5. Chain 4 holds the ``reg_clk`` flops alone, so that no chain
+run through chain k of partitions 0 to 5 and then through the top's own
+``core_clk`` flops, from the east end back to ``scan_out`` at the west end.
+The RTL joins the partitions' chains, so an equivalence check finds each
+partition's scan inputs connected as written, and the layout stitches the
+top's flops behind partition 5. Chain 4 holds the ``reg_clk`` flops alone, so that no chain
 crosses a clock domain and no shift path goes from ``reg_clk`` to ``core_clk``
 flops. Clock gates take ``scan_en`` on their test enable. No chain ends on the
 first stage of a synchronizer.
@@ -497,9 +502,10 @@ Skew is the largest difference in clock arrival between the launch and capture
 registers of a timed path, at SS with the 5% derates and CRPR and without
 uncertainty. Its 100 ps are split as about 60 ps of raw skew, 30 ps of derate
 and 10 ps of margin. The derate share follows from the unshared branches. Two
-flops of one partition, or a top boundary register and a partition flop on
-the same tap, share the route down to the partition pin, so at most the 295 ps
-below it are unshared, and 5% late plus 5% early on that gives about 30 ps.
+flops of one partition share the route down to the partition pin, and a top
+boundary register and a partition flop on the same tap share it down to the
+root gate's output. At most about 300 ps below that point are unshared, and
+5% late plus 5% early on that gives about 30 ps, the whole derate share.
 Flops on different root gates would add the derate of the whole 595 ps, which
 is why the boundary registers sit on the partition's own tap.
 

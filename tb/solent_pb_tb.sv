@@ -546,9 +546,14 @@ module solent_pb_tb;
   endtask
 
   task automatic start_up();
+    // Keep the design's assertions off until the core reset has reached every unit. The reset
+    // pipeline's registers power up at random in a netlist, and a partition may run for a few
+    // cycles before its reset arrives.
+    $assertoff;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     cycles(20);
+    $asserton;
     core_checking = 1'b1;
     reg_checking = 1'b1;
     cycles(20);
@@ -580,8 +585,11 @@ module solent_pb_tb;
     wait (models_ready);
     #(0.1);
     $display("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    // allow the runs with many register accesses more time
     if (test_name == "registers") begin
       limit_cycles = 80000;
+    end else if (test_name == "admission") begin
+      limit_cycles = 40000;
     end
     start_up();
     case (test_name)

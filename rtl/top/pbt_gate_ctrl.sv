@@ -20,6 +20,9 @@ module pbt_gate_ctrl #(
 );
 
   logic       grant_seen;
+  logic       access_seen;
+  logic       force_seen;
+  logic [7:0] tail_seen;
   logic       reload;
   logic [8:0] hold_count;
   logic [8:0] next_count;
@@ -34,12 +37,26 @@ module pbt_gate_ctrl #(
     end
   end
 
+  // Register the access, force and tail from the centre next to the counter,
+  // because the centre stage lies up to 520 um away.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_seen <= 1'b0;
+      force_seen <= 1'b0;
+      tail_seen <= 8'd16;
+    end else begin
+      access_seen <= access_pending;
+      force_seen <= force_open;
+      tail_seen <= tail;
+    end
+  end
+
   // hold the gate open past the last reason to run
-  assign reload = reset_pending | grant_seen | access_pending | busy | force_open;
+  assign reload = reset_pending | grant_seen | access_seen | busy | force_seen;
 
   always_comb begin
     if (reload) begin
-      next_count = 9'(HOLD_MINIMUM) + {1'b0, tail};
+      next_count = 9'(HOLD_MINIMUM) + {1'b0, tail_seen};
     end else if (hold_count != 9'd0) begin
       next_count = hold_count - 9'd1;
     end else begin
@@ -57,7 +74,7 @@ module pbt_gate_ctrl #(
       hold_count <= next_count;
       open <= next_count != 9'd0;
       open_before <= open;
-      access_ready <= access_pending & open & open_before;
+      access_ready <= access_seen & open & open_before;
     end
   end
 

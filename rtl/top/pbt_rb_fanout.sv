@@ -16,6 +16,10 @@ module pbt_rb_fanout (
   output logic [191:0] rb_wdata
 );
 
+  logic [5:0]  master_select;
+  logic        master_write;
+  logic [9:0]  master_addr;
+  logic [31:0] master_wdata;
   logic [5:0]  quarter_select;
   logic        quarter_write;
   logic [9:0]  quarter_addr;
@@ -32,16 +36,28 @@ module pbt_rb_fanout (
   logic [5:0]  branch_write;
   logic [59:0] branch_addr;
   logic [191:0] branch_wdata;
+  logic [5:0]  lane_select;
+  logic [5:0]  lane_write;
+  logic [59:0] lane_addr;
+  logic [191:0] lane_wdata;
 
   // The strip stages have no reset. They carry only registers of the master,
   // which is reset, and are flushed while the core reset is held.
 
+  // stage next to the master at the west end
+  always_ff @(posedge clk) begin
+    master_select <= select;
+    master_write <= write;
+    master_addr <= addr;
+    master_wdata <= wdata;
+  end
+
   // quarter stage, above port 1
   always_ff @(posedge clk) begin
-    quarter_select <= select;
-    quarter_write <= write;
-    quarter_addr <= addr;
-    quarter_wdata <= wdata;
+    quarter_select <= master_select;
+    quarter_write <= master_write;
+    quarter_addr <= master_addr;
+    quarter_wdata <= master_wdata;
   end
 
   // branch stages, above port 1 for ports 0 to 2 and at the centre for ports 3 to 5
@@ -70,6 +86,14 @@ module pbt_rb_fanout (
     end
   end
 
+  // lane stage of each port, between its branch and its partition
+  always_ff @(posedge clk) begin
+    lane_select <= branch_select;
+    lane_write <= branch_write;
+    lane_addr <= branch_addr;
+    lane_wdata <= branch_wdata;
+  end
+
   // boundary register on each partition clock
   for (genvar p = 0; p < 6; p++) begin : g_boundary
     pbt_pipe #(
@@ -78,7 +102,7 @@ module pbt_rb_fanout (
     ) u_boundary (
       .clk      (port_clk[p]),
       .reset    (port_reset[p]),
-      .data_in  ({branch_select[p], branch_write[p], branch_addr[10*p +: 10], branch_wdata[32*p +: 32]}),
+      .data_in  ({lane_select[p], lane_write[p], lane_addr[10*p +: 10], lane_wdata[32*p +: 32]}),
       .data_out ({rb_valid[p], rb_write[p], rb_addr[10*p +: 10], rb_wdata[32*p +: 32]})
     );
   end

@@ -14,11 +14,15 @@ module pbt_rb_merge (
   logic [191:0] boundary_rdata;
   logic [2:0]   pair_rvalid;
   logic [95:0]  pair_rdata;
+  logic [2:0]   half_rvalid;
+  logic [95:0]  half_rdata;
   logic         centre_rvalid;
   logic [31:0]  centre_rdata;
   logic [31:0]  centre_merged;
   logic         quarter_rvalid;
   logic [31:0]  quarter_rdata;
+  logic         west_rvalid;
+  logic [31:0]  west_rdata;
 
   // boundary register on each partition clock
   for (genvar p = 0; p < 6; p++) begin : g_boundary
@@ -46,11 +50,17 @@ module pbt_rb_merge (
     end
   end
 
+  // carry each pair halfway to the centre
+  always_ff @(posedge clk) begin
+    half_rvalid <= pair_rvalid;
+    half_rdata <= pair_rdata;
+  end
+
   // merge the pairs at the centre
-  assign centre_merged = pair_rdata[31:0] | pair_rdata[63:32] | pair_rdata[95:64];
+  assign centre_merged = half_rdata[31:0] | half_rdata[63:32] | half_rdata[95:64];
 
   always_ff @(posedge clk) begin
-    centre_rvalid <= |pair_rvalid;
+    centre_rvalid <= |half_rvalid;
     centre_rdata <= centre_merged;
   end
 
@@ -60,7 +70,13 @@ module pbt_rb_merge (
     quarter_rdata <= centre_rdata;
   end
 
-  assign rvalid = quarter_rvalid;
-  assign rdata = quarter_rdata;
+  // stage next to the master at the west end
+  always_ff @(posedge clk) begin
+    west_rvalid <= quarter_rvalid;
+    west_rdata <= quarter_rdata;
+  end
+
+  assign rvalid = west_rvalid;
+  assign rdata = west_rdata;
 
 endmodule

@@ -2,8 +2,8 @@
 
 module pbt_reg_core #(
   parameter int RB_LATENCY = 2,
-  parameter int REQUEST_STAGES = 3,
-  parameter int RESPONSE_STAGES = 4
+  parameter int REQUEST_STAGES = 5,
+  parameter int RESPONSE_STAGES = 6
 ) (
   input  logic        clk,
   input  logic        reset,

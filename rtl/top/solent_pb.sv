@@ -112,8 +112,8 @@ module solent_pb (
   localparam int FAB_LATENCY = 4;
   localparam int READY_DELAY = 16;
   localparam int RB_LATENCY = 2;
-  localparam int RB_REQUEST_STAGES = 3;
-  localparam int RB_RESPONSE_STAGES = 4;
+  localparam int RB_REQUEST_STAGES = 5;
+  localparam int RB_RESPONSE_STAGES = 6;
 
   // Eight cycles from the grant register to the partition pins, and four for
   // tel_busy to come back to the gate.
@@ -155,6 +155,8 @@ module solent_pb (
   logic [5:0]   busy_centre;
   logic [5:0]   gate_force_centre;
   logic [7:0]   gate_tail_centre;
+
+  logic [23:0]  port_scan_out;
 
   logic [5:0]   enq_valid;
   logic [5:0]   enq_error;
@@ -441,7 +443,7 @@ module solent_pb (
       .HOLD_MINIMUM (HOLD_MINIMUM)
     ) u_gate_ctrl (
       .clk            (core_clk),
-      .reset          (reset_centre),
+      .reset          (reset_port[p]),
       .scan_en        (scan_en),
       .reset_pending  (reset_pending),
       .grant_pending  (grant_pending[p]),
@@ -578,7 +580,7 @@ module solent_pb (
   // strip stages between the west end and the centre
   pbt_pipe #(
     .WIDTH (20),
-    .DEPTH (2)
+    .DEPTH (3)
   ) u_gate_config (
     .clk      (core_clk),
     .reset    (1'b0),
@@ -588,7 +590,7 @@ module solent_pb (
 
   pbt_pipe #(
     .WIDTH (44),
-    .DEPTH (2)
+    .DEPTH (3)
   ) u_gate_status (
     .clk      (core_clk),
     .reset    (1'b0),
@@ -655,8 +657,8 @@ module solent_pb (
     .tel_depth  (port_depth[10:0]),
     .tel_busy   (tel_busy[0]),
     .scan_en    (scan_en),
-    .scan_in    (4'd0),
-    .scan_out   ()
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (port_scan_out[3:0])
   );
 
   // port partition 1
@@ -682,8 +684,8 @@ module solent_pb (
     .tel_depth  (port_depth[21:11]),
     .tel_busy   (tel_busy[1]),
     .scan_en    (scan_en),
-    .scan_in    (4'd0),
-    .scan_out   ()
+    .scan_in    (port_scan_out[3:0]),
+    .scan_out   (port_scan_out[7:4])
   );
 
   // port partition 2
@@ -709,8 +711,8 @@ module solent_pb (
     .tel_depth  (port_depth[32:22]),
     .tel_busy   (tel_busy[2]),
     .scan_en    (scan_en),
-    .scan_in    (4'd0),
-    .scan_out   ()
+    .scan_in    (port_scan_out[7:4]),
+    .scan_out   (port_scan_out[11:8])
   );
 
   // port partition 3
@@ -736,8 +738,8 @@ module solent_pb (
     .tel_depth  (port_depth[43:33]),
     .tel_busy   (tel_busy[3]),
     .scan_en    (scan_en),
-    .scan_in    (4'd0),
-    .scan_out   ()
+    .scan_in    (port_scan_out[11:8]),
+    .scan_out   (port_scan_out[15:12])
   );
 
   // port partition 4
@@ -763,8 +765,8 @@ module solent_pb (
     .tel_depth  (port_depth[54:44]),
     .tel_busy   (tel_busy[4]),
     .scan_en    (scan_en),
-    .scan_in    (4'd0),
-    .scan_out   ()
+    .scan_in    (port_scan_out[15:12]),
+    .scan_out   (port_scan_out[19:16])
   );
 
   // port partition 5
@@ -790,11 +792,13 @@ module solent_pb (
     .tel_depth  (port_depth[65:55]),
     .tel_busy   (tel_busy[5]),
     .scan_en    (scan_en),
-    .scan_in    (4'd0),
-    .scan_out   ()
+    .scan_in    (port_scan_out[19:16]),
+    .scan_out   (port_scan_out[23:20])
   );
 
-  // scan chains are stitched in the layout
+  // Chain k enters partition 0 and runs through partitions 0 to 5. The layout
+  // then stitches the top's own flops behind partition 5 and ends each chain
+  // on scan_out.
   assign scan_out = '0;
 
 endmodule
