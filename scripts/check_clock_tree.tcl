@@ -13,10 +13,13 @@ set failures 0
 # derate of the constraints
 set latest 0.0
 set latest_pin ""
+# The design is linked from Liberty alone, where the SRAMs are memories but
+# not macros, so both flags are tested.
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set instance [lindex [split $name /] 0]
-    if {$instance ni $::env(PARTITION_INSTANCES) || [get_property [get_cells -of_objects $pin] is_macro]} {
+    set cell [get_cells -of_objects $pin]
+    if {$instance ni $::env(PARTITION_INSTANCES) || [get_property $cell is_macro] || [get_property $cell is_memory]} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -41,6 +44,7 @@ if {$latest > $insertion_limit} {
 # Measure the skew of timed paths, launch against capture, with CRPR
 set ::sta_crpr_enabled 1
 set worst_skew 0.0
+set worst_pair none
 foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach analysis {setup hold} {
@@ -49,15 +53,20 @@ foreach clock [all_clocks] {
         set handle [open $report]
         set text [read $handle]
         close $handle
-        if {![regexp "(-?\[0-9.\]+) $analysis skew" $text -> skew]} {
+        if {![regexp "(-?\[0-9.\]+) $analysis skew" $text -> skew]
+            || ![regexp {source latency (\S+)} $text -> launch]
+            || ![regexp {target latency (\S+)} $text -> capture]} {
             puts "$check: FAIL, no $analysis skew of $name in $report"
             exit 1
         }
-        puts [format "$check: %s %s skew %.1f ps" $name $analysis $skew]
-        set worst_skew [expr {max($worst_skew, abs($skew))}]
+        puts [format "$check: %s %s skew %.1f ps, launch %s, capture %s" $name $analysis $skew $launch $capture]
+        if {abs($skew) > $worst_skew} {
+            set worst_skew [expr {abs($skew)}]
+            set worst_pair "$launch to $capture"
+        }
     }
 }
-puts [format "$check: largest skew %.1f ps (at most %.0f ps)" $worst_skew $skew_limit]
+puts [format "$check: largest skew %.1f ps, %s (at most %.0f ps)" $worst_skew $worst_pair $skew_limit]
 if {$worst_skew > $skew_limit} {
     incr failures
 }

@@ -1,10 +1,16 @@
 include = "signoff/solent_pb.limits.toml"
 design = "design.json"
+# Six partitions and the strip make a large flat layout for the decks and the timer
+patience = 4
+
+# Build folder of the top, which -D top_build=... points at a trial layout
+[vars]
+top_build = "build/solent_pb"
 
 [files]
-synth = "build/solent_pb/1_synth.v"
-def = "build/solent_pb/6_final.def"
-gds = "build/solent_pb/6_final.gds"
+synth = "$top_build/1_synth.v"
+def = "$top_build/6_final.def"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -49,14 +55,14 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside pins, each through a two-flop synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["scan_shift"]
-reason = "in shift every flop takes its scan input, so the reset pins are ordinary inputs with a port budget"
-
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
 reason = "the flops become scan flops and the chains are stitched after the floorplan"
+
+# Byte address bits
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide and accessed whole, so the two byte address bits select nothing"
