@@ -57,7 +57,7 @@ reason = "outside pins, each through a two-flop synchronizer on its own clock"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops and the chains are stitched after the floorplan"
 
