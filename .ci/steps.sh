@@ -33,11 +33,11 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# Function: lock, design description, testbench, mutants
+# Function: lock, design description, testbench, coverage, mutants
 step function-pb_port signoff_step build/ci/function-pb_port.verdict \
-    signoff/pb_port.toml --only lock,design,bench,mutants --out build/ci/signoff/pb_port
+    signoff/pb_port.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/pb_port
 step function-solent_pb signoff_step build/ci/function-solent_pb.verdict \
-    signoff/solent_pb.toml --only lock,design,bench,mutants --out build/ci/signoff/solent_pb
+    signoff/solent_pb.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/solent_pb
 
 # Flow of the partition through placement, and its equivalence with the RTL
 step place-pb_port make place-pb_port
