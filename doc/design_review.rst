@@ -6,7 +6,10 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets, and reported only faults that they
 could show with a failing case. Rows DR-1 to DR-17 come from that review. Rows
 R2-1 to R2-3 come from a second review of the plan as written into the
-specification. Every fix is now part of the plan or of Solent-PB interface.
+specification, and rows CR-1 to CR-5 from a review of the change of the clock
+plan that moved the root gates from the clock entry to the spine's taps, by a
+reviewer given only the requirements and the plan. Every fix is now part of
+the plan or of Solent-PB interface, or the row says that it is open.
 
 .. list-table::
    :header-rows: 1
@@ -238,16 +241,22 @@ layout runs after the review. Each names the run or test that showed it.
        36,500 hold buffers (record r009).
      - high
      - One spine with the root gates at its taps (record r011): insertion
-       745 ps and 23,691 hold buffers. The 595 ps target is still missed by
-       about 150 ps and stands open.
+       745 ps and 23,691 hold buffers. With hold repaired on global-route
+       wires (records r016 and r017) the hold buffers are 11,441, and the
+       insertion measured flat is 729.7 ps. The 595 ps target is still missed
+       by about 135 ps and stands open (row CR-1).
      - clock-tree script, sign-off timing of the top
    * - I-4
      - The top holds 94,831 placed cells against the ceiling of 36,000: the
        broadcast's 2.2 million um of wire takes a repeater about every
        100 um at SS, and the clock spread still costs hold buffers.
      - medium
-     - None yet. Fewer broadcast wires would need a change of the crossbar's
-       architecture. Open.
+     - Three attempts: the spine (record r011), hold repair on global-route
+       wires without the router's crosstalk cures (record r016, 77,545 cells)
+       and the pipelined control paths (record r017, 80,202 cells, of which
+       about 35,800 are repeaters and repair buffers and 11,441 hold
+       buffers). Fewer broadcast wires would need a change of the crossbar's
+       architecture. Open with its best figure.
      - placed-cell count in the run records
    * - I-5
      - The register master's write flag and address reached every
@@ -269,3 +278,60 @@ layout runs after the review. Each names the run or test that showed it.
      - medium
      - None yet. Open until a structural change is made.
      - partition sign-off timing, records r003 and r013
+
+Review of the clock plan change
+-------------------------------
+
+The rows below come from the review of the spine with the root gates at its
+taps (records r011 and r012).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - With the plan's own figures the spine takes about 261 ps, the
+       partition about 280 ps and the late derate about 28 ps, which leaves
+       about 26 ps of the 595 ps insertion for the entry buffer, the root gate
+       and its wire. The routed top measured 745 ps (record r011).
+     - high
+     - None yet. A budget that fits needs the partition's tree shortened to
+       about 265 ps and the top's share to about 330 ps. Open.
+     - clock-tree script
+   * - CR-2
+     - A centre crossbar register on tap 3 and a multiplexer register above
+       partition 0 share only the first spine stages, so about 66 ps of
+       derate falls on the path at SS, and the 27 ps spread of the partition
+       pins leaves 7 ps for any mismatch between groups.
+     - medium
+     - The control paths across the strip were pipelined (record r017), so
+       that skew on them costs no setup. Open for the skew target itself.
+     - clock-tree script, flat timing
+   * - CR-3
+     - The centre column lies halfway between taps 2 and 3, so the nearest-tap
+       rule put the allocator's one-cycle loops on both halves of the spine,
+       with about 66 ps of derate and hold padding at every such end.
+     - medium
+     - The whole centre column hangs on tap 2 (record r017).
+     - sign-off timing of the top
+   * - CR-4
+     - The 23,691 hold buffers of record r011 are about 9 a boundary bit,
+       where the plan's skew model needs about 3.
+     - medium
+     - Most of them sat on the fabric inputs and were put in on placement
+       estimates of the tree. Hold is now repaired on global-route wires and
+       only where it misses: 10,225 hold buffers (record r016), 11,441 with
+       the pipelined RTL (record r017).
+     - placed-cell count in the run records
+   * - CR-5
+     - The plan put the root gates at the centre in one place and at the taps
+       in another, and said that a boundary register shares the route down to
+       the partition pin, where it shares it only to the gate's output.
+     - low
+     - The plan's text is corrected.
+     - this review

@@ -736,6 +736,14 @@ copies of the libraries, layer RC and extraction rules carry the change. The
 frozen RTL and flow scripts stay as they are, so that the make flow can
 rebuild the frozen databases.
 
+Hold repair at both levels uses BUFx2 and BUFx4 alone. The flow bars the
+sub-unit drives (``*xp*`` and ``*x1p*``, the HB hold buffers among them) from
+every repair from the first run, because they are the likeliest to be banned
+as the weakest drives, so such a ban strands no hold cell. If the ban reaches
+BUFx2 too, its hold buffers (790 in the partition and 4,491 in the top of
+record r017) are swapped one for one to BUFx3, which counts with the banned
+instances and not against the 4% of others.
+
 The ECO is a script that runs on the frozen routed database of each level,
 the partition first, since its six instances share one database. It proceeds
 as follows:
