@@ -24,7 +24,10 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $::env(STRAP_PITCH_M9) \
   -offset [expr {$::env(STRAP_PITCH_M9) / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# Space the M5 to M8 cuts to 78 nm, and keep each stack to four rows under the 1.6 um M8 strap.
+# The default array put V6 cuts 34 nm apart against the kit's 45 nm, and its M6 landing pads
+# stood 1.57 um tall against M6's largest vertical width of 640 nm.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 # Space the M8 to M9 cuts to 114 nm, since the default array breaks the kit's via rules.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
