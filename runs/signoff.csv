@@ -1,8 +1,8 @@
 name,figure,value
 pb_port,bench_egress_cells_per_kcycle,1000
 pb_port,bench_egress_cells_per_kcycle_mixed,976
-pb_port,bench_idle_end_ns,2968
-pb_port,bench_idle_start_ns,2168
+pb_port,bench_idle_end_ns,2988
+pb_port,bench_idle_start_ns,2188
 pb_port,cell_area_um2,5349.23
 pb_port,core_area_um2,35472.3
 pb_port,die_area_um2,37118.3
@@ -10,7 +10,7 @@ pb_port,excepted_endpoints,0
 pb_port,exceptions,2
 pb_port,hold_slack_ns,0.010475
 pb_port,period_ns,1
-pb_port,power_mw,62.5933
+pb_port,power_mw,62.0749
 pb_port,setup_slack_ns,0.010746
 pb_port,synth_cells,30702
 pb_port,timed_endpoints,30464
