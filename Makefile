@@ -22,11 +22,14 @@ ci:
 .PHONY: ci
 
 # Both levels from a clean checkout to GDS, then sign-off and the project's checks
-# The two sign-off runs go one after the other, because each needs most of the
-# machine's memory.
+# The two sign-off runs go one after the other, the partition first, since the
+# top's run reads the partition's report. The top's design-rule check covers
+# 875 windows of 10 um, which takes about two hours at twelve cores.
+SIGNOFF_CORES_PARTITION ?= 4
+SIGNOFF_CORES_TOP ?= 12
 signoff: flow-pb_port handoff-solent_pb
-	signoff run signoff/pb_port.toml -j 4 --out build/signoff/pb_port
-	signoff run signoff/solent_pb.toml -j 4 --out build/signoff/solent_pb
+	signoff run signoff/pb_port.toml -j $(SIGNOFF_CORES_PARTITION) --out build/signoff/pb_port
+	signoff run signoff/solent_pb.toml -j $(SIGNOFF_CORES_TOP) --out build/signoff/solent_pb
 	$(MAKE) checks
 
 .PHONY: signoff

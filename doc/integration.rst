@@ -133,8 +133,21 @@ Scan
 ----
 
 Every flop is a scan flop, and every clock gate is open while ``scan_en`` is
-high. There are five chains at the top. Chains 0 to 3 run through the top's
-``core_clk`` flops and then through the chain of the same number in partitions
-0 to 5. Chain 4 holds the ``reg_clk`` flops alone, so you shift it with
-``reg_clk``. The chains enter and leave on the west edge. Keep ``scan_en`` low
-in functional mode. The chain lengths are given in the run records.
+high. There are five chains at the top. Chains 0 to 3 run through the chain
+of the same number in partitions 0 to 5 and then through the top's
+``core_clk`` flops, from the east end back to the west edge. Chain 4 holds the
+``reg_clk`` flops alone, so you shift it with ``reg_clk``. The chains enter
+and leave on the west edge. Keep ``scan_en`` low in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops (record r019)
+   * - 0 to 3
+     - ``core_clk``
+     - about 12,560 each
+   * - 4
+     - ``reg_clk``
+     - 140

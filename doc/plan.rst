@@ -479,22 +479,25 @@ partition's 190.6 um, the strip of 150 um sized from the 2,529 wires of the
 busiest cut, and margins, which gives 349.1 um. The ratio is 3.57:1. The die
 is 435,706 um2, of which the partitions take 222,710 um2.
 
-The top synthesizes to 27,318 cells, and the routed top holds 124,588, of
-which about 37,000 are repeaters on the broadcast and about 36,500 are hold
-buffers (record r009). Both are far over the estimates above and the 36,000
-ceiling. The repeaters follow from the 2.2 million um of broadcast and link
-wire, which the repair buffers about every 100 um to meet the slew limit at
-SS. The hold buffers follow from the spread of clock arrival between the
-branches of the first clock structure. The count is an open item.
+The top synthesizes to 28,284 cells, and the routed top of record r019 holds
+78,418, of which about 35,000 are repeaters and repair buffers on the
+broadcast and the link wires and 10,782 are hold buffers. The count is far
+over the estimates above and the 36,000 ceiling. The repeaters follow from the
+2.2 million um of broadcast and link wire, which the repair buffers about
+every 70 to 100 um at SS. The first clock structure had cost about 36,500 hold
+buffers (record r009). With the spine, and hold repaired on global-route wires
+only where it misses, they fell to about 11,000 (records r016 and r017). The
+count stays an open item after three attempts.
 
 Clock
 ~~~~~
 
 Insertion delay is the latest clock arrival at a partition flop at SS with the
 late derate. Its 595 ps are split as about 300 ps in the top (entry, spine and
-root gate) and 295 ps in the partition. Measured on the routed top (record
-r011), the top's share is 406 to 433 ps and the partition's about 280 ps, so
-the 595 ps target is missed by about 150 ps and stands as an open item. The
+root gate) and 295 ps in the partition. Measured flat on the routed top
+(record r019), the partition pins are clocked at about 390 to 430 ps and the
+latest partition flop at about 730 ps, so the 595 ps target is missed by
+about 135 ps and stands as an open item. The
 spine's 669 um at about 39 ps per 100 um, with the gate and the last branch,
 does not fit in 300 ps at SS.
 

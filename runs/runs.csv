@@ -13,3 +13,7 @@ r011,2026-12-20,solent_pb,cfa6d32,routed (final and GDS),-43.7,-18194,5.0,"316,3
 r012,2026-12-20,solent_pb,cfa6d32,clock tree and repair,-361.5,-35928,-41.2,,,"15,255 hold buffers behind the tree (r011: 12,201)",,r012_top_clock_padding.rst
 r013,2026-12-20,pb_port,384a296,sign-off (whole run),10.7,0.0,10.5,0,0,"36,314 placed, 6,174 taps, 71,820 fill and decap, 14 macros; 30,702 synthesized","35,472 core, 55.2%",r013_pb_port_signoff.rst
 r014,2026-12-20,solent_pb,cfa6d32,sign-off timing group,-101.1,-17610,-63.9,,,"94,831 placed",,r014_top_signoff_timing.rst
+r015,2026-12-20,solent_pb,d18e540,sign-off (whole run of r011's layout; stopped in drc),-89.6,-17420,-63.9,,"not finished (875 windows)","94,831 placed",,r015_top_signoff_first.rst
+r016,2026-12-20,solent_pb,ca5f8ca,routed (final and GDS),-194.4,-9087,2.7,"393,296 first, 15 on 12 edges final",0,"77,545 placed (10,225 hold buffers, 56,198 buffers and inverters)",,r016_top_hold_after_route.rst
+r017,2026-12-20,solent_pb,7c3e6a8,routed (final and GDS),4.0,0.0,2.8,"365,776 first, 8 on 5 edges final",0,"80,202 placed (11,441 hold buffers, 58,382 buffers and inverters); 28,284 synthesized",,r017_top_pipelined.rst
+r018,2026-12-20,pb_port,7c3e6a8,sign-off (whole run at RTL freeze),10.7,0.0,10.5,0,0,"36,314 placed, 30,702 synthesized","35,472 core, 55.2%",r018_rtl_freeze.rst

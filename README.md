@@ -11,35 +11,40 @@ per cycle. The block is built for ASAP7 at 1.0 GHz as one partition
 (`pb_port`, 14 SRAMs) placed six times under the top level (`solent_pb`), 84
 SRAMs in all.
 
-![The top level after placement in run r004: cell density over the strip and the six partitions](runs/solent_pb_place.png)
+![The top level after placement in run r019: cell density over the strip and the six partitions](runs/solent_pb_place.png)
 
 ## Status
 
 **Not signed off as a whole.** The partition `pb_port` passes a whole run of
-the sign-off command on its routed GDS (SIGNOFF PASS, run r013). The top level
-is routed in the flow, but its sign-off timing group still fails (run r014),
-its other groups have not run, and it misses the plan's cell ceiling and clock
-insertion target. Every open item stands in `signoff/pending` with its figure.
-The figures below are from the runs named, whose records are in `runs/`; the
-status is that of the commit that carries this README.
+the sign-off command on its routed GDS (SIGNOFF PASS, run r018). The top level
+`solent_pb` has been through a whole run on its routed GDS in both modes (run
+r019), which leaves the items in `signoff/pending` open: a few ps of setup and
+hold, the design-rule markers of a few router classes, and the plan's cell
+ceiling, insertion delay and skew targets. The figures below are from the runs
+named, whose records are in `runs/`.
+
+The RTL is frozen at commit 10dca23 (record r018). From there on it changes
+only by a patch in `eco/` that make applies to a copy, and CI runs coverage at
+both levels.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | partition: setup +10.7 ps, hold +10.5 ps in sign-off; top: -101.1 ps setup at SS and -63.9 ps hold in scan shift in sign-off | r013, r014 |
-| Setup margin at freeze | 50 ps (5%) | partition 10.7 ps | r013 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | partition: setup +10.7 ps, hold +10.5 ps; top: setup -10.8 ps (reset synchronizer), hold -5.2 ps at FF on 11 scan links | r018, r019 |
+| Flat timing across the hierarchy | no negative slack | setup -0.4 ps at SS, hold -0.8 ps at FF; scan shift at SS passes | `check-flat-timing` on r019 |
+| Setup margin at freeze | 50 ps (5%) | partition 10.7 ps, top none | r018, r019 |
 | Throughput | 1,000 egress cells per 1,000 cycles | 1,000 on the slowest port | bench `+test=workload` |
-| Partition cells | about 22,000, ceiling 44,000 | 36,314 placed, 30,702 synthesized (four classes) | r001, r013 |
-| Top cells | about 18,000, ceiling 36,000 | 94,831 placed, 27,318 synthesized | r011 |
-| SRAMs | 84 | 84 | r013, r011 |
-| Partition utilization | 53% | 55.2% | r013 |
+| Partition cells | about 22,000, ceiling 44,000 | 36,314 placed, 30,702 synthesized (four classes) | r001, r018 |
+| Top cells | about 18,000, ceiling 36,000 | 78,418 placed, 28,284 synthesized | r019 |
+| SRAMs | 84 | 84 | r018, r019 |
+| Partition utilization | 53% | 55.2% placed and routed (54.3% placed) | r013, `check-utilization-pb_port` |
 | Channels between partitions | at most 12 um | 11.8 um | `check-channels-solent_pb` |
-| Insertion delay, pin to partition flops | 595 ps | 744.6 ps (partition pins at 406 to 433 ps, partition about 280 ps) | r011 |
-| Skew | 100 ps | partition 19.7 ps; top not yet measured by the project's script on a clean build | r003 |
-| Static IR drop | 1% partition, 2% top | partition 0.41% (SRAM power from fixed figures); top not run | r006 |
+| Insertion delay, pin to partition flops | 595 ps | 729.1 ps | `check-clock-tree` on r019 |
+| Skew | 100 ps | partition 19.7 ps; top 455.8 ps, at the gating check of a root gate's counter | r003, `check-clock-tree` on r019 |
+| Static IR drop | 1% partition, 2% top | partition 0.41%; top: see record r019 | r006, r019 |
 | SLVT share | at most 35% | 0% at both levels | `check-slvt-*` |
-| Idle power | at most 15% of full load | not measured | |
-| DRC and LVS | no class beyond a stock block's | partition passes; top not run | r013 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels; coverage over 99% | CI, r013 |
+| Idle power | at most 15% of full load | 5.2% (11.4 mW against 216.6 mW at TT) | `check-idle-power` on r019 |
+| DRC and LVS | no class beyond a stock block's | partition passes; top: see record r019 | r018, r019 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels; coverage over 99% | CI, r018, r019 |
 
 ## Using the repository
 
@@ -56,9 +61,12 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make sims`, `make sim TEST=name` | the twelve testbench runs in the simulator |
 | `make checks`, `make checks-bad` | the project's own checks, and each check failing on its bad case |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then `make checks` |
 
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
-run the sign-off of each level; run one at a time.
+run the sign-off of each level; run one at a time, the partition first. The
+top's design-rule check covers 875 windows of 10 um and takes most of its
+run (about three hours at thirteen cores in run r019).
 
 ## Project checks
 
