@@ -55,6 +55,14 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside pins, each through a two-flop synchronizer on its own clock"
 
+# Scan input into the first partition's chains
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port0.scan_in"]
+modes = ["func"]
+reason = "read only in shift; in the functional mode scan_en is held low, which deselects the scan input of every flop that it reaches"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
