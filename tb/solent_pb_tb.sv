@@ -1524,6 +1524,27 @@ module solent_pb_tb;
     end
   endtask
 
+  // Reset values of one port: every register of port 0, a share of the others
+  task automatic check_port_reset_values(int port, int offsets [$]);
+    int kind;
+    logic [31:0] reset;
+    logic [31:0] mask;
+    logic [31:0] data;
+    bit known;
+    foreach (offsets[i]) begin
+      if (port == 0 || i % 5 == port - 1 || offsets[i] == 'h034) begin
+        pb_register_map::lookup(1 + port, offsets[i], kind, reset, mask, known);
+        port_read(port, offsets[i], data);
+        if (known) begin
+          check_equal($sformatf("port %0d offset 0x%03h after reset", port, offsets[i]), longint'(data),
+                      longint'(reset));
+        end else if (offsets[i] == 'h038) begin
+          check_equal($sformatf("port %0d FREE_DESC after reset", port), longint'(data), 512 - NUM_CLASSES);
+        end
+      end
+    end
+  endtask
+
   task automatic test_registers();
     int kind;
     logic [31:0] reset;
@@ -1536,8 +1557,17 @@ module solent_pb_tb;
     realtime first_time;
     logic [31:0] first_time_value;
 
-    // reset values, top
+    // reset values, port 1 first
     $display("registers: reset values");
+    for (int offset = 0; offset < 'h100 + 'h40 * NUM_CLASSES; offset += 4) begin
+      pb_register_map::lookup(1, offset, kind, reset, mask, known);
+      if (kind != REG_NONE) begin
+        offsets.push_back(offset);
+      end
+    end
+    check_port_reset_values(1, offsets);
+
+    // reset values, top
     for (int offset = 0; offset < 'h060; offset += 4) begin
       pb_register_map::lookup(0, offset, kind, reset, mask, known);
       if (offset == 'h010) begin
@@ -1553,25 +1583,10 @@ module solent_pb_tb;
       end
     end
 
-    // reset values, ports: every register of port 0, a share of the others
-    for (int offset = 0; offset < 'h100 + 'h40 * NUM_CLASSES; offset += 4) begin
-      pb_register_map::lookup(1, offset, kind, reset, mask, known);
-      if (kind != REG_NONE) begin
-        offsets.push_back(offset);
-      end
-    end
-    foreach (offsets[i]) begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        if (p == 0 || i % 5 == p - 1 || offsets[i] == 'h034) begin
-          pb_register_map::lookup(1 + p, offsets[i], kind, reset, mask, known);
-          port_read(p, offsets[i], data);
-          if (known) begin
-            check_equal($sformatf("port %0d offset 0x%03h after reset", p, offsets[i]), longint'(data),
-                        longint'(reset));
-          end else if (offsets[i] == 'h038) begin
-            check_equal($sformatf("port %0d FREE_DESC after reset", p), longint'(data), 512 - NUM_CLASSES);
-          end
-        end
+    // reset values, the other ports
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p != 1) begin
+        check_port_reset_values(p, offsets);
       end
     end
 
