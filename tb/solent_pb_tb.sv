@@ -383,12 +383,16 @@ module solent_pb_tb;
 
   longint drain_start = 0;
 
+  // Ports whose packets are held on purpose, which a drain leaves alone
+  bit held [NUM_PORTS] = '{default: 1'b0};
+
   function automatic bit traffic_done();
     for (int i = 0; i < NUM_LINKS; i++) begin
       if (!links[i].idle()) return 0;
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (ports[p].pending() != 0 || macs[p].open || cycle < macs[p].last_cycle + 100 || cycle < drain_start + 100) begin
+      if ((ports[p].pending() != 0 && !held[p]) || macs[p].open || cycle < macs[p].last_cycle + 100 ||
+          cycle < drain_start + 100) begin
         return 0;
       end
     end
@@ -406,7 +410,7 @@ module solent_pb_tb;
     end
     if (!traffic_done()) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (ports[p].pending() != 0) begin
+        if (ports[p].pending() != 0 && !held[p]) begin
           report_error($sformatf("port %0d still owes %0d packets after %0d cycles", p, ports[p].pending(), limit));
         end
       end
@@ -421,7 +425,9 @@ module solent_pb_tb;
     end
     cycles(40);
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ports[p].settle();
+      if (!held[p]) begin
+        ports[p].settle();
+      end
     end
     $display("cycle %0d: traffic drained", cycle);
   endtask
@@ -1556,8 +1562,9 @@ module solent_pb_tb;
     longint total;
     realtime first_time;
     logic [31:0] first_time_value;
+    longint hold_start;
 
-    // reset values, port 1 first
+    // reset values, port 1 first, since a packet waits there from then on
     $display("registers: reset values");
     for (int offset = 0; offset < 'h100 + 'h40 * NUM_CLASSES; offset += 4) begin
       pb_register_map::lookup(1, offset, kind, reset, mask, known);
@@ -1566,6 +1573,15 @@ module solent_pb_tb;
       end
     end
     check_port_reset_values(1, offsets);
+
+    // Hold one packet on port 1 for more than 65,536 ns, so that its
+    // sojourn falls in HIST13. Queue 3 stays paused through the pass over
+    // the RW fields below, because every CLASS_MAP field of 3 or more names it.
+    hold_start = cycle;
+    $display("registers: a packet held on port 1 from cycle %0d", hold_start);
+    held[1] = 1;
+    macs[1].pause = 8'hFF;
+    void'(send(2, 1, 3, 2, HEADER_NONE, 0));
 
     // reset values, top
     for (int offset = 0; offset < 'h060; offset += 4) begin
@@ -1708,6 +1724,22 @@ module solent_pb_tb;
     top_read('h010, data);
     check_range("TIME advance over a known interval", longint'(data - first_time_value),
                 longint'(($realtime - first_time) / period_ns) - 60, longint'(($realtime - first_time) / period_ns) + 60);
+
+    // release the held packet, its queue's quantum back at 8
+    while (cycle < hold_start + 66000) begin
+      cycles(100);
+    end
+    $display("registers: the packet on port 1 released at cycle %0d", cycle);
+    port_write(1, 'h1C0, 8);
+    held[1] = 0;
+    macs[1].pause = '0;
+    drain(2000);
+
+    // Read another register of port 1 before the histogram, so that a read
+    // is seen to return and clear only its own counter
+    check_equal("port 1 packets certain to fall in HIST13", ports[1].hist_certain[13], 1);
+    expect_port("unmapped offset 0x044 after a packet in HIST13", 1, 'h044, 0);
+    check_histogram(1);
     check_all_ports(0);
   endtask
 
