@@ -638,7 +638,9 @@ handshake rules of that document.
        non-ECT packets untouched, and the sojourn histogram
    * - ``+test=registers``
      - reset values, read and write, clear-on-read counters and watermark, a
-       read colliding with an increment, unmapped addresses
+       read colliding with an increment, unmapped addresses, and a packet held
+       on port 1 for 66,000 cycles whose ``HIST13`` count must survive a read
+       of another register
    * - ``+test=random +seed=7``
      - random mixed traffic over all ports and classes
 
@@ -726,6 +728,22 @@ The project's own scripts cover the rest:
 A target that is not yet met stands in the pending list of the sign-off
 configuration with its figure, and the run records give the figures with the
 run that made them.
+
+Some mutants of the sign-off draw survive every run. The first two below
+change nothing that the pins can show, and the third shows only after far
+more events than a run can give:
+
+* A lost reset of a partition's ``rb_`` boundary register in
+  ``pbt_rb_fanout`` changes the partition's ``rb_`` pins only while the
+  partition is in reset on the same edges, and the four strip stages in front
+  of it are empty well before a reset of eight cycles ends.
+* A lost reset of a middle stage of a link's grant record in ``pbt_fab_in``
+  moves a stale port only beside a cleared valid bit, and the framing check
+  reads the port only with that bit set.
+* A counter of the top that no longer saturates (``pbt_rc_counter``) differs
+  only after 2^32 - 1 events. At one event a cycle that is 4.3 s of traffic,
+  several days of simulation at the 5,000 to 13,000 cycles a second that
+  the bench runs under full traffic.
 
 Kit update ECO
 --------------
