@@ -73,10 +73,11 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$register 0 [get_ports reg_rst_n]
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 # Each reset pin enters a two-flop synchronizer, so only the first stage is timed, bounded by one period of
-# its own clock, and hold is not checked at an asynchronous pin.
+# its own clock, and hold is not checked at an asynchronous pin. The input delay has no reference pin,
+# because a mean clock arrival there would take up most of the bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -17,8 +17,8 @@ proc report_corners {label} {
 report_corners before
 
 # Repair only what misses on the extracted wires
-# Setup is repaired to zero and hold to a quarter of the margin that the
-# placed stages keep, so that few cells move.
+# Setup is repaired to zero and hold to the margin that the placed stages keep.
+# Sign-off read FF hold 8 ps worse than this stage on the layout of run r019.
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 if {$setup_slack < 0 || $hold_slack < 0} {
@@ -27,7 +27,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 0
     }
-    repair_hold [expr {$::env(HOLD_SLACK_MARGIN) / 4.0}]
+    repair_hold $::env(HOLD_SLACK_MARGIN)
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
