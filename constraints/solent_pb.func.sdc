@@ -69,8 +69,12 @@ set_output_delay {*}$register 0 [get_ports {scan_out[4]}]
 # in this mode, so no functional path starts at scan_in. The shift constraints time it.
 set_false_path -from [get_ports {scan_in[*]}]
 # Only the tester reads scan_out, and only in shift, where the scan_shift constraints time it at
-# 100 MHz. Nothing samples it in this mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# 100 MHz. Nothing samples it in this mode. The chains reach these ports only once the layout has
+# swapped in the scan flops and stitched them, and before that the ports are constant and need no
+# exception.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]]} {
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # Asynchronous resets
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
