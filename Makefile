@@ -24,7 +24,7 @@ ci:
 # Both levels from a clean checkout to GDS, then sign-off and the project's checks
 # The two sign-off runs go one after the other, the partition first, since the
 # top's run reads the partition's report. The top's design-rule check covers
-# 875 windows of 10 um, which takes about two hours at twelve cores.
+# 875 windows of 10 um, which took about two and a half hours at thirteen cores.
 SIGNOFF_CORES_PARTITION ?= 4
 SIGNOFF_CORES_TOP ?= 12
 signoff: flow-pb_port handoff-solent_pb

@@ -147,7 +147,7 @@ and leave on the west edge. Keep ``scan_en`` low in functional mode.
      - Flops (record r019)
    * - 0 to 3
      - ``core_clk``
-     - about 12,560 each
+     - 12,563 to 12,570
    * - 4
      - ``reg_clk``
      - 140

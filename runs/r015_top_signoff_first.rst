@@ -43,9 +43,10 @@ Causes and what followed:
   functional constraints leave their hold untimed. The layout now repairs them
   as the shift constraints time them (r016).
 - The design-rule check covers a fifth of the die in 10 um windows, 875 of
-  them for this die. After 34 minutes 27 were done, all with marker classes
-  that the partition also shows (GATE.S.1, LIG.S.4-5, M4.S.5, M5.S.5,
-  M6.W.2 among them), so a whole run of the top needs most of the machine for
-  about two hours.
+  them for this die. After 34 minutes 27 were done. Besides the classes that
+  stock blocks show, their reports held V6.S.1-2-3 (4,866) and M6.W.2 (83)
+  at the M5 to M8 via stacks of the strip's grid, which the grid of r019
+  removes. A whole run of the top needs most of the machine for over two
+  hours.
 
 Not checked: routing, drc, mutants, levels and record did not finish.

@@ -17,3 +17,5 @@ r015,2026-12-20,solent_pb,d18e540,sign-off (whole run of r011's layout; stopped 
 r016,2026-12-20,solent_pb,ca5f8ca,routed (final and GDS),-194.4,-9087,2.7,"393,296 first, 15 on 12 edges final",0,"77,545 placed (10,225 hold buffers, 56,198 buffers and inverters)",,r016_top_hold_after_route.rst
 r017,2026-12-20,solent_pb,7c3e6a8,routed (final and GDS),4.0,0.0,2.8,"365,776 first, 8 on 5 edges final",0,"80,202 placed (11,441 hold buffers, 58,382 buffers and inverters); 28,284 synthesized",,r017_top_pipelined.rst
 r018,2026-12-20,pb_port,7c3e6a8,sign-off (whole run at RTL freeze),10.7,0.0,10.5,0,0,"36,314 placed, 30,702 synthesized","35,472 core, 55.2%",r018_rtl_freeze.rst
+r019,2026-12-20,solent_pb,f372d60,sign-off (whole run on routed GDS),-10.8,-13.4,-5.2,"370,488 first, 10 on 7 edges final",0 beyond stock (875 windows),"78,418 placed (10,782 hold buffers); 28,284 synthesized","435,706 die",r019_top_signoff.rst
+r020,2026-12-21,solent_pb,208f39d,routed; sign-off timing alone,-6.9,-15.2,-4.8,"370,488 first, 10 on 7 edges final",0,"78,690 placed (11,054 hold buffers)",,r020_top_reset_and_hold_margin.rst

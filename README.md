@@ -18,10 +18,12 @@ SRAMs in all.
 **Not signed off as a whole.** The partition `pb_port` passes a whole run of
 the sign-off command on its routed GDS (SIGNOFF PASS, run r018). The top level
 `solent_pb` has been through a whole run on its routed GDS in both modes (run
-r019), which leaves the items in `signoff/pending` open: a few ps of setup and
-hold, the design-rule markers of a few router classes, and the plan's cell
-ceiling, insertion delay and skew targets. The figures below are from the runs
-named, whose records are in `runs/`.
+r019). Its design rules, LVS, IR drop, grid, routing, function, equivalence
+and port budgets pass there. What stays open is a few ps of setup and hold
+(-6.9 ps and -4.8 ps on the rebuilt layout of run r020) and the plan's cell
+ceiling, insertion delay, skew and setup-margin targets, each a row in
+`signoff/pending`. The figures below are from the runs named, whose records
+are in `runs/`.
 
 The RTL is frozen at commit 10dca23 (record r018). From there on it changes
 only by a patch in `eco/` that make applies to a copy, and CI runs coverage at
@@ -29,21 +31,21 @@ both levels.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | partition: setup +10.7 ps, hold +10.5 ps; top: setup -10.8 ps (reset synchronizer), hold -5.2 ps at FF on 11 scan links | r018, r019 |
-| Flat timing across the hierarchy | no negative slack | setup -0.4 ps at SS, hold -0.8 ps at FF; scan shift at SS passes | `check-flat-timing` on r019 |
-| Setup margin at freeze | 50 ps (5%) | partition 10.7 ps, top none | r018, r019 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | partition: setup +10.7 ps, hold +10.5 ps; top: setup -6.9 ps on 3 broadcast ends, hold -4.8 ps at FF on 5 scan links (r019: -10.8 ps and -5.2 ps) | r018, r020 |
+| Flat timing across the hierarchy | no negative slack | passes in both modes at SS and FF: setup +0.1 ps, hold +2.0 ps (r019's layout: -0.4 ps and -0.8 ps) | `check-flat-timing` on r020 |
+| Setup margin at freeze | 50 ps (5%) | partition 10.7 ps, top none | r018, r020 |
 | Throughput | 1,000 egress cells per 1,000 cycles | 1,000 on the slowest port | bench `+test=workload` |
 | Partition cells | about 22,000, ceiling 44,000 | 36,314 placed, 30,702 synthesized (four classes) | r001, r018 |
-| Top cells | about 18,000, ceiling 36,000 | 78,418 placed, 28,284 synthesized | r019 |
+| Top cells | about 18,000, ceiling 36,000 | 78,690 placed, 28,284 synthesized | r020 |
 | SRAMs | 84 | 84 | r018, r019 |
 | Partition utilization | 53% | 55.2% placed and routed (54.3% placed) | r013, `check-utilization-pb_port` |
 | Channels between partitions | at most 12 um | 11.8 um | `check-channels-solent_pb` |
-| Insertion delay, pin to partition flops | 595 ps | 729.1 ps | `check-clock-tree` on r019 |
-| Skew | 100 ps | partition 19.7 ps; top 455.8 ps, at the gating check of a root gate's counter | r003, `check-clock-tree` on r019 |
-| Static IR drop | 1% partition, 2% top | partition 0.41%; top: see record r019 | r006, r019 |
+| Insertion delay, pin to partition flops | 595 ps | 729.0 ps | `check-clock-tree` on r020 |
+| Skew | 100 ps | partition 19.7 ps; top 455.8 ps, at the gating check of a root gate's counter | r003, `check-clock-tree` on r020 |
+| Static IR drop | 1% partition, 2% top | partition 0.41%; top 1.05% on VDD and 1.89% on VSS | r006, r019 |
 | SLVT share | at most 35% | 0% at both levels | `check-slvt-*` |
 | Idle power | at most 15% of full load | 5.2% (11.4 mW against 216.6 mW at TT) | `check-idle-power` on r019 |
-| DRC and LVS | no class beyond a stock block's | partition passes; top: see record r019 | r018, r019 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels | r018, r019 |
 | Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels; coverage over 99% | CI, r018, r019 |
 
 ## Using the repository
@@ -66,7 +68,7 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
 run the sign-off of each level; run one at a time, the partition first. The
 top's design-rule check covers 875 windows of 10 um and takes most of its
-run (about three hours at thirteen cores in run r019).
+run (about two and a half hours at thirteen cores in run r019).
 
 ## Project checks
 
