@@ -21,8 +21,8 @@ The second is a margin. The routed repair aimed hold at a quarter of the
 10 ps margin of the placed stages, and sign-off read these scan links 8 ps
 worse at FF than the flow. It now aims at the full margin.
 
-The top was built again from synthesis with both changes (commit of this
-record), at six threads, and checked with sign-off's timing checks alone
+The top was built again from synthesis with both changes (commit 208f39d),
+at six threads, and checked with sign-off's timing checks alone
 (``--only slack,electrical``) and the project's flat timing. The whole run of
 r019 stays on the layout before these changes.
 
