@@ -26,3 +26,8 @@ name = ["core_clk"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: core sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37120

@@ -81,3 +81,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_egress_cells_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: six partitions at 53% utilization, 12 um channels, the strip above
+[[goal]]
+figure = "die_area_um2"
+max = 435710
