@@ -57,6 +57,14 @@ clock-to-output delay. If the chip tree cannot match the latency, the
 difference comes out of the budgets, and a neighbour clocked early needs hold
 delay on its outputs to the block.
 
+Inside the block, skew is measured between the launch and capture registers
+(flip-flops and SRAM clock pins) of each timed path. The root clock gates sit
+at the taps of the block's clock spine, about 375 ps earlier than the
+registers that they clock, by design. Their enables are timed by the gates'
+own setup and hold checks. If you time the block flat in the chip, note that
+a skew report that pairs a gate's enable flop with the gate's clock pin shows
+a few hundred ps, which is not register skew.
+
 The ``reg_clk`` latency of the register port registers is given in the run
 records. The register port's 2.5 ns budget leaves room for the register
 master's tree to differ from it.

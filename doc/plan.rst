@@ -502,23 +502,32 @@ spine's 669 um at about 39 ps per 100 um, with the gate and the last branch,
 does not fit in 300 ps at SS.
 
 Skew is the largest difference in clock arrival between the launch and capture
-registers of a timed path, at SS with the 5% derates and CRPR and without
-uncertainty. Its 100 ps are split as about 60 ps of raw skew, 30 ps of derate
-and 10 ps of margin. The derate share follows from the unshared branches. Two
-flops of one partition share the route down to the partition pin, and a top
-boundary register and a partition flop on the same tap share it down to the
-root gate's output. At most about 300 ps below that point are unshared, and
-5% late plus 5% early on that gives about 30 ps, the whole derate share.
-Flops on different root gates would add the derate of the whole 595 ps, which
-is why the boundary registers sit on the partition's own tap.
+registers (flip-flops and SRAM clock pins) of a timed path, at SS with the 5%
+derates and CRPR and without uncertainty. Its 100 ps are split as about 60 ps
+of raw skew, 30 ps of derate and 10 ps of margin. The derate share follows
+from the unshared branches. Two flops of one partition share the route down
+to the partition pin, and a top boundary register and a partition flop on the
+same tap share it down to the root gate's output. At most about 300 ps below
+that point are unshared, and 5% late plus 5% early on that gives about 30 ps,
+the whole derate share. Flops on different root gates would add the derate of
+the whole 595 ps, which is why the boundary registers sit on the partition's
+own tap.
+
+A clock-gating check ends on a gate's clock pin, which is a point inside the
+tree and not a register, so it is timed by sign-off's setup and hold checks
+and is not part of the skew figure. The root gates sit at the spine's taps,
+about 375 ps earlier than the registers that they clock, by design.
 
 Note that paths inside the top between taps on opposite halves of the strip
 (the crossbar's centre register to the multiplexer register above a
 partition, and the ``rb_``, ``ts_now`` and ``tel_`` pipelines) share only the
 first two stages of the spine, so they see about 65 ps of derate, twice the
 share above. They stay within 100 ps only if their raw skew is held to about
-25 ps, so the skew and insertion-delay script reports them as a group of
-their own.
+25 ps. The skew and insertion-delay script therefore reports the largest
+register skew of each group on its own: inside the top, across each
+partition's boundary, inside the partition, and from one partition to the
+next, where the scan chains pass. Paths to and from ports are left out,
+because the port budgets cover them.
 
 Power
 ~~~~~
@@ -721,8 +730,8 @@ The project's own scripts cover the rest:
   reset
 * flat timing across the hierarchy, at SS and FF, with the partitions'
   parasitics in place
-* skew and insertion delay across the hierarchy, against the 100 ps and
-  595 ps targets
+* register skew and insertion delay across the hierarchy, against the 100 ps
+  and 595 ps targets
 * utilization of the partition and the channel widths between partitions
 * idle standard-cell power against full load, from the ``gating`` and
   ``workload`` runs' activity

@@ -1,4 +1,4 @@
-# Clock skew and insertion delay across the hierarchy
+# Register skew and insertion delay across the hierarchy
 
 set check clock_tree
 set skew_limit 100.0
@@ -41,37 +41,144 @@ if {$latest > $insertion_limit} {
     incr failures
 }
 
-# Measure the skew of timed paths, launch against capture, with CRPR
+# Map each register to its clock pin and its level
+# The SRAMs' clock pins are among the edge-triggered registers here, and the
+# clock gates are not.
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+    set level [lindex [split $instance /] 0]
+    if {$level ni $::env(PARTITION_INSTANCES)} {
+        set level top
+    }
+    dict set register_pin $instance $pin
+    dict set register_level $instance $level
+}
+
+# Find the worst setup and hold paths of every endpoint
+# Each group holds far fewer paths than the count asked for, so no endpoint
+# is cut off. An endpoint's worst path by slack need not have its worst skew,
+# so several paths are taken from each.
 set ::sta_crpr_enabled 1
-set worst_skew 0.0
-set worst_pair none
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    foreach analysis {setup hold} {
-        set report [file join $::env(REPORT_DIR) skew_${name}_$analysis.rpt]
-        report_clock_skew -$analysis -clock $clock -digits 4 > $report
-        set handle [open $report]
-        set text [read $handle]
-        close $handle
-        if {![regexp "(-?\[0-9.\]+) $analysis skew" $text -> skew]
-            || ![regexp {source latency (\S+)} $text -> launch]
-            || ![regexp {target latency (\S+)} $text -> capture]} {
-            puts "$check: FAIL, no $analysis skew of $name in $report"
+set group_paths 10000000
+set endpoint_paths 8
+set group_worst {}
+set group_count {}
+set examined 0
+set measured 0
+foreach reason {port gate clock other} {
+    set excluded($reason) 0
+}
+foreach {analysis delay} {setup max hold min} {
+    set path_ends [find_timing_paths -path_delay $delay -group_path_count $group_paths \
+        -endpoint_path_count $endpoint_paths -unique_paths_to_endpoint]
+    puts "$check: $analysis, [llength $path_ends] path ends"
+    if {[llength $path_ends] == 0} {
+        puts "$check: FAIL, no $analysis paths found"
+        exit 1
+    }
+    foreach path_end $path_ends {
+        incr examined
+
+        # Keep paths between two registers of one clock
+        set start [get_full_name [get_property $path_end startpoint]]
+        set launch_instance [string range $start 0 [expr {[string last / $start] - 1}]]
+        set capture_pin [get_property $path_end endpoint_clock_pin]
+        if {[$path_end is_gated_clock]} {
+            incr excluded(gate)
+            continue
+        }
+        if {![dict exists $register_pin $launch_instance] || [$path_end is_output_delay] || $capture_pin eq ""} {
+            incr excluded(port)
+            continue
+        }
+        set capture_cell [get_cells -of_objects $capture_pin]
+        if {[get_property $capture_cell is_clock_gate]} {
+            incr excluded(gate)
+            continue
+        }
+        if {[$path_end is_path_delay]
+            || [get_name [get_property $path_end startpoint_clock]] ne [get_name [get_property $path_end endpoint_clock]]} {
+            incr excluded(clock)
+            continue
+        }
+        set capture_instance [get_full_name $capture_cell]
+        if {![dict exists $register_pin $capture_instance]} {
+            incr excluded(other)
+            continue
+        }
+        incr measured
+
+        # Take the launch arrival at the same derate as the path
+        set launch_pin [dict get $register_pin $launch_instance]
+        set launch [get_property $launch_pin arrival_${delay}_rise]
+        set capture [expr {[$path_end target_clk_delay] * 1e12}]
+        set crpr [expr {[$path_end check_crpr] * 1e12}]
+        set skew [expr {$launch - $capture - $crpr}]
+
+        # Check the arrivals against the timer's own skew of the path
+        set timer_skew [expr {[$path_end clk_skew] * 1e12}]
+        if {abs($skew - $timer_skew) > 0.5} {
+            puts [format "$check: FAIL, arrivals give %.1f ps of skew from %s, the timer %.1f ps" $skew $start $timer_skew]
             exit 1
         }
-        puts [format "$check: %s %s skew %.1f ps, launch %s, capture %s" $name $analysis $skew $launch $capture]
-        if {abs($skew) > $worst_skew} {
-            set worst_skew [expr {abs($skew)}]
-            set worst_pair "$launch to $capture"
+
+        # Sort the pair into its group
+        set launch_level [dict get $register_level $launch_instance]
+        set capture_level [dict get $register_level $capture_instance]
+        if {$launch_level eq $capture_level} {
+            set group [expr {$launch_level eq "top" ? "top" : "partition"}]
+        } elseif {$launch_level eq "top" || $capture_level eq "top"} {
+            set group "boundary [expr {$launch_level eq "top" ? $capture_level : $launch_level}]"
+        } else {
+            set group "between partitions"
+        }
+        dict incr group_count $group
+        if {![dict exists $group_worst $group] || abs($skew) > abs([lindex [dict get $group_worst $group] 0])} {
+            dict set group_worst $group [list $skew $analysis [get_full_name $launch_pin] $launch \
+                [get_full_name $capture_pin] $capture $crpr]
         }
     }
 }
-puts [format "$check: largest skew %.1f ps, %s (at most %.0f ps)" $worst_skew $worst_pair $skew_limit]
+puts "$check: $examined path ends examined, $measured between registers"
+puts "$check: left out $excluded(port) from or to ports, $excluded(gate) clock-gating checks,\
+    $excluded(clock) between clocks or under a path delay, $excluded(other) other"
+
+# Report the worst pair of each group
+set worst_skew 0.0
+set worst_group none
+set groups [list top]
+foreach instance $::env(PARTITION_INSTANCES) {
+    lappend groups "boundary $instance"
+}
+lappend groups partition "between partitions"
+foreach group $groups {
+    if {![dict exists $group_worst $group]} {
+        if {$group eq "between partitions"} {
+            continue
+        }
+        puts "$check: FAIL, no register path in group $group"
+        incr failures
+        continue
+    }
+    lassign [dict get $group_worst $group] skew analysis launch_pin launch capture_pin capture crpr
+    puts [format "$check: register skew, %s, %.1f ps (%s, %d paths), launch %s at %.1f ps, capture %s at %.1f ps, CRPR %.1f ps" \
+        $group [expr {abs($skew)}] $analysis [dict get $group_count $group] $launch_pin $launch $capture_pin $capture $crpr]
+    if {abs($skew) > $worst_skew} {
+        set worst_skew [expr {abs($skew)}]
+        set worst_group $group
+    }
+}
+if {$measured == 0} {
+    puts "$check: FAIL, no path between registers found"
+    exit 1
+}
+puts [format "$check: largest register skew %.1f ps in group %s (at most %.0f ps)" $worst_skew $worst_group $skew_limit]
 if {$worst_skew > $skew_limit} {
     incr failures
 }
 
-set summary [format "insertion delay %.1f ps, skew %.1f ps" $latest $worst_skew]
+set summary [format "insertion delay %.1f ps, register skew %.1f ps" $latest $worst_skew]
 if {$failures} {
     puts "$check: FAIL, $summary"
     exit 1
