@@ -153,10 +153,26 @@ check-clock-tree:
 		$(FLAT_TIMER) scripts/check_clock_tree.tcl)
 
 check-clock-tree-bad:
-	@mkdir -p $(CHECKS_DIR)/clock_tree/bad
+	@mkdir -p $(CHECKS_DIR)/clock_tree/bad $(CHECKS_DIR)/clock_tree/bad_skew
 	$(call run_bad_case,clock_tree,$(CHECKS_DIR)/clock_tree/bad/run.log,\
 		env $(call case_inputs,clock_tree,SS) REPORT_DIR=$(CHECKS_DIR)/clock_tree/bad \
 		$(FLAT_TIMER) scripts/check_clock_tree.tcl,insertion delay 974)
+	$(call run_bad_case,clock_tree,$(CHECKS_DIR)/clock_tree/bad_skew/run.log,\
+		env $(call case_inputs,clock_skew,SS) REPORT_DIR=$(CHECKS_DIR)/clock_tree/bad_skew \
+		$(FLAT_TIMER) scripts/check_clock_tree.tcl,largest register skew 186.7 ps)
+
+# Hold buffers of the top by endpoint group, a report at the hold corner
+check-hold-buffers:
+	@mkdir -p $(CHECKS_DIR)/hold_buffers
+	$(call run_check,hold_buffers,$(CHECKS_DIR)/hold_buffers/run.log,\
+		env $(call flat_inputs,FF) SDC_FILE=constraints/$(CHECK_TOP).func.sdc REPORT_DIR=$(CHECKS_DIR)/hold_buffers \
+		$(FLAT_TIMER) scripts/count_hold_buffers.tcl)
+
+check-hold-buffers-bad:
+	@mkdir -p $(CHECKS_DIR)/hold_buffers/bad
+	$(call run_bad_case,hold_buffers,$(CHECKS_DIR)/hold_buffers/bad/run.log,\
+		env $(call case_inputs,hold_buffers,FF) REPORT_DIR=$(CHECKS_DIR)/hold_buffers/bad \
+		$(FLAT_TIMER) scripts/count_hold_buffers.tcl,reach no endpoint)
 
 FLAT_RUNS = func-SS func-FF scan_shift-SS scan_shift-FF
 define flat_timing_target
@@ -248,10 +264,10 @@ check-scan-shift-bad: $(CHECK_CELL_DIR)/done
 
 # All checks, and every bad case
 CHECK_TARGETS = check-reset-x check-reset-x-netlist check-slvt-$(CHECK_PARTITION) check-slvt-$(CHECK_TOP) \
-	check-utilization-$(CHECK_PARTITION) check-channels-$(CHECK_TOP) check-clock-tree check-flat-timing \
+	check-utilization-$(CHECK_PARTITION) check-channels-$(CHECK_TOP) check-clock-tree check-hold-buffers check-flat-timing \
 	check-idle-power check-scan-shift-$(CHECK_PARTITION) check-scan-shift-$(CHECK_TOP)
 CHECK_BAD_CASES = check-reset-x-bad check-slvt-bad check-utilization-bad check-channels-bad check-clock-tree-bad \
-	check-flat-timing-bad check-idle-power-bad check-scan-shift-bad
+	check-hold-buffers-bad check-flat-timing-bad check-idle-power-bad check-scan-shift-bad
 checks: $(CHECK_TARGETS)
 checks-bad: $(CHECK_BAD_CASES)
 
