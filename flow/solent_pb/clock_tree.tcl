@@ -105,6 +105,7 @@ set entry_net [spine_buffer entry $entry_x [expr {$strip_top - 2 * $row_height}]
 # Run each half to the clock pin of its middle partition, then branch to its three taps
 # The three branches of a half get the same number of stages, so that only the wire differs.
 set leaf_nets {}
+set feed_nets {}
 foreach side {west east} members {{0 1 2} {3 4 5}} {
   set quarter_x [lindex $pins [lindex $members 1] 0]
   set run [expr {abs($quarter_x - $entry_x)}]
@@ -136,18 +137,23 @@ foreach side {west east} members {{0 1 2} {3 4 5}} {
       }
       set branch [spine_buffer tap${member}_$index $x $y $branch]
     }
-    # End each branch on a buffer of its own above the pin
+    # End each branch on two buffers above the pin, one for the root gate alone
     # Driven straight from the branch, the root gate, the top's feed and the local gates' feeds
-    # put about 90 fF and 300 ps of wire delay on the branch's last net.
-    set branch [spine_buffer leaf$member $pin_x $spine_y $branch]
-    dict set leaf_nets $member $branch
+    # put about 90 fF and 300 ps of wire delay on the branch's last net. One leaf buffer for all of
+    # them still took 63 to 106 ps routed (run r020), so the root gate now has its own, and the top's
+    # rows and local gates hang on the other, whose delay the padding below absorbs.
+    dict set leaf_nets $member [spine_buffer leaf$member $pin_x $spine_y $branch]
+    dict set feed_nets $member [spine_buffer feed$member [expr {$pin_x + 2.0}] $spine_y $branch]
     puts [format "clock: tap %d at %.1f um, %.0f um from the entry in %d stages" $member $pin_x \
       [expr {$entry_y - $spine_y + $run + $length}] [expr {2 + $count + $branch_count}]]
   }
 }
 
-# Double width on M6 and M7
-create_ndr -name spine_rule -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Wide wire on M6 and M7
+# The layers' width tables allow 32 nm and then 160 nm only, so a rule at twice the width is drawn
+# at the least width. The rule takes the table's second width, with the wide-wire spacing.
+create_ndr -name spine_rule -width [list [string map {- :} $::env(SPINE_LAYERS)] $::env(SPINE_WIDTH)] \
+  -spacing [list [string map {- :} $::env(SPINE_LAYERS)] $::env(SPINE_SPACING)]
 foreach net $spine_nets {
   assign_ndr -ndr spine_rule -net [$net getName]
 }
@@ -181,7 +187,9 @@ proc nearest_member {x} {
 # Split each tap's registers into a grid of small groups
 # One tree over a tap's whole share of the strip (206 x 150 um, up to 960 registers) came out 230 to
 # 450 ps deep. Each row of the grid gets a buffer on the tap, and each cell of the grid a feed
-# buffer at its registers' centre with a tree of its own.
+# buffer at its registers' centre with a tree of its own. The fabric links' pin registers form groups
+# of their own in the link band, so that every one of them gets a short tree of the same depth and
+# the inputs, which are timed from the mean arrival, need no hold delay for a late group.
 set rows $::env(TOP_GRID_ROWS)
 set columns $::env(TOP_GRID_COLUMNS)
 set row_pitch [expr {($strip_top - $strip_bottom) / $rows}]
@@ -193,18 +201,19 @@ foreach term $registers {
   set offset [expr {$x - [lindex $pins $member 0] + $span / 2}]
   set column [expr {min($columns - 1, max(0, int(floor($offset * $columns / $span))))}]
   set row [expr {min($rows - 1, max(0, int(floor(($y - $strip_bottom) / $row_pitch))))}]
-  dict lappend groups "$member $row $column" $term
+  set kind [expr {[regexp {^u_fab_in\d\.} [string map {\\ {}} [[$term getInst] getName]]] ? "fabric" : "logic"}]
+  dict lappend groups "$member $row $column $kind" $term
 }
 set cts_master [[ord::get_db] findMaster $::env(CTS_BUF_CELL)]
 set row_nets {}
 set top_nets {}
 foreach key [lsort [dict keys $groups]] {
-  lassign $key member row column
+  lassign $key member row column kind
   set terms [dict get $groups $key]
   if {![dict exists $row_nets "$member $row"]} {
     set inst [odb::dbInst_create $block $spine_master clock_row_${member}_$row]
     place_at $inst [lindex $pins $member 0] [expr {$strip_bottom + ($row + 0.5) * $row_pitch}]
-    [$inst findITerm A] connect [dict get $leaf_nets $member]
+    [$inst findITerm A] connect [dict get $feed_nets $member]
     set net [odb::dbNet_create $block clock_row_${member}_${row}_out]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
@@ -217,7 +226,7 @@ foreach key [lsort [dict keys $groups]] {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set name clock_top_${member}_${row}_$column
+  set name clock_top_${member}_${row}_$column[expr {$kind eq "fabric" ? "_fabric" : ""}]
   set inst [odb::dbInst_create $block $cts_master $name]
   place_at $inst [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
   [$inst findITerm A] connect [dict get $row_nets "$member $row"]
@@ -244,7 +253,7 @@ foreach gate $local_gates {
   set member [nearest_member $x]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_CELL)] clock_local_[llength $local_feeds]]
   place_at $inst $x [expr {$y + $row_height}]
-  [$inst findITerm A] connect [dict get $leaf_nets $member]
+  [$inst findITerm A] connect [dict get $feed_nets $member]
   set net [odb::dbNet_create $block [$inst getName]_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net

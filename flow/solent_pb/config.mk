@@ -73,12 +73,20 @@ SCAN_SYNC_FIRST_STAGE = *_sync.stage1*
 # one branch each way to the clock pin of partition 1 or 4 (310 um), then three branches to the
 # taps above partitions 0 to 2 or 3 to 5 (206 um across and 73 um down). Every tap is 665 um of wire
 # from the entry, so the six taps match at every corner, except the middle ones, which are padded.
-# At SS a BUFx16f stage on double-width M6 takes 39 ps per 100 um from 150 to 300 um (M5 at single
-# width 62 ps, the first tree's trunk 80 to 90), with a slew of 60 to 150 ps. Four stages of 76,
-# 155, 155 and 279 um and a buffer above each pin clock the root gates at about 330 ps. No spine
-# buffer drives more than SPINE_STAGE um of wire, which keeps its slew near 150 ps. Note that the
-# router draws the double-width rule at the layers' least width, so the routed spine is slower than
-# this (partition pins at 425 to 473 ps in run r011, against 382 to 388 ps at placement).
+# The routed spine of run r020 (SS, sign-off's extraction) spent 32 to 60 ps in each BUFx16f and
+# only 9 to 28 ps in the wire of each stage of 76 to 206 um, so buffers, not wire, set its delay. A
+# stage of 310 um on the 160 nm rule costs about 30 ps more wire and saves a buffer of about 50 ps,
+# so each half now runs to its quarter in one stage: the entry buffer, one run, a branch and the
+# buffer above each pin. The root gates take the strongest gate cell, since each drives a partition's
+# clock pin and its boundary registers. At the tree stage this put the partition pins at 293 to
+# 313 ps, against 372 to 391 ps with two stages a half and the ICGx5.
+ROOT_GATE_CELL = ICGx8DC_ASAP7_75t_R
+SPINE_BUF_CELL = BUFx16f_ASAP7_75t_R
+SPINE_STAGE = 320
+SPINE_LAYERS = M6-M7
+# The layers' width tables allow 32 nm and then 160 nm, with 72 nm to a wide wire's neighbours.
+SPINE_WIDTH = 0.16
+SPINE_SPACING = 0.072
 CTS_BUF_CELL = BUFx12_ASAP7_75t_R
 CTS_MAX_SKEW = 30
 # Aim leaves at 50 ps at SS, which stays under sign-off's 60 ps at typical. The builder's own aim of
@@ -88,17 +96,15 @@ CTS_MAX_SLEW = 50
 # tree, so that no tree spans more than about 70 x 50 um.
 TOP_GRID_ROWS = 3
 TOP_GRID_COLUMNS = 3
-ROOT_GATE_CELL = ICGx5_ASAP7_75t_R
-SPINE_BUF_CELL = BUFx16f_ASAP7_75t_R
-SPINE_STAGE = 300
-SPINE_LAYERS = M6-M7
 # The partition's SS view gives 270 to 285 ps from its pin to its flops at a clock edge of 10 to 60 ps.
 PARTITION_INSERTION = 280
 
 # Clock wires at placement
-# The spine is most of the clock wire, so the tree and its repair estimate clock nets as
-# double-width M6 (half of its 11.9 ohm/um, and its 0.176 fF/um). The local trees are short and
-# their buffers dominate. The routing stages read routes or extracted wires.
+# The spine is most of the clock wire, so the tree and its repair estimate clock nets as the spine's
+# wide M6. Extracted, the 160 nm rule gave about 5.9 ohm/um and 0.18 fF/um, not the fifth of the
+# 11.9 ohm/um of the least width that its cross-section suggests, because of the vias and jogs at
+# each end. The local trees are short and their buffers dominate. The routing stages read routes or
+# extracted wires.
 CLOCK_WIRE_RESISTANCE = 5.93E-03
 CLOCK_WIRE_CAPACITANCE = 1.76E-01
 CTS_WIRE_LAYER = M5

@@ -4,7 +4,7 @@ source $::env(FLOW_COMMON)/read_design.tcl
 source flow/solent_pb/scan_enable.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Release the placement regions
+# Release the placement regions and the blockage below the strip
 # They have guided the global placement. Repair puts its buffers along the wires, some of them in
 # the groups of their drivers, and legalizing would pull those back into the regions from far away.
 set block [ord::get_db_block]
@@ -15,6 +15,9 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 
 # Buffer the ports

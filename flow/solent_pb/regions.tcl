@@ -78,9 +78,11 @@ proc cone {inst forward} {
 }
 
 # Register port, its reset synchronizer and the telemetry output registers at the west end
+# Each of the core reset's distribution registers sits in the region that it resets. Left free, the
+# centre's went 250 um east of the centre column (a trial of run r022) and its reset missed by 220 ps.
 set west_edge [expr {[$core xMin] + [dbu $::env(WEST_WIDTH)]}]
 fence west [list [$core xMin] $strip_bottom $west_edge $strip_top] \
-  {^(u_reg_front\.|u_reg_core\.|u_rst\.u_reg_sync\.|u_rst\.reg_reset|u_telem_out\.tel_depth)}
+  {^(u_reg_front\.|u_reg_core\.|u_rst\.u_reg_sync\.|u_rst\.reg_reset|u_rst\.reset_west|u_telem_out\.tel_depth)}
 
 # Centre column for the centre registers, allocator, timestamp and core reset synchronizer
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -88,7 +90,7 @@ set half [dbu [expr {$::env(CENTRE_WIDTH) / 2.0}]]
 set column_west [expr {$centre - $half}]
 set column_east [expr {$centre + $half}]
 fence centre [list $column_west $strip_bottom $column_east [expr {$strip_top - $link_band}]] \
-  {^(g_link\[\d\]\.u_xbar_centre\.|u_alloc\.|u_tstamp\.|u_rst\.u_core_sync\.|u_rst\.core_stage_n)}
+  {^(g_link\[\d\]\.u_xbar_centre\.|u_alloc\.|u_tstamp\.|u_rst\.u_core_sync\.|u_rst\.core_stage_n|u_rst\.reset_(centre|branch_centre|pending))}
 
 # Link pin registers under each link's pins, the crossbar outputs, boundary registers and root gate counter above each partition
 # The boxes stop at the west end's box and at the centre column. A port's crossbar registers and
@@ -100,7 +102,7 @@ foreach name $names {
   set box [[dict get $partitions $name] getBBox]
   set west [expr {max([$box xMin], $west_edge)}]
   set east [$box xMax]
-  fence link$index [list $west [expr {$strip_top - $link_band}] $east $strip_top] "^u_fab_in$index\\."
+  fence link$index [list $west [expr {$strip_top - $link_band}] $east $strip_top] "^(u_fab_in$index\\.|u_rst\\.reset_link\\\[$index\\\])"
   if {$west < $column_east && $east > $column_east} {
     set west $column_east
   }
@@ -111,7 +113,7 @@ foreach name $names {
   fence crossbar$index [list $west $boundary_top $east [expr {$strip_top - $link_band}]] \
     "^g_port\\\[$index\\\]\\.u_xbar_out\\."
   fence port$index [list $west $strip_bottom $east $boundary_top] \
-    "^(g_port\\\[$index\\\]\\.(u_ts_boundary|u_gate_ctrl)|u_(telem_out|rb_fanout|rb_merge)\\.g_boundary\\\[$index\\\])\\."
+    "^((g_port\\\[$index\\\]\\.(u_ts_boundary|u_gate_ctrl)|u_(telem_out|rb_fanout|rb_merge)\\.g_boundary\\\[$index\\\])\\.|u_rst\\.(reset_port|port_rst_n)\\\[$index\\\])"
   incr index
 }
 
@@ -141,5 +143,14 @@ dict for {logic groups} $feeds {
   }
 }
 puts "regions: $joined cells of logic join their region, [expr {[dict size $feeds] - $joined}] stay free"
+
+# Keep the top's cells out of the south margin while they are placed
+# The margin below the partitions is free space to the placer, which spread 272 registers of the
+# register bus, telemetry and gate status pipelines into it (run r020), up to 200 um from the rest of
+# their clock group, and their trees came out up to 180 ps late. The margin is blocked until the
+# ports get their buffers after global placement.
+set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+  [expr {$strip_bottom - [dbu $::env(MACRO_HALO)]}]]
+puts [format "regions: cells kept out of the %.1f um below the strip" [um [expr {$strip_bottom - [$core yMin]}]]]
 
 write_db $::env(STAGE_OUTPUT)
