@@ -188,9 +188,12 @@ $(B)/5_2_route.odb: $(STAMPS)/route.sig
 	$(call run_laypnr,route,flow/common/detail_route.tcl,$(B)/5_1_grt.odb,$@,REPORTS=$(B)/reports)
 
 # Last repairs on the routed database, from extracted parasitics
-inputs_eco = flow/common/extract.tcl flow/common/route_eco.tcl $(TREE_INPUTS) $(B)/5_2_route.odb
+inputs_eco = flow/common/extract.tcl flow/common/cut_resistance.tcl flow/common/route_eco.tcl $(TREE_INPUTS) $(B)/5_2_route.odb
 $(B)/5_3_eco.odb: $(STAMPS)/eco.sig
-	$(call run_laypnr,eco_extract,flow/common/extract.tcl,$(B)/5_2_route.odb,$(B)/5_2_route.spef)
+	@echo "flow: $(LEVEL) eco_extract"
+	STAGE_INPUT=$(B)/5_2_route.def STAGE_OUTPUT=$(B)/5_2_route.spef \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/extract.tcl > $(LOGS)/eco_extract.log 2>&1 \
+		|| { tail -20 $(LOGS)/eco_extract.log; exit 1; }
 	$(call run_laypnr,eco,flow/common/route_eco.tcl,$(B)/5_2_route.odb,$@,CORNERS="$(CORNERS)" \
 		REPORTS=$(B)/reports STAGE_SPEF=$(B)/5_2_route.spef)
 

@@ -66,7 +66,7 @@ FLOW_SETTINGS = CHANNEL_WIDTH STRIP_HEIGHT EDGE_MARGIN SOUTH_MARGIN CORE_MARGIN 
 	IO_LAYER_HORIZONTAL IO_LAYER_VERTICAL LINK_BAND_HEIGHT BOUNDARY_BAND_HEIGHT CENTRE_WIDTH WEST_WIDTH \
 	STRAP_PITCH_M5 STRAP_PITCH_M7 STRAP_PITCH_M8 STRAP_PITCH_M9 \
 	PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-	SCAN_CHAINS SCAN_SYNC_FIRST_STAGE CTS_BUF_CELL CTS_MAX_SKEW CTS_MAX_SLEW TOP_GRID_ROWS TOP_GRID_COLUMNS CTS_WIRE_LAYER ROOT_GATE_CELL SPINE_BUF_CELL SPINE_STAGE SPINE_LAYERS \
+	SCAN_CHAINS SCAN_SYNC_FIRST_STAGE CTS_BUF_CELL CTS_MAX_SKEW CTS_MAX_SLEW TOP_GRID_ROWS TOP_GRID_COLUMNS CTS_WIRE_LAYER ROOT_GATE_CELL SPINE_BUF_CELL SPINE_STAGE SPINE_LAYERS SPINE_WIDTH SPINE_SPACING \
 	PARTITION_INSERTION CLOCK_WIRE_RESISTANCE CLOCK_WIRE_CAPACITANCE \
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT FILL_CELLS
 export $(FLOW_SETTINGS) PATHS_FILE
@@ -188,12 +188,35 @@ inputs_route = flow/common/detail_route.tcl $(TREE_INPUTS) $(B)/5_1_grt.odb
 $(B)/5_2_route.odb: $(STAMPS)/route.sig
 	$(call run_laypnr,route,flow/common/detail_route.tcl,$(B)/5_1_grt.odb,$@,REPORTS=$(B)/reports)
 
-# Last repairs on the routed database, from extracted parasitics
-inputs_eco = flow/common/extract.tcl flow/$(TOP_LEVEL)/route_eco.tcl $(TREE_INPUTS) $(B)/5_2_route.odb
+# Last repairs on the routed database, from sign-off's parasitics
+# Each round extracts the layout as sign-off does, in OpenROAD from the DEF, and
+# repairs what misses on those parasitics. A round that finds nothing to repair
+# ends the stage; three rounds at most.
+ECO_ROUNDS ?= 3
+inputs_eco = flow/common/extract.tcl flow/common/cut_resistance.tcl flow/$(TOP_LEVEL)/route_eco.tcl $(TREE_INPUTS) $(B)/5_2_route.odb
 $(B)/5_3_eco.odb: $(STAMPS)/eco.sig
-	$(call run_laypnr,eco_extract,flow/common/extract.tcl,$(B)/5_2_route.odb,$(B)/5_2_route.spef)
-	$(call run_laypnr,eco,flow/$(TOP_LEVEL)/route_eco.tcl,$(B)/5_2_route.odb,$@,CORNERS="$(CORNERS)" \
-		REPORTS=$(B)/reports STAGE_SPEF=$(B)/5_2_route.spef)
+	@mkdir -p $(LOGS)
+	cp $(B)/5_2_route.odb $(B)/eco_0.odb
+	cp $(B)/5_2_route.def $(B)/eco_0.def
+	@start=$$(date +%s); last=0; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  previous=$$((round - 1)); \
+	  echo "flow: $(TOP_LEVEL) eco round $$round"; \
+	  STAGE_INPUT=$(B)/eco_$$previous.def STAGE_OUTPUT=$(B)/eco_$$previous.spef \
+	    $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/extract.tcl > $(LOGS)/eco_extract_$$round.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_extract_$$round.log; exit 1; }; \
+	  CORNERS="$(CORNERS)" REPORTS=$(B)/reports STAGE_SPEF=$(B)/eco_$$previous.spef \
+	  STAGE_INPUT=$(B)/eco_$$previous.odb STAGE_OUTPUT=$(B)/eco_$$round.odb \
+	    $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/$(TOP_LEVEL)/route_eco.tcl > $(LOGS)/eco_$$round.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
+	  grep -h "^eco:" $(LOGS)/eco_$$round.log; \
+	  last=$$round; \
+	  if grep -q "^eco: nothing to repair" $(LOGS)/eco_$$round.log; then break; fi; \
+	done; \
+	cp $(B)/eco_$$last.odb $@; \
+	cp $(B)/eco_$$last.def $(basename $@).def; \
+	cp $(B)/eco_$$((last - 1)).spef $(B)/5_2_route.spef; \
+	echo "flow: $(TOP_LEVEL) eco took $$(( $$(date +%s) - start )) s in $$last rounds"
 
 inputs_fill = flow/common/fill.tcl $(B)/5_3_eco.odb
 $(B)/5_4_fill.odb: $(STAMPS)/fill.sig
