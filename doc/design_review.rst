@@ -233,7 +233,9 @@ layout runs after the review. Each names the run or test that showed it.
        port are locked by other packets in turn is outside that bound, and
        mixed lengths can still make it wait long. That is left open, because
        only a non-maximal allocator could remove it.
-     - ``+test=workload``, ``+test=voq_tokens``
+     - ``+test=workload``, ``+test=voq_tokens``. The starvation phase of
+       ``+test=voq_tokens`` measured a longest wait of 2,901 cycles with the
+       link and port of a VOQ locked in turn by other packets.
    * - I-3
      - Root gates at the clock entry put the launch and capture registers of
        every boundary path on branches that shared nothing below the entry.

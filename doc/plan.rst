@@ -617,7 +617,11 @@ handshake rules of that document.
    * - ``+test=voq_tokens``
      - back-to-back 2- and 3-cell packets from one VOQ, several links to one
        port, and a request in the cycle ``fab{i}_ready`` rises. Asserts that no
-       grant exceeds the announced cells and that locks hold.
+       grant exceeds the announced cells and that locks hold. A second phase
+       keeps VOQ 0,0 backlogged with 2-cell packets while 23-cell packets
+       lock its link and 21-cell packets lock its port in turn, and prints
+       ``FIGURE voq_longest_wait_cycles N``, the target's longest wait for a
+       grant (row I-2 of the design review).
    * - ``+test=framing``
      - corrupted port, start and end bits, a withheld granted cell, a cell
        without a grant. The free count returns to 1,024 and no other packet is

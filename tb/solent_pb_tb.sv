@@ -591,11 +591,13 @@ module solent_pb_tb;
     wait (models_ready);
     #(0.1);
     $display("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
-    // allow the runs with many register accesses more time
+    // allow the long runs more time
     if (test_name == "registers") begin
       limit_cycles = 80000;
     end else if (test_name == "admission") begin
       limit_cycles = 40000;
+    end else if (test_name == "voq_tokens") begin
+      limit_cycles = 48000;
     end
     start_up();
     case (test_name)
@@ -619,17 +621,23 @@ module solent_pb_tb;
 
   // Runs
 
-  // Check the allocation bound at every edge for the rest of the run
+  // Check the allocation bound at every edge for the rest of the run. A
+  // later call starts the counts again on the same watch, and must come
+  // while the fabric is idle.
   pb_allocation_monitor allocation;
 
   task automatic watch_allocation();
+    bit running;
+    running = allocation != null;
     allocation = new();
-    fork
-      forever begin
-        @(posedge core_clk);
-        allocation.step(fab_ready, fab_gnt, fab_req, fab_req_eop);
-      end
-    join_none
+    if (!running) begin
+      fork
+        forever begin
+          @(posedge core_clk);
+          allocation.step(fab_ready, fab_gnt, fab_req, fab_req_eop);
+        end
+      join_none
+    end
   endtask
 
   function automatic void report_allocation(string run);
@@ -790,6 +798,163 @@ module solent_pb_tb;
       check_port_counts(p, 0);
     end
     report_allocation("voq_tokens");
+
+    // idle, then the starvation phase on fresh counts
+    cycles(200);
+    starve_phase();
+  endtask
+
+  // Blockers of the target VOQ in the starvation phase
+  int starve_window = 20000;
+  int starve_link_length = 23;
+  int starve_port_length = 21;
+  int starve_port_delay = 0;
+
+  // Grants of one VOQ, with the longest wait of a counted cell
+  int target_link = 0;
+  int target_port = 0;
+  bit target_measuring = 1'b0;
+  longint target_edge;
+  longint target_last_grant;
+  longint target_requested [$];
+  bit target_eop [$];
+  bit target_at_start;
+  bit target_ready_before;
+  longint target_cells;
+  longint target_packets;
+  longint target_longest;
+  longint target_longest_at;
+
+  // A wait runs from the edge that counts a cell's request, or from the VOQ's
+  // previous grant if that is later, to the edge of the cell's grant
+  function automatic void note_wait(longint requested);
+    longint waited;
+    waited = target_edge - (requested > target_last_grant ? requested : target_last_grant);
+    if (waited > target_longest) begin
+      target_longest = waited;
+      target_longest_at = cycle;
+    end
+    if (target_at_start && target_measuring) begin
+      $display("cycle %0d: VOQ %0d,%0d starts a packet after a wait of %0d cycles", cycle, target_link,
+               target_port, waited);
+    end
+  endfunction
+
+  function automatic void watch_target(int link, int port);
+    target_link = link;
+    target_port = port;
+    target_edge = 0;
+    target_last_grant = 0;
+    target_requested.delete();
+    target_eop.delete();
+    target_at_start = 1;
+    target_ready_before = 0;
+    target_cells = 0;
+    target_packets = 0;
+    target_longest = 0;
+    target_longest_at = 0;
+    target_measuring = 1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (target_measuring) begin
+      target_edge++;
+
+      // take a grant of the oldest counted cell
+      if (fab_ready[target_link] === 1'b1 && fab_gnt[target_link][target_port] === 1'b1 &&
+          target_requested.size() != 0) begin
+        note_wait(target_requested.pop_front());
+        target_cells++;
+        if (target_at_start) begin
+          target_packets++;
+        end
+        target_at_start = target_eop.pop_front();
+        target_last_grant = target_edge;
+      end
+
+      // count a request as the allocator does
+      if (target_ready_before && fab_ready[target_link] === 1'b1 && fab_req[target_link][target_port] === 1'b1) begin
+        target_requested.push_back(target_edge);
+        target_eop.push_back(fab_req_eop[target_link][target_port] === 1'b1);
+      end
+      target_ready_before = fab_ready[target_link] === 1'b1;
+    end
+  end
+
+  // Stop, and count a cell still waiting with its wait so far
+  task automatic stop_target();
+    @(negedge core_clk);
+    target_measuring = 0;
+    if (target_requested.size() != 0) begin
+      note_wait(target_requested[0]);
+    end
+  endtask
+
+  task automatic starve_phase();
+    int voq_link [3];
+    int voq_port [3];
+    int voq_length [3];
+    int dry;
+    int sent;
+
+    // Target VOQ 0,0 with 2-cell packets, VOQ 0,5 holding link 0 and VOQ
+    // 1,0 holding port 0. The blockers sit on diagonals 5 and 1, so the
+    // target can win only when both blockers end together and the priority
+    // stands on diagonal 0. Lengths of 23 and 21 cells bring that about at
+    // every fifth meeting of the two ends. Blocker lengths whose sum less one
+    // shares a factor with six, or equal lengths out of phase, starve the
+    // target for good.
+    voq_link = '{0, 0, 1};
+    voq_port = '{0, 5, 0};
+    voq_length = '{2, starve_link_length, starve_port_length};
+    $display("voq_tokens: starvation phase, VOQ 0,0 with 2-cell packets, VOQ 0,5 with %0d cells, VOQ 1,0 with %0d cells %0d cycles later",
+             starve_link_length, starve_port_length, starve_port_delay);
+    watch_allocation();
+    watch_target(0, 0);
+
+    // release the blockers first and the target one cycle later
+    sent = 0;
+    for (int v = 0; v < 3; v++) begin
+      while (links[voq_link[v]].backlog(voq_port[v]) < 64) begin
+        void'(send(voq_link[v], voq_port[v], (v + sent) % NUM_PRIORITIES, voq_length[v], -1, -1, 0,
+                   cycle + (v == 0 ? 3 : (v == 2 ? 2 + starve_port_delay : 2))));
+        sent++;
+      end
+    end
+
+    // keep all three backlogged for the window
+    dry = 0;
+    for (int t = 0; t < starve_window; t += 16) begin
+      for (int v = 0; v < 3; v++) begin
+        if (links[voq_link[v]].backlog(voq_port[v]) == 0) begin
+          dry++;
+        end
+        while (links[voq_link[v]].backlog(voq_port[v]) < 64) begin
+          void'(send(voq_link[v], voq_port[v], (v + sent) % NUM_PRIORITIES, voq_length[v]));
+          sent++;
+        end
+      end
+      cycles(16);
+      if ((t + 16) / 5000 != t / 5000) begin
+        $display("cycle %0d: VOQ 0,0 granted %0d packets so far, longest wait %0d cycles", cycle, target_packets,
+                 target_longest);
+      end
+    end
+    stop_target();
+    check_equal("VOQs found without cells in the starvation window", dry, 0);
+
+    $display("voq_tokens: VOQ 0,0 got %0d cells in %0d packets in %0d cycles, longest wait %0d cycles (ended at cycle %0d)",
+             target_cells, target_packets, starve_window, target_longest, target_longest_at);
+    $display("FIGURE voq_longest_wait_cycles %0d", target_longest);
+    $display("FIGURE voq_starve_target_packets %0d", target_packets);
+    if (target_packets == 0) begin
+      report_error($sformatf("VOQ 0,0 got no grant in %0d cycles", starve_window));
+    end
+    report_allocation("voq_tokens starvation");
+
+    drain(8000);
+    check_all_ports(1);
+    report_allocation("voq_tokens starvation");
   endtask
 
   function automatic void faulty(int link, int port, int traffic_class, int length, int cell_index, int kind);
