@@ -46,4 +46,13 @@ sims: $(SIM_SOURCES)
 	echo "$$(( $(words $(SIM_TESTS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: sim sims
+# Bad case: equal blockers out of phase starve the target in the starvation
+# phase of voq_tokens, and the run must fail
+sim-starve-bad: $(SIM_SOURCES)
+	$(sim_command) tests/cases/voq_starve/equal_blockers.sv --top voq_starve_equal_blockers \
+	  +test=voq_tokens +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/voq_starve_bad.log 2>&1 || true
+	grep -q 'VOQ 0,0 got no grant' $(SIM_DIR)/voq_starve_bad.log
+	tail -n 1 $(SIM_DIR)/voq_starve_bad.log | grep -qx 'BENCH FAIL'
+	@echo "voq_tokens: the starvation bad case failed as expected"
+
+.PHONY: sim sims sim-starve-bad
