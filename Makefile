@@ -10,6 +10,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include model/model.mk
+-include eco/kit.mk
 
 all: flow-pb_port
 
