@@ -9,12 +9,13 @@ set name $::env(DESIGN_NAME)
 set corner_name [string tolower $::env(CORNER)]
 
 # Parasitics from the routed wires where there are any, else from placement
-if {[info exists ::env(EXTRACT_RULES)]} {
-    extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+# The routed layout is extracted once, in OpenROAD as sign-off does, and every
+# corner's view reads that SPEF, since the kit has one set of rules.
+if {[info exists ::env(VIEWS_SPEF)]} {
     set spef $::env(VIEWS)/${name}_$corner_name.spef
-    write_spef $spef
+    file copy -force $::env(VIEWS_SPEF) $spef
     read_spef $spef
-    puts "views: wrote ${name}_$corner_name.spef"
+    puts "views: read ${name}_$corner_name.spef"
 } else {
     estimate_parasitics -placement
 }

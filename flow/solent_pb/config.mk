@@ -74,17 +74,18 @@ SCAN_SYNC_FIRST_STAGE = *_sync.stage1*
 # taps above partitions 0 to 2 or 3 to 5 (206 um across and 73 um down). Every tap is 665 um of wire
 # from the entry, so the six taps match at every corner, except the middle ones, which are padded.
 # The routed spine of run r020 (SS, sign-off's extraction) spent 32 to 60 ps in each BUFx16f and
-# only 9 to 28 ps in the wire of each stage of 76 to 206 um, so buffers, not wire, set its delay. A
-# stage of 310 um on the 160 nm rule costs about 30 ps more wire and saves a buffer of about 50 ps,
-# so each half now runs to its quarter in one stage: the entry buffer, one run, a branch and the
-# buffer above each pin. The root gates take the strongest gate cell, since each drives a partition's
-# clock pin and its boundary registers. At the tree stage this put the partition pins at 293 to
-# 313 ps, against 372 to 391 ps with two stages a half and the ICGx5.
+# 9 to 35 ps in the wire of each stage of 76 to 206 um. Run in one stage, each half's 310 um put a
+# slew of 325 to 363 ps on the three buffers at its end, over the cells' 320 ps (run r022), so the
+# halves keep two stages, as the 300 um stage length gives. The root gates take the strongest gate
+# cell, since each drives a partition's clock pin and its boundary registers, and each tap ends on
+# a buffer that drives the root gate alone.
 ROOT_GATE_CELL = ICGx8DC_ASAP7_75t_R
 SPINE_BUF_CELL = BUFx16f_ASAP7_75t_R
-SPINE_STAGE = 320
+SPINE_STAGE = 300
 SPINE_LAYERS = M6-M7
 # The layers' width tables allow 32 nm and then 160 nm, with 72 nm to a wide wire's neighbours.
+# Sign-off's extraction gives the wide wire the resistance of the least width (about 12 ohm/um),
+# so the wide rule gains nothing there, and the estimates below take the least width.
 SPINE_WIDTH = 0.16
 SPINE_SPACING = 0.072
 CTS_BUF_CELL = BUFx12_ASAP7_75t_R
@@ -100,19 +101,19 @@ TOP_GRID_COLUMNS = 3
 PARTITION_INSERTION = 280
 
 # Clock wires at placement
-# The spine is most of the clock wire, so the tree and its repair estimate clock nets as the spine's
-# wide M6. Extracted, the 160 nm rule gave about 5.9 ohm/um and 0.18 fF/um, not the fifth of the
-# 11.9 ohm/um of the least width that its cross-section suggests, because of the vias and jogs at
-# each end. The local trees are short and their buffers dominate. The routing stages read routes or
-# extracted wires.
-CLOCK_WIRE_RESISTANCE = 5.93E-03
-CLOCK_WIRE_CAPACITANCE = 1.76E-01
+# The spine is most of the clock wire, so the tree and its repair estimate clock nets as the spine
+# reads in sign-off's extraction: 12.6 ohm/um and 0.14 fF/um on its routed runs (run r022), which is
+# M6 at its least width. The local trees are short and their buffers dominate. The routing stages
+# read extracted wires.
+CLOCK_WIRE_RESISTANCE = 1.26E-02
+CLOCK_WIRE_CAPACITANCE = 1.40E-01
 CTS_WIRE_LAYER = M5
 
 # Timing repair
 CORNERS = SS FF
 SETUP_SLACK_MARGIN = 0
 HOLD_SLACK_MARGIN = 10
+ECO_SETUP_MARGIN = 5
 TNS_END_PERCENT = 100
 
 # Fill and GDS

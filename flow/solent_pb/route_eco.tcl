@@ -17,15 +17,17 @@ proc report_corners {label} {
 report_corners before
 
 # Repair only what misses on the extracted wires
-# Setup is repaired to zero and hold to the margin that the placed stages keep.
-# Sign-off read FF hold 8 ps worse than this stage on the layout of run r019.
+# Setup is repaired to a small margin and hold to the margin that the placed stages keep. The
+# repair times its new wires by estimate, and the next round's extraction read setup up to 3.2 ps
+# worse than the estimate (run r022), so a round ends only above the margin.
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < $setup_margin || $hold_slack < 0} {
     global_route -start_incremental
     repair_design
-    if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 0
+    if {$setup_slack < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
     }
     repair_hold $::env(HOLD_SLACK_MARGIN)
     detailed_placement
