@@ -214,13 +214,18 @@ VIEW_SOURCE ?= 6_final
 $(B)/views/$(DESIGN_NAME).sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-inputs_views = flow/common/views.tcl $(B)/views/$(DESIGN_NAME).sdc $(B)/$(VIEW_SOURCE).odb
+inputs_views = flow/common/views.tcl flow/common/extract.tcl flow/common/cut_resistance.tcl \
+	$(B)/views/$(DESIGN_NAME).sdc $(B)/$(VIEW_SOURCE).odb
+VIEWS_SPEF = $(B)/views/$(DESIGN_NAME).spef
 $(B)/views/$(DESIGN_NAME).lef: $(STAMPS)/views.sig
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(B)/views
+	$(if $(filter 6_final,$(VIEW_SOURCE)),STAGE_INPUT=$(B)/6_final.def STAGE_OUTPUT=$(VIEWS_SPEF) \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/extract.tcl > $(LOGS)/views_extract.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_extract.log; exit 1; },true)
 	for corner in $(VIEW_CORNERS); do \
 		echo "flow: $(LEVEL) views $$corner"; \
 		start=$$(date +%s); \
-		$(if $(filter 6_final,$(VIEW_SOURCE)),,env -u EXTRACT_RULES) CORNER=$$corner \
+		$(if $(filter 6_final,$(VIEW_SOURCE)),VIEWS_SPEF=$(VIEWS_SPEF)) CORNER=$$corner \
 			FLOW_SDC=$(B)/views/$(DESIGN_NAME).sdc VIEWS=$(B)/views STAGE_INPUT=$(B)/$(VIEW_SOURCE).odb \
 			$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \

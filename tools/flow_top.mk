@@ -68,7 +68,7 @@ FLOW_SETTINGS = CHANNEL_WIDTH STRIP_HEIGHT EDGE_MARGIN SOUTH_MARGIN CORE_MARGIN 
 	PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
 	SCAN_CHAINS SCAN_SYNC_FIRST_STAGE CTS_BUF_CELL CTS_MAX_SKEW CTS_MAX_SLEW TOP_GRID_ROWS TOP_GRID_COLUMNS CTS_WIRE_LAYER ROOT_GATE_CELL SPINE_BUF_CELL SPINE_STAGE SPINE_LAYERS SPINE_WIDTH SPINE_SPACING \
 	PARTITION_INSERTION CLOCK_WIRE_RESISTANCE CLOCK_WIRE_CAPACITANCE \
-	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT FILL_CELLS
+	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_MARGIN TNS_END_PERCENT FILL_CELLS
 export $(FLOW_SETTINGS) PATHS_FILE
 
 # Content stamps
@@ -191,8 +191,8 @@ $(B)/5_2_route.odb: $(STAMPS)/route.sig
 # Last repairs on the routed database, from sign-off's parasitics
 # Each round extracts the layout as sign-off does, in OpenROAD from the DEF, and
 # repairs what misses on those parasitics. A round that finds nothing to repair
-# ends the stage; three rounds at most.
-ECO_ROUNDS ?= 3
+# ends the stage; four rounds at most.
+ECO_ROUNDS ?= 4
 inputs_eco = flow/common/extract.tcl flow/common/cut_resistance.tcl flow/$(TOP_LEVEL)/route_eco.tcl $(TREE_INPUTS) $(B)/5_2_route.odb
 $(B)/5_3_eco.odb: $(STAMPS)/eco.sig
 	@mkdir -p $(LOGS)
@@ -233,13 +233,18 @@ VIEW_CORNERS = SS TT FF
 $(B)/views/$(DESIGN_NAME).sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-inputs_views = flow/common/views.tcl $(B)/views/$(DESIGN_NAME).sdc $(B)/6_final.odb
+inputs_views = flow/common/views.tcl flow/common/extract.tcl flow/common/cut_resistance.tcl \
+	$(B)/views/$(DESIGN_NAME).sdc $(B)/6_final.odb
+VIEWS_SPEF = $(B)/views/$(DESIGN_NAME).spef
 $(B)/views/$(DESIGN_NAME).lef: $(STAMPS)/views.sig
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(B)/views
+	STAGE_INPUT=$(B)/6_final.def STAGE_OUTPUT=$(VIEWS_SPEF) \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/extract.tcl > $(LOGS)/views_extract.log 2>&1 \
+		|| { tail -20 $(LOGS)/views_extract.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 		echo "flow: $(TOP_LEVEL) views $$corner"; \
 		start=$$(date +%s); \
-		CORNER=$$corner FLOW_SDC=$(B)/views/$(DESIGN_NAME).sdc VIEWS=$(B)/views STAGE_INPUT=$(B)/6_final.odb \
+		VIEWS_SPEF=$(VIEWS_SPEF) CORNER=$$corner FLOW_SDC=$(B)/views/$(DESIGN_NAME).sdc VIEWS=$(B)/views STAGE_INPUT=$(B)/6_final.odb \
 			$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 		echo "flow: $(TOP_LEVEL) views $$corner took $$(( $$(date +%s) - start )) s"; \
