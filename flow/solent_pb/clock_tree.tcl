@@ -149,9 +149,7 @@ foreach side {west east} members {{0 1 2} {3 4 5}} {
   }
 }
 
-# Wide wire on M6 and M7
-# The layers' width tables allow 32 nm and then 160 nm only, so a rule at twice the width is drawn
-# at the least width. The rule takes the table's second width, with the wide-wire spacing.
+# Spine rule on M6 and M7
 create_ndr -name spine_rule -width [list [string map {- :} $::env(SPINE_LAYERS)] $::env(SPINE_WIDTH)] \
   -spacing [list [string map {- :} $::env(SPINE_LAYERS)] $::env(SPINE_SPACING)]
 foreach net $spine_nets {

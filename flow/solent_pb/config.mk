@@ -83,11 +83,13 @@ ROOT_GATE_CELL = ICGx8DC_ASAP7_75t_R
 SPINE_BUF_CELL = BUFx16f_ASAP7_75t_R
 SPINE_STAGE = 300
 SPINE_LAYERS = M6-M7
-# The layers' width tables allow 32 nm and then 160 nm, with 72 nm to a wide wire's neighbours.
-# Sign-off's extraction gives the wide wire the resistance of the least width (about 12 ohm/um),
-# so the wide rule gains nothing there, and the estimates below take the least width.
-SPINE_WIDTH = 0.16
-SPINE_SPACING = 0.072
+# The layers' width tables allow 32 nm and then 160 nm, and the router drew a rule at twice the
+# width at 32 nm. At 160 nm it draws the rule, but sign-off's extraction gives the wide wire the
+# resistance of the least width (12.6 ohm/um), while the tree's own estimate took the width and read
+# the spine up to 120 ps early, so that the groups were padded for a spine faster than the routed
+# one (run r022). The rule keeps the least width and doubles the spacing.
+SPINE_WIDTH = 0.032
+SPINE_SPACING = 0.064
 CTS_BUF_CELL = BUFx12_ASAP7_75t_R
 CTS_MAX_SKEW = 30
 # Aim leaves at 50 ps at SS, which stays under sign-off's 60 ps at typical. The builder's own aim of
