@@ -28,7 +28,11 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 unset_dont_use {BUFx2_* BUFx3_*}
 set_dont_use $::env(DONT_USE_CELLS)
-repair_hold $::env(HOLD_SLACK_MARGIN)
+
+# Leave hold to the routed repair
+# Repaired here on the routes' estimates, the fabric inputs ended 36 to 80 ps over their hold
+# margin once extracted (run r022), because the estimate put the local gates' trees late. Hold is
+# repaired once, on sign-off's extraction of the routed layout.
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
