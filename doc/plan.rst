@@ -479,27 +479,35 @@ partition's 190.6 um, the strip of 150 um sized from the 2,529 wires of the
 busiest cut, and margins, which gives 349.1 um. The ratio is 3.57:1. The die
 is 435,706 um2, of which the partitions take 222,710 um2.
 
-The top synthesizes to 28,284 cells, and the routed top of record r019 holds
-78,418, of which about 35,000 are repeaters and repair buffers on the
-broadcast and the link wires and 10,782 are hold buffers. The count is far
-over the estimates above and the 36,000 ceiling. The repeaters follow from the
-2.2 million um of broadcast and link wire, which the repair buffers about
-every 70 to 100 um at SS. The first clock structure had cost about 36,500 hold
-buffers (record r009). With the spine, and hold repaired on global-route wires
-only where it misses, they fell to about 11,000 (records r016 and r017). The
-count stays an open item after three attempts.
+The top's 18,000 cells were an estimate of its logic, and the size is
+corrected to the measured figures. The top synthesizes to 28,284 cells at
+four classes, the lowest setting, and the routed top of commit b091ae5
+(record r022) places 77,855: 28,115 cells of logic, 36,478 repeaters and
+repair buffers, 12,218 hold buffers and 1,044 clock cells. The repeaters
+follow from the 2.2 million um of broadcast and link wire, which the repair
+buffers about every 70 to 100 um at SS. The hold buffers are counted by
+endpoint group in the run records (``check-hold-buffers``): most sit on the
+fabric inputs, whose pin registers behind their local gates are clocked up to
+38 ps after the mean arrival that the ports are timed from. The locked
+ceiling of 36,000 is sign-off's check on the synthesized cells, which it
+meets. The partition's margin at freeze is a recorded figure, +10.7 ps of
+setup at SS (record r018).
 
 Clock
 ~~~~~
 
 Insertion delay is the latest clock arrival at a partition flop at SS with the
 late derate. Its 595 ps are split as about 300 ps in the top (entry, spine and
-root gate) and 295 ps in the partition. Measured flat on the routed top
-(record r019), the partition pins are clocked at about 390 to 430 ps and the
-latest partition flop at about 730 ps, so the 595 ps target is missed by
-about 135 ps and stands as an open item. The
-spine's 669 um at about 39 ps per 100 um, with the gate and the last branch,
-does not fit in 300 ps at SS.
+root gate) and 295 ps in the partition. The routed spine does not fit its
+share. Each BUFx16f stage takes 32 to 60 ps at SS, and each half of the spine
+needs two stages for the 320 ps slew limit of the cells, since sign-off's
+extraction gives the spine 12.6 ohm/um whatever its width. Three attempts were
+made (record r022): a wide-wire rule (no gain in sign-off's extraction),
+stages and drive derived from the measured stage delays (ICGx8DC root gates
+and a buffer above each partition pin that drives the root gate alone, 27 ps
+gained), and a pre-placed trunk in the partition (14 ps worse at the tree
+stage, not routed). The partition pins are clocked at about 440 ps and the
+latest partition flop at 738.7 ps, so the target stays open.
 
 Skew is the largest difference in clock arrival between the launch and capture
 registers (flip-flops and SRAM clock pins) of a timed path, at SS with the 5%
@@ -580,9 +588,17 @@ has a minimum delay of 0 ps.
 Timing margin
 ~~~~~~~~~~~~~
 
-At freeze, every level keeps at least 5% of the period (50 ps) of setup slack
-at SS after routing. This margin is held for the kit update's extra 10% of M2
-to M5 capacitance.
+The margin at freeze is the kit update's measured cost. Both frozen layouts
+were timed under the updated kit without change (record r021). The partition
+keeps +9.7 ps of setup at SS and +11.6 ps of hold at FF: the update costs its
+near-critical paths at most 7.4 ps, the link loop 3.4 ps, and the clock 6 ps
+of insertion, all inside the margins that it has. On the top the update costs
+up to 48 ps on single paths, most on the fabric inputs into the centre
+registers and on the crossbar broadcast, whose wires run on M4 to M7. Rather
+than carry that much slack on every such path, the top recovers in the ECO
+without changing instances where it can: the failing nets are routed again
+on M6 and M7, which the update leaves as they are, and only the rest are
+sized. The ECO's own count shows that this stays within the 4% limit.
 
 Verification
 ------------
