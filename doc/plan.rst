@@ -481,14 +481,14 @@ is 435,706 um2, of which the partitions take 222,710 um2.
 
 The top's 18,000 cells were an estimate of its logic, and the size is
 corrected to the measured figures. The top synthesizes to 28,284 cells at
-four classes, the lowest setting, and the routed top of commit b091ae5
-(record r022) places 77,855: 28,115 cells of logic, 36,478 repeaters and
-repair buffers, 12,218 hold buffers and 1,044 clock cells. The repeaters
+four classes, the lowest setting, and the routed top of commit 434c6b4
+(record r022) places 73,066: 28,115 cells of logic, 36,478 repeaters and
+repair buffers, 7,429 hold buffers and 1,044 clock cells. The repeaters
 follow from the 2.2 million um of broadcast and link wire, which the repair
 buffers about every 70 to 100 um at SS. The hold buffers are counted by
 endpoint group in the run records (``check-hold-buffers``): most sit on the
 fabric inputs, whose pin registers behind their local gates are clocked up to
-38 ps after the mean arrival that the ports are timed from. The locked
+54 ps after the mean arrival that the ports are timed from at FF. The locked
 ceiling of 36,000 is sign-off's check on the synthesized cells, which it
 meets. The partition's margin at freeze is a recorded figure, +10.7 ps of
 setup at SS (record r018).
