@@ -15,7 +15,7 @@ OPENROAD ?= openroad
 EQCHECK ?= eqcheck
 KLAYOUT ?= klayout
 
-FLOW_STAGES = synth floorplan scan_swap macros pins power stitch global_place detail_place \
+FLOW_STAGES = picture_routed synth floorplan scan_swap macros pins power stitch global_place detail_place \
 	clock_tree repair report picture place global_route route eco fill final views timing gds handoff \
 	flow equivalence early
 
@@ -239,6 +239,14 @@ $(B)/reports/final_timing.rpt: $(STAMPS)/timing.sig
 	@mkdir -p $(B)/reports
 	$(call run_laypnr,timing,flow/common/final_timing.tcl,$(B)/6_final.odb,none,CORNERS="$(CORNERS)" \
 		REPORTS=$(B)/reports SPEF_STEM=$(B)/views/$(DESIGN_NAME))
+
+# Routed layout picture, drawn by OpenROAD from the final DEF
+$(B)/$(DESIGN_NAME)_routed.png: flow/common/picture_routed.tcl $(B)/6_final.odb
+	@echo "flow: $(LEVEL) routed picture"
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 STAGE_INPUT=$(B)/6_final.def STAGE_OUTPUT=$@ \
+		$(OPENROAD) -exit -no_splash -threads 1 flow/common/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 \
+		|| { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+picture_routed: $(B)/$(DESIGN_NAME)_routed.png
 
 # GDS, merged by KLayout with the kit's cell layouts
 GDS_CELLS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)

@@ -2,7 +2,7 @@
 
 FLOW_TOP_MK := $(lastword $(MAKEFILE_LIST))
 TOP_LEVEL = solent_pb
-TOP_STAGES = synth floorplan pins scan_swap regions power global_place stitch place report picture \
+TOP_STAGES = picture_routed synth floorplan pins scan_swap regions power global_place stitch place report picture \
 	clock_tree repair global_route route eco fill final views timing gds handoff early
 
 ifndef TOP_RUN
@@ -257,6 +257,14 @@ $(B)/reports/final_timing.rpt: $(STAMPS)/timing.sig
 	@mkdir -p $(B)/reports
 	$(call run_laypnr,timing,flow/common/final_timing.tcl,$(B)/6_final.odb,none,CORNERS="$(CORNERS)" \
 		REPORTS=$(B)/reports SPEF_STEM=$(B)/views/$(DESIGN_NAME))
+
+# Routed layout picture, drawn by OpenROAD from the final DEF
+$(B)/$(DESIGN_NAME)_routed.png: flow/common/picture_routed.tcl $(B)/6_final.odb
+	@echo "flow: $(TOP_LEVEL) routed picture"
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1600 STAGE_INPUT=$(B)/6_final.def STAGE_OUTPUT=$@ \
+		$(OPENROAD) -exit -no_splash -threads 1 flow/common/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1 \
+		|| { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+picture_routed: $(B)/$(DESIGN_NAME)_routed.png
 
 # GDS, merged by KLayout with the kit's cell layouts and the partition's own GDS
 # The partition's SRAMs have no layout in the kit and stay empty cells.
