@@ -6,9 +6,10 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets, and reported only faults that they
 could show with a failing case. Rows DR-1 to DR-17 come from that review. Rows
 R2-1 to R2-3 come from a second review of the plan as written into the
-specification, and rows CR-1 to CR-5 from a review of the change of the clock
+specification, rows CR-1 to CR-5 from a review of the change of the clock
 plan that moved the root gates from the clock entry to the spine's taps, by a
-reviewer given only the requirements and the plan. Every fix is now part of
+reviewer given only the requirements and the plan, and rows R3-1 to R3-8 from
+a review of the closure and kit-update sections. Every fix is now part of
 the plan or of Solent-PB interface, or the row says that it is open.
 
 .. list-table::
@@ -302,8 +303,8 @@ taps (records r011 and r012).
        about 26 ps of the 595 ps insertion for the entry buffer, the root gate
        and its wire. The routed top measured 745 ps (record r011).
      - high
-     - None yet. A budget that fits needs the partition's tree shortened to
-       about 265 ps and the top's share to about 330 ps. Open.
+     - None that meets it. Three attempts (record r022, row R3-4) brought the
+       insertion to 737.3 ps, measured on sign-off's extraction. Open.
      - clock-tree script
    * - CR-2
      - A centre crossbar register on tap 3 and a multiplexer register above
@@ -337,3 +338,113 @@ taps (records r011 and r012).
      - low
      - The plan's text is corrected.
      - this review
+
+Closure and kit-update review
+-----------------------------
+
+The plan's sections on closure after RTL freeze and on the kit-update ECO were
+reviewed by a reviewer given only the requirements and the plan. Rows R3-1 to
+R3-8 are that review's findings. R3-6 was not adopted, with the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - The count of changed instances left out added cells and had no fixed
+       denominator: a hold repair that adds 11,000 buffers to the top counted
+       0%, and a top with 6% of its own cells changed passed at 3% when
+       counted flat with six lightly touched partitions.
+     - serious
+     - Each level is counted alone, against its own frozen instances that
+       are not banned. Resized, moved or removed instances count, and so does
+       every added instance but a banned cell's replacement; partitions,
+       macros, fill, decap and taps do not.
+     - the ECO's changed-instance count (``scripts/count_changed.py``) and
+       its bad cases, which add buffers, move cells and leave a banned cell
+   * - R3-2
+     - The ECO had no clock step, and the clock figures no margin for the
+       update. The partition's tree below its trunk runs on M2 to M5 and
+       slows by about 3%, which would take a frozen 590 ps insertion over
+       595 ps and use up the skew margin at the top's taps.
+     - serious
+     - The update's clock cost was measured on the frozen layouts (record
+       r021): the partition's latest register 6.0 ps later and its register
+       skew 1.5 ps lower, the top's insertion 8.5 ps later. The ECO resizes
+       the tree after the banned cells are replaced, before setup and hold,
+       and writes the partition's views with the new latency, which the top
+       then meets at its taps. The insertion target itself is missed by
+       about 140 ps before the update and stays open.
+     - record r021; the clock-tree check on the ECO builds
+   * - R3-3
+     - Dropping the 5% setup margin left the update's cost unplanned. The
+       partition's link loop and hundreds of broadcast bits at the top fail
+       together, and upsizing repeaters on 300 paths would take the whole 4%
+       of the top.
+     - serious
+     - The margin at freeze is the measured cost (record r021). The partition
+       keeps +9.7 ps under the update, so it carries its cost. The top's
+       broadcast and fabric inputs lose up to 48 ps; the plan recovers them
+       in the ECO by routing the failing nets again on M6 and M7, which the
+       update leaves alone and which changes no instance, and sizes only what
+       remains.
+     - record r021, repeated on the layout of commit 434c6b4; the ECO's
+       changed-instance count
+   * - R3-4
+     - The insertion remedies named horizontal runs on M7, a vertical layer,
+       and three partial attempts, partly at the partition, could send a
+       134 ps spine gap to the pending list without a sound attempt.
+     - serious
+     - The spine runs on M6 with vertical drops on M7. Three cumulative
+       attempts, each with its expected and measured saving (record r022):
+       a wide-wire rule, which sign-off's extraction does not credit; stages
+       and drive from measured stage delays, 27 ps; a partition trunk, 14 ps
+       worse at the tree stage. The best figure, 737.3 ps, stands in the
+       pending list with its cause.
+     - record r022; ``check-clock-tree``
+   * - R3-5
+     - Banned hold buffers could not be replaced by cells of the same
+       function without losing hold at FF, and the top carried about 11,000
+       hold buffers.
+     - serious
+     - Hold repair at both levels uses BUFx2 and BUFx4 alone, so the update
+       bans none of the hold buffers (record r021 counts no banned buffer).
+       The top's hold buffers are counted by endpoint group, and moving the
+       repair from global route to the routed layout on sign-off's extraction
+       took them from 12,218 to 7,429 (11,054 in r020). The largest group,
+       5,549 on the fabric inputs, follows from local gates that route 35 to
+       54 ps after the mean arrival at FF; that is not fixed.
+     - ``check-hold-buffers``; records r021 and r022
+   * - R3-6
+     - The locked cell ceiling applied to synthesized cells was read as a
+       relaxation.
+     - lesser
+     - Not adopted. The requirements give the counts as estimates, and the
+       locked ceiling is sign-off's check on synthesized cells, which the top
+       meets (28,284 against 36,000). The plan's size is corrected to the
+       measured placed count, with its parts counted apart.
+     - sign-off's size check; the plan, section Sizes
+   * - R3-7
+     - A banned set chosen by name missed four-input compound cells
+       (A2O1A1Ixp33, O2A1O1Ixp33, O2A1O1Ixp5).
+     - lesser
+     - The kit script finds the set from the cells' Liberty functions,
+       prints it (40 names, the compound cells among them) and writes one
+       list that serves dont_use and every count. It fails on an empty class.
+     - ``make kit`` and ``make kit-bad``; ``make count-banned-bad``
+   * - R3-8
+     - The ECO configurations read kit files made at build time, so a target
+       that reads them fails unless the kit is derived first, and the hand-off
+       views of the ECO builds were incomplete.
+     - lesser
+     - Make derives the kit before every target that reads an ECO
+       configuration, then runs the partition ECO, its views, the top ECO and
+       both ECO sign-offs in that order; hand-off lists every view for each
+       level and build.
+     - ``make handoff`` and ``make signoff`` from a clean checkout (not yet
+       run with the ECO builds)
