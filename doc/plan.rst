@@ -507,7 +507,7 @@ stages and drive derived from the measured stage delays (ICGx8DC root gates
 and a buffer above each partition pin that drives the root gate alone, 27 ps
 gained), and a pre-placed trunk in the partition (14 ps worse at the tree
 stage, not routed). The partition pins are clocked at about 440 ps and the
-latest partition flop at 738.7 ps, so the target stays open.
+latest partition flop at 737.3 ps (commit 434c6b4), so the target stays open.
 
 Skew is the largest difference in clock arrival between the launch and capture
 registers (flip-flops and SRAM clock pins) of a timed path, at SS with the 5%
