@@ -11,6 +11,8 @@ include tools/flow.mk
 -include tools/checks.mk
 -include model/model.mk
 -include eco/kit.mk
+-include tools/eco.mk
+-include eco/count.mk
 
 all: flow-pb_port
 

@@ -51,7 +51,7 @@ kit-bad:
 # Banned instances of both frozen levels, and the count's bad cases
 COUNT_BANNED = python3 scripts/count_banned.py
 PARTITION_FROZEN ?= $(BUILD)/pb_port
-TOP_FROZEN ?= $(BUILD)/top6/solent_pb
+TOP_FROZEN ?= $(BUILD)/solent_pb
 count-banned: $(BANNED_CELLS)
 	$(COUNT_BANNED) --list $(BANNED_CELLS) --def $(PARTITION_FROZEN)/6_final.def --netlist $(PARTITION_FROZEN)/6_final.v
 	$(COUNT_BANNED) --list $(BANNED_CELLS) --def $(TOP_FROZEN)/6_final.def --netlist $(TOP_FROZEN)/6_final.v

@@ -4,7 +4,7 @@ design = "designs/pb_port.json"
 # Build folders: the ECO's own, the frozen partition it starts from, and the
 # updated kit. -D build=build/pb_port times the frozen layout under the update.
 [vars]
-build = "build/pb_port_eco"
+build = "build/eco/pb_port"
 frozen = "build/pb_port"
 kit = "build/kit"
 

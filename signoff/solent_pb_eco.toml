@@ -5,11 +5,11 @@ patience = 4
 
 # Build folders: the top's ECO, the partition's ECO whose views it reads, the
 # frozen top it starts from, and the updated kit. To time the frozen layouts
-# under the update, give -D top_build=build/top6/solent_pb -D partition=build/pb_port.
+# under the update, give -D top_build=build/solent_pb -D partition=build/pb_port.
 [vars]
-top_build = "build/solent_pb_eco"
-partition = "build/pb_port_eco"
-frozen = "build/top6/solent_pb"
+top_build = "build/eco/solent_pb"
+partition = "build/eco/pb_port"
+frozen = "build/solent_pb"
 kit = "build/kit"
 
 # The ECO keeps the frozen synthesized netlist, since no cell is resynthesized
