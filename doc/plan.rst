@@ -592,13 +592,16 @@ The margin at freeze is the kit update's measured cost. Both frozen layouts
 were timed under the updated kit without change (record r021). The partition
 keeps +9.7 ps of setup at SS and +11.6 ps of hold at FF: the update costs its
 near-critical paths at most 7.4 ps, the link loop 3.4 ps, and the clock 6 ps
-of insertion, all inside the margins that it has. On the top the update costs
-up to 48 ps on single paths, most on the fabric inputs into the centre
-registers and on the crossbar broadcast, whose wires run on M4 to M7. Rather
-than carry that much slack on every such path, the top recovers in the ECO
-without changing instances where it can: the failing nets are routed again
-on M6 and M7, which the update leaves as they are, and only the rest are
-sized. The ECO's own count shows that this stays within the 4% limit.
+of insertion, all inside the margins that it has. On the top of record r020
+the update cost up to 48 ps on single paths, most on the fabric inputs into
+the centre registers and on the crossbar broadcast, whose wires run on M4 to
+M7, and 6 ends failed. Rather than carry that much slack on every such path,
+the top recovers in the ECO on its failing paths alone, by sizing first and
+by routing the nets again on M6 and M7, which the update leaves as they are,
+before any buffer is added. On the r020 top this changed 0.54% of the other
+instances (79 resized, 348 hold buffers added), far inside the 4% limit. The
+frozen top of commit 434c6b4 misses by 9.4 ps on 3 ends under the update
+(record r023).
 
 Verification
 ------------
@@ -780,35 +783,58 @@ more events than a run can give:
 Kit update ECO
 --------------
 
-After first sign-off, the kit update bans 4-input AOI and OAI cells and the
-weakest-drive buffers, and raises M2 to M5 capacitance by 10%. Scripted
-copies of the libraries, layer RC and extraction rules carry the change. The
-frozen RTL and flow scripts stay as they are, so that the make flow can
-rebuild the frozen databases.
+After first sign-off, the kit update bans, for yield, the inverting AND-OR
+and OR-AND cells of exactly four inputs and the buffers of the lowest drive,
+and raises M2 to M5 capacitance by 10%. This specification reads the ban as
+follows. A cell is banned when its Liberty function, inverted, is an AND-OR
+formula of exactly four inputs, each used once, that has both AND and OR in
+it, in any nesting (AOI22, AOI211, AOI31, OAI22, OAI211, OAI31, A2O1A1I and
+O2A1O1I in every drive and threshold voltage). The weakest-drive buffers are
+the buffers whose output limit (max_capacitance) is the library's lowest,
+HB1xp67 to HB4xp67, because drive strength is what that limit measures and
+the four share it. ``make kit`` derives the updated Liberty for SS, TT and FF
+(the banned cells marked dont_use), the layer RC and the extraction rules
+into ``build/kit`` from the installed kit, prints the banned set and writes
+the one list that dont_use and every count use. The frozen RTL and flow
+scripts stay as they are, so that make still rebuilds the frozen databases.
 
-Hold repair at both levels uses BUFx2 and BUFx4 alone. The flow bars the
-sub-unit drives (``*xp*`` and ``*x1p*``, the HB hold buffers among them) from
-every repair from the first run, because they are the likeliest to be banned
-as the weakest drives, so such a ban strands no hold cell. If the ban reaches
-BUFx2 too, its hold buffers (790 in the partition and 4,491 in the top of
-record r017) are swapped one for one to BUFx3, which counts with the banned
-instances and not against the 4% of others.
+Hold repair at both levels uses BUFx2 and BUFx4 alone, and every repair bars
+the sub-unit drives (``*xp*`` and ``*x1p*``), so the ban strands no hold
+buffer. The frozen partition holds 525 banned instances and the top of
+record r020 205, all x1 drives of OAI22, AOI22 and AOI211 (record r021).
 
-The ECO is a script that runs on the frozen routed database of each level,
-the partition first, since its six instances share one database. It proceeds
-as follows:
+The ECO runs as make stages on the frozen routed database of each level
+(``make kit-eco``), into ``build/eco/LEVEL``, the partition first, since its
+six instances share one database:
 
-1. Load the updated libraries and RC and re-extract.
-2. Find every banned instance by a query on its library cell.
-3. Replace each 4-input AOI or OAI with an equivalent of allowed cells, and
-   each banned buffer with the next drive strength, in place where the
-   footprint allows.
-4. Legalize, route incrementally and extract again.
-5. Repair setup and hold with resizing first, and add cells only where
-   resizing cannot close a path.
-6. Count the changed instances other than the banned ones against the 4%
-   limit, and prove the ECO netlist equal to the frozen one.
+1. Every banned instance is replaced by allowed cells of the same function,
+   checked against the Liberty function on every input. Each recipe (for
+   example AOI22 as AOI21 and AND2, or as AO22 and an inverter) is tried on
+   the real output net and the one with the most slack is kept. The first
+   cell keeps the banned instance's name and the others take that name with
+   ``_kit_`` and a number. They are placed in free sites next to it while
+   every frozen cell stays fixed; fill and decap give way.
+2. The touched nets are routed again, and the layout is extracted with the
+   updated rules in OpenROAD from the DEF.
+3. Clock step: the tree buffers are resized so that insertion delay and skew
+   hold.
+4. Setup, then hold, repaired on failing paths only: sizing and layer changes
+   first, added buffers last, with the banned cells dont_use.
+5. The partition's views are written for each corner in a session of its
+   own, with the new clock latency. The top then reads them, retunes its
+   boundary taps to the partition's latency, and repeats steps 1 to 4.
 
-The ECO has its own sign-off configuration with the same limits, a table of
-the frozen design and its own targets. An RTL or test change that the ECO
-needs is kept as a patch that the make flow applies to a copy.
+A count compares the frozen and ECO DEFs of a level instance by instance
+(name, master, location). An instance is a cell with a logic function; fill,
+decap, taps, macros and partitions do not count, and each level counts alone.
+The share of other instances changed is the level's frozen instances that
+are not banned and were resized, moved or removed, plus every added instance
+other than a banned cell's replacement, over the level's frozen instances
+that are not banned. It must be at most 4%, with no banned instance left.
+
+Each ECO build has its own sign-off configuration (``signoff/pb_port_eco.toml``,
+``signoff/solent_pb_eco.toml``) with the same locked limits, corners that read
+the updated Liberty and extraction rules, and a table of the frozen design
+that keeps ports, pins, pin order and outline. An RTL or test change that the
+ECO needs is kept as a patch that make applies to a copy; none has been
+needed.
