@@ -267,7 +267,8 @@ CHECK_TARGETS = check-reset-x check-reset-x-netlist check-slvt-$(CHECK_PARTITION
 	check-utilization-$(CHECK_PARTITION) check-channels-$(CHECK_TOP) check-clock-tree check-hold-buffers check-flat-timing \
 	check-idle-power check-scan-shift-$(CHECK_PARTITION) check-scan-shift-$(CHECK_TOP)
 CHECK_BAD_CASES = check-reset-x-bad check-slvt-bad check-utilization-bad check-channels-bad check-clock-tree-bad \
-	check-hold-buffers-bad check-flat-timing-bad check-idle-power-bad check-scan-shift-bad
+	check-hold-buffers-bad check-flat-timing-bad check-idle-power-bad check-scan-shift-bad \
+	kit-bad count-banned-bad count-changed-bad pin-order-bad sim-starve-bad
 checks: $(CHECK_TARGETS)
 checks-bad: $(CHECK_BAD_CASES)
 
