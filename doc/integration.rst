@@ -11,31 +11,41 @@ and the register map are specified in Solent-PB interface.
 Views
 -----
 
-Both levels are delivered twice, as the frozen build and as the build after
-the kit-update ECO. The Makefile builds every view from a clean checkout.
+Both levels are delivered twice: as the frozen build, and as the build after
+the kit-update ECO. ``make handoff`` builds every view from a clean checkout
+and gathers them in ``build/handoff/BUILD/LEVEL``, where BUILD is ``frozen``
+or ``eco`` and LEVEL is ``pb_port`` or ``solent_pb``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 25 75
 
    * - View
      - Content
-   * - GDS
-     - merged layout of the level, with the SRAM and standard-cell layouts
-   * - LEF
-     - abstract with pins, obstructions on M1 to M9 and the M9 power pins
-   * - Liberty
-     - timing model of the level at SS and FF, with the clock latency to
+   * - ``LEVEL.gds``
+     - merged layout of the level, with the SRAM, standard-cell and (for the
+       top) partition layouts
+   * - ``LEVEL.lef``
+     - abstract with pins and obstructions
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the level at each corner, with the clock latency to
        the port registers included
-   * - netlist
+   * - ``LEVEL.v``
      - Verilog netlist of the routed level, with scan chains and clock tree
-   * - SPEF
-     - extracted parasitics of the routed level at each sign-off corner
-   * - SDC
-     - constraints for each mode (``func`` and ``scan_shift``)
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics of the routed level; the kit has one set of
+       rules, so the three are the same extraction
+   * - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
+     - constraints for each mode
+   * - ``LEVEL.pins.csv``
+     - pin order: each signal pin's edge, its order along the edge (west to
+       east, or south to north), its layer and its position in um
 
-The ECO views carry the kit update's libraries and layer RC. Use them with the
-updated kit only.
+Use the ECO build with the updated kit, and the frozen build only with the
+kit as it was before the update. The ECO views were made with the updated
+libraries and extraction rules. The two builds differ in the banned cells'
+replacements and a few hundred resized or added cells (record r025); their
+pins, pin order and outlines are the same.
 
 Clocks and their latency
 ------------------------

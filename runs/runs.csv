@@ -21,3 +21,4 @@ r019,2026-12-20,solent_pb,f372d60,sign-off (whole run on routed GDS),-10.8,-13.4
 r020,2026-12-21,solent_pb,208f39d,routed; sign-off timing alone,-6.9,-15.2,-4.8,"370,488 first, 10 on 7 edges final",0,"78,690 placed (11,054 hold buffers)",,r020_top_reset_and_hold_margin.rst
 r021,2026-12-21,both,1d5c423,sign-off timing under the updated kit (frozen partition and r020 top),-34.4,-126.5,-4.1,,,"banned: 525 of 36,314 (partition), 205 of 78,690 (top)",,r021_kit_baseline.rst
 r022,2026-12-21,solent_pb,434c6b4,routed (final and GDS); flow timing on sign-off's extraction,5.3,0.0,10.2,"438,944 first, 70 on 67 edges final",0,"73,066 placed (7,429 hold buffers); 28,284 synthesized","435,706 die",r022_top_clock_and_extraction.rst
+r025,2026-12-21,both,ad8bcb2,kit-update ECO; sign-off timing under the updated kit,2.0,0.0,9.5,,,"banned 0 left at both levels; other instances changed 0.01% (partition), 0.45% (top)",,r025_kit_update_eco.rst
