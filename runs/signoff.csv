@@ -3,6 +3,8 @@ pb_port,bench_egress_cells_per_kcycle,1000
 pb_port,bench_egress_cells_per_kcycle_mixed,976
 pb_port,bench_idle_end_ns,2988
 pb_port,bench_idle_start_ns,2188
+pb_port,bench_voq_longest_wait_cycles,2901
+pb_port,bench_voq_starve_target_packets,8
 pb_port,cell_area_um2,5349.23
 pb_port,core_area_um2,35472.3
 pb_port,die_area_um2,37118.3
