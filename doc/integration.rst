@@ -53,12 +53,34 @@ Clocks and their latency
 ``core_clk`` (1.0 GHz) enters at the centre of the north edge, and ``reg_clk``
 (200 MHz, asynchronous) on the west edge. In scan shift both run at 100 MHz.
 
-The block balances its own clock tree so that every port register sees about
-595 ps of insertion delay from the ``core_clk`` pin at SS. The port budgets are
-counted from the mean clock arrival at these registers. Clock the neighbours
-(the fabric VOQs, the MACs and ingress admission) from the chip's tree with the
-same latency, so that their flops and the block's port registers see one
-clock edge.
+The block balances its own clock tree so that its port registers see one
+latency from the ``core_clk`` pin, within 34 ps of their mean at SS. The port
+budgets are counted from that mean arrival. Clock the neighbours (the fabric
+VOQs, the MACs and ingress admission) from the chip's tree with the same
+latency, so that their flops and the block's port registers see one clock
+edge. On the frozen top (record r023) the mean arrival at the 1,866
+``core_clk`` port registers is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean ``core_clk`` latency of the port registers
+     - Mean ``reg_clk`` latency
+   * - SS
+     - 656.5 ps
+     - 93.3 ps
+   * - TT
+     - 503.1 ps
+     - 65.3 ps
+   * - FF
+     - 409.8 ps
+     - 49.6 ps
+
+The ECO build moves the top's register clocks by about 3 ps (record r025).
+The latest partition flop is clocked 737.3 ps after the pin at SS, against
+the plan's 595 ps, which is an open item of the block's own; the port budgets
+do not depend on it.
 
 Inputs have a minimum delay of 0 ps from that arrival. A neighbour's output
 must therefore not change before the clock reaches the block's port registers,
@@ -75,9 +97,8 @@ own setup and hold checks. If you time the block flat in the chip, note that
 a skew report that pairs a gate's enable flop with the gate's clock pin shows
 a few hundred ps, which is not register skew.
 
-The ``reg_clk`` latency of the register port registers is given in the run
-records. The register port's 2.5 ns budget leaves room for the register
-master's tree to differ from it.
+The register port's 2.5 ns budget leaves room for the register master's tree
+to differ from the ``reg_clk`` latency above.
 
 The budgets themselves, for each interface, are in Solent-PB interface,
 section Port timing.
@@ -91,7 +112,9 @@ and M9 carry only power over the block. Connect the chip grid to every M9
 power pin of ``VDD`` and ``VSS``.
 
 The static IR drop budget of 3% a rail is shared out inside the block, 2% to
-the top and 1% to the partitions, counted from the M9 pins. The drop of the
+the top and 1% to the partitions, counted from the M9 pins. Measured, the top
+drops 1.14% on ``VDD`` and 1.89% on ``VSS`` (record r023) and the partition
+0.53% (record r024). The drop of the
 chip grid above the pins is not part of it. The IR analysis uses 3.0, 2.0 and
 1.2 mW for the 256x128, 256x64 and 256x32 SRAMs.
 
@@ -169,3 +192,15 @@ and leave on the west edge. Keep ``scan_en`` low in functional mode.
    * - 4
      - ``reg_clk``
      - 140
+
+What stays open
+---------------
+
+The frozen build of both levels is signed off (records r023 and r024). The
+block's own clock targets are not met: the insertion delay to the latest
+partition flop is 737.3 ps against 595 ps, and the largest register skew
+inside the top is 141.6 ps against 100 ps (record r022). The ECO build has
+passed sign-off's timing checks on the updated kit, its counts (no banned
+instance, 0.01% and 0.45% of other instances changed) and the pin order, but
+not yet a whole sign-off run, so use it for floorplanning and timing, and take
+its GDS for tape-out only after that run.

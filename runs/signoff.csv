@@ -21,16 +21,18 @@ solent_pb,bench_egress_cells_per_kcycle,1000
 solent_pb,bench_egress_cells_per_kcycle_mixed,976
 solent_pb,bench_idle_end_ns,2988
 solent_pb,bench_idle_start_ns,2188
-solent_pb,cell_area_um2,9616.03
+solent_pb,bench_voq_longest_wait_cycles,2901
+solent_pb,bench_voq_starve_target_packets,8
+solent_pb,cell_area_um2,9298.66
 solent_pb,core_area_um2,432261
 solent_pb,die_area_um2,435706
 solent_pb,excepted_endpoints,342
 solent_pb,exceptions,16
-solent_pb,hold_slack_ns,-0.005224
+solent_pb,hold_slack_ns,0.010191
 solent_pb,max_delays_ns,6
 solent_pb,period_ns,1
-solent_pb,power_mw,415.338
-solent_pb,setup_slack_ns,-0.010775
+solent_pb,power_mw,416.133
+solent_pb,setup_slack_ns,0.005094
 solent_pb,synth_cells,28278
 solent_pb,timed_endpoints,46978
-solent_pb,wire_length_um,3.08129e+06
+solent_pb,wire_length_um,2.96271e+06
