@@ -75,9 +75,11 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make sims`, `make sim TEST=name` | the twelve testbench runs in the simulator |
 | `make checks`, `make checks-bad` | the project's own checks, and each check failing on its bad case |
 | `make kit` | the updated kit of the kit-update ECO, derived from the installed kit into `build/kit` |
-| `make count-banned` | banned instances of both frozen levels, by cell |
+| `make kit-eco` | the kit-update ECO of both levels, the partition first, into `build/eco` |
+| `make count-banned`, `make count-changed` | banned instances of both frozen levels by cell; the ECO's banned instances left and share of other instances changed |
+| `make handoff` | the hand-off views of both levels and both builds, with the pin order, in `build/handoff` |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then `make checks` |
+| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs, then the project's checks and the ECO's counts |
 
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
 run the sign-off of each level; run one at a time, the partition first. The
