@@ -759,6 +759,9 @@ The project's own scripts cover the rest:
 * idle standard-cell power against full load, from the ``gating`` and
   ``workload`` runs' activity
 * the SLVT share of cells at each level
+* the top's hold buffers counted by endpoint group, a report without a limit
+* for the kit-update ECO, the banned instances left and the share of other
+  instances changed at each level, and the pin order of each level
 
 A target that is not yet met stands in the pending list of the sign-off
 configuration with its figure, and the run records give the figures with the
