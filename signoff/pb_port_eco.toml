@@ -15,7 +15,7 @@ def = "$build/6_final.def"
 gds = "$build/6_final.gds"
 
 [frozen]
-start = "$frozen/6_final.odb"
+start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the partition is placed six times at the top, which reads its abstract, pins and pin order as frozen"
 

@@ -19,7 +19,7 @@ def = "$top_build/6_final.def"
 gds = "$top_build/6_final.gds"
 
 [frozen]
-start = "$frozen/6_final.odb"
+start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "integration has placed the block by its frozen abstract, pins and pin order"
 
