@@ -59,7 +59,16 @@ configurations ``signoff/pb_port_eco.toml`` and ``signoff/solent_pb_eco.toml``::
 ``make count-changed`` and ``scripts/count_banned.py --zero`` pass on both ECO
 builds.
 
-Not run on the ECO builds: a whole sign-off run, equivalence of the ECO netlists with the RTL, the bench on the ECO
+A whole sign-off run of the partition's ECO build (``signoff run
+signoff/pb_port_eco.toml -j 9 --record``, 30 minutes) passed 28 checks,
+equivalence with the RTL, the bench on the netlist, gate-level simulation,
+DRC, LVS and IR drop among them, and failed only its frozen check, which
+could not read the router's database (schema 0.139 against sign-off's 0.129).
+Started from the frozen DEF, the frozen check passes alone (4 of 4 items).
+A second whole run with that change was started at the end of the session;
+its outcome is in the README if it finished.
+
+Not run on the top's ECO build: a whole sign-off run, equivalence of the ECO netlists with the RTL, the bench on the ECO
 netlists and the project's checks (clock tree, flat timing and the others).
 The replacement of banned hold buffers by their delay at FF is written but
 was never exercised, because no level holds a banned buffer.

@@ -36,6 +36,10 @@ whole sign-off run, and `make signoff` has not yet run from a clean checkout,
 so there is no release. The figures below are from the runs named; their
 records are in `runs/`.
 
+CI (`.ci/run` on a clean clone with an empty HOME) passed its nine steps in
+25.7 minutes on commit 397aba0, on a machine that was running a sign-off at
+nine cores beside it; it has not been timed on an idle machine.
+
 The RTL is frozen at commit 10dca23 (record r018). From there on it changes
 only by a patch in `eco/` that make applies to a copy, and CI runs coverage at
 both levels.
