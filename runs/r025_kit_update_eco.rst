@@ -65,8 +65,14 @@ equivalence with the RTL, the bench on the netlist, gate-level simulation,
 DRC, LVS and IR drop among them, and failed only its frozen check, which
 could not read the router's database (schema 0.139 against sign-off's 0.129).
 Started from the frozen DEF, the frozen check passes alone (4 of 4 items).
-A second whole run with that change was started at the end of the session;
-its outcome is in the README if it finished.
+The second whole run, with that change and at fourteen cores (23 minutes),
+gave::
+
+   signoff run signoff/pb_port_eco.toml -j 14 --record --out build/signoff/pb_port_eco
+   SIGNOFF PASS pb_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +2.2 ps at SS, hold +11.6 ps at FF, IR drop 0.54%, no DRC marker
+beyond the stock classes, and 96.7% of mutants caught.
 
 Not run on the top's ECO build: a whole sign-off run, equivalence of the ECO netlists with the RTL, the bench on the ECO
 netlists and the project's checks (clock tree, flat timing and the others).

@@ -17,6 +17,24 @@ pb_port,setup_slack_ns,0.010746
 pb_port,synth_cells,30702
 pb_port,timed_endpoints,30464
 pb_port,wire_length_um,360060
+pb_port_eco,bench_egress_cells_per_kcycle,1000
+pb_port_eco,bench_egress_cells_per_kcycle_mixed,976
+pb_port_eco,bench_idle_end_ns,2988
+pb_port_eco,bench_idle_start_ns,2188
+pb_port_eco,bench_voq_longest_wait_cycles,2901
+pb_port_eco,bench_voq_starve_target_packets,8
+pb_port_eco,cell_area_um2,5380.37
+pb_port_eco,core_area_um2,35472.3
+pb_port_eco,die_area_um2,37118.3
+pb_port_eco,excepted_endpoints,0
+pb_port_eco,exceptions,2
+pb_port_eco,hold_slack_ns,0.011618
+pb_port_eco,period_ns,1
+pb_port_eco,power_mw,62.1748
+pb_port_eco,setup_slack_ns,0.002217
+pb_port_eco,synth_cells,30702
+pb_port_eco,timed_endpoints,30464
+pb_port_eco,wire_length_um,360636
 solent_pb,bench_egress_cells_per_kcycle,1000
 solent_pb,bench_egress_cells_per_kcycle_mixed,976
 solent_pb,bench_idle_end_ns,2988

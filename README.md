@@ -19,8 +19,8 @@ from the final DEF by `make picture_routed-pb_port` and
 
 ## Status
 
-**The frozen build is signed off at both levels; the ECO build and the
-release are not.** The partition `pb_port` and the top `solent_pb` each pass
+**The frozen build is signed off at both levels, and the partition's ECO
+build too; the top's ECO build and the release are not.** The partition `pb_port` and the top `solent_pb` each pass
 a whole run of the sign-off command on their routed GDS in both modes
 (SIGNOFF PASS, runs r024 and r023, the top on commit 434c6b4). Two of the
 plan's own targets, which the sign-off command does not measure, stay open in
@@ -31,9 +31,10 @@ three attempts, record r022) and the register skew (141.6 ps against
 The kit update is closed by ECO on both levels (record r025): no banned
 instance is left, 0.01% of the partition's other instances and 0.45% of the
 top's changed, and sign-off's timing checks pass on the updated kit (setup
-+2.2 ps and +2.0 ps, hold +11.6 ps and +9.5 ps). The ECO builds have not had a
-whole sign-off run, and `make signoff` has not yet run from a clean checkout,
-so there is no release. The figures below are from the runs named; their
++2.2 ps and +2.0 ps, hold +11.6 ps and +9.5 ps). The partition's ECO build
+passes a whole sign-off run (SIGNOFF PASS, record r025); the top's ECO build
+has had sign-off's timing checks alone, and `make signoff` has not yet run
+from a clean checkout, so there is no release. The figures below are from the runs named; their
 records are in `runs/`.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed its nine steps in
