@@ -30,6 +30,8 @@ if {[info exists ::env(LINK_RAM_PATTERN)] && $::env(LINK_RAM_PATTERN) ne ""} {
 }
 
 # Long paths for the RTL, with their depth in cells
+# The folder of the path list lies outside the build's own, so a clean checkout makes it here
+file mkdir [file dirname $::env(PATHS_FILE)]
 set paths_file [open $::env(PATHS_FILE) w]
 puts $paths_file [format "%-10s %-6s %-60s %s" "slack_ps" "depth" "start" "end"]
 foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {

@@ -102,6 +102,8 @@ foreach row $crossbar {
 }
 
 # Long paths
+# The folder of the path list lies outside the build's own, so a clean checkout makes it here
+file mkdir [file dirname $::env(PATHS_FILE)]
 set paths [open $::env(PATHS_FILE) w]
 puts $paths "Placed top, slow corner, 5% derates, 30 ps setup uncertainty, ideal clocks, placement parasitics"
 puts $paths ""
