@@ -27,19 +27,24 @@ ci:
 # Both levels from a clean checkout to GDS, then sign-off and the project's checks
 # The frozen builds come first. Make then derives the updated kit, runs the
 # partition's ECO, its views and the top's ECO, and signs off both ECO builds.
-# The two sign-off runs of a build go one after the other, the partition
-# first, since the top's run reads the partition's report. The top's
-# design-rule check covers 875 windows of 10 um, which took about two and a
-# half hours at twelve cores.
-SIGNOFF_CORES_PARTITION ?= 4
-SIGNOFF_CORES_TOP ?= 12
+# The four sign-off runs go one after the other, each on all but one of the
+# machine's cores, the partition first, since the top's run reads the
+# partition's report. The top's design-rule check covers 875 windows of
+# 10 um, which took about two and a half hours at twelve cores.
+# The project's checks run with -k, so that one open check (the clock tree's
+# targets) leaves the others to run and still fails the target.
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv, as a first
+# run of a configuration needs.
+SIGNOFF_CORES_PARTITION ?= 14
+SIGNOFF_CORES_TOP ?= 14
+SIGNOFF_FLAGS ?=
 signoff: flow-pb_port handoff-solent_pb
-	signoff run signoff/pb_port.toml -j $(SIGNOFF_CORES_PARTITION) --out build/signoff/pb_port
-	signoff run signoff/solent_pb.toml -j $(SIGNOFF_CORES_TOP) --out build/signoff/solent_pb
+	signoff run signoff/pb_port.toml -j $(SIGNOFF_CORES_PARTITION) $(SIGNOFF_FLAGS) --out build/signoff/pb_port
+	signoff run signoff/solent_pb.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_FLAGS) --out build/signoff/solent_pb
 	$(MAKE) kit kit-eco eco-views-solent_pb
-	signoff run signoff/pb_port_eco.toml -j $(SIGNOFF_CORES_PARTITION) --out build/signoff/pb_port_eco
-	signoff run signoff/solent_pb_eco.toml -j $(SIGNOFF_CORES_TOP) --out build/signoff/solent_pb_eco
-	$(MAKE) checks count-banned count-changed
+	signoff run signoff/pb_port_eco.toml -j $(SIGNOFF_CORES_PARTITION) $(SIGNOFF_FLAGS) --out build/signoff/pb_port_eco
+	signoff run signoff/solent_pb_eco.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_FLAGS) --out build/signoff/solent_pb_eco
+	$(MAKE) -k checks count-banned count-changed
 
 .PHONY: signoff
 
