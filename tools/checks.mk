@@ -40,6 +40,11 @@ kit_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.l
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(KIT_MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+# CHECK_KIT=updated times the ECO build with the updated kit's Liberty
+CHECK_KIT ?= stock
+ifeq ($(CHECK_KIT),updated)
+kit_libs = $(call updated_kit_libs,$(1)) $(KIT_MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
+endif
 
 # Simulation models
 # The kit models only the RVT cells, so the LVT and SLVT models are run-time
@@ -235,15 +240,23 @@ check-idle-power-bad:
 # the partition's flops.
 SCAN_BENCH = tb/checks/scan_shift_tb.sv
 scan_flops = grep -c -E '^\s*(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(1)
+# SCAN_NETLIST_pb_port names a final netlist to shift through in place of the
+# stitched layout's.
+SCAN_NETLIST_$(CHECK_PARTITION) ?=
 check-scan-shift-$(CHECK_PARTITION): $(CHECK_CELL_DIR)/done
-	$(call require,scan_shift,$(STITCHED_$(CHECK_PARTITION)))
 	@mkdir -p $(CHECKS_DIR)/scan_shift/$(CHECK_PARTITION)
+ifneq ($(SCAN_NETLIST_$(CHECK_PARTITION)),)
+	$(call require,scan_shift,$(SCAN_NETLIST_$(CHECK_PARTITION)))
+	cp $(SCAN_NETLIST_$(CHECK_PARTITION)) $(CHECKS_DIR)/scan_shift/$(CHECK_PARTITION)/netlist.v
+else
+	$(call require,scan_shift,$(STITCHED_$(CHECK_PARTITION)))
 	@echo "scan_shift: writing the netlist of $(STITCHED_$(CHECK_PARTITION))"
 	@FLOW_COMMON=flow/common TECH_LEF=$(KIT_TECH_LEF) SC_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS="$(KIT_MACRO_LEFS)" LIB_FILES_SS= \
 		STAGE_INPUT=$(STITCHED_$(CHECK_PARTITION)) STAGE_OUTPUT=$(CHECKS_DIR)/scan_shift/$(CHECK_PARTITION)/netlist.v \
 		timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) flow/common/write_netlist.tcl \
 		> $(CHECKS_DIR)/scan_shift/$(CHECK_PARTITION)/netlist.log 2>&1 \
 		|| { tail -5 $(CHECKS_DIR)/scan_shift/$(CHECK_PARTITION)/netlist.log; echo "scan_shift: FAIL, no netlist"; exit 1; }
+endif
 	$(call run_check,scan_shift,$(CHECKS_DIR)/scan_shift/$(CHECK_PARTITION)/sim.log,\
 		$(POPPY) sim -nospecify $(CHECKS_DIR)/scan_shift/$(CHECK_PARTITION)/netlist.v $(CHECK_CELL_MODELS) $(CHECK_RAM_MODELS) \
 		$(SCAN_BENCH) --top scan_shift_tb \
@@ -272,5 +285,20 @@ CHECK_BAD_CASES = check-reset-x-bad check-slvt-bad check-utilization-bad check-c
 checks: $(CHECK_TARGETS)
 checks-bad: $(CHECK_BAD_CASES)
 
-.PHONY: checks checks-bad $(CHECK_TARGETS) $(CHECK_BAD_CASES) $(FLAT_RUNS:%=check-flat-timing-%)
+# The same checks on the kit-update ECO build, timed with the updated kit:
+# its final netlists, parasitics and layouts, the partition's ECO abstract,
+# and its final partition netlist for the scan shift. The RTL checks and the
+# reset check on the synthesized netlists repeat the frozen build's, since the
+# ECO keeps the synthesized netlist.
+CHECKS_ECO_BUILD ?= build/eco
+checks-eco: kit
+	$(MAKE) --no-print-directory -k checks CHECK_KIT=updated FINAL_BUILD=$(CHECKS_ECO_BUILD) CHECKS_DIR=build/checks_eco \
+		LAYOUT_$(CHECK_PARTITION)=$(CHECKS_ECO_BUILD)/$(CHECK_PARTITION)/6_final.def \
+		LAYOUT_$(CHECK_TOP)=$(CHECKS_ECO_BUILD)/$(CHECK_TOP)/6_final.def \
+		PLACED_$(CHECK_PARTITION)=$(CHECKS_ECO_BUILD)/$(CHECK_PARTITION)/6_final.def \
+		PLACED_$(CHECK_TOP)=$(CHECKS_ECO_BUILD)/$(CHECK_TOP)/6_final.def \
+		CHECK_PARTITION_LEF=$(CHECKS_ECO_BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef \
+		SCAN_NETLIST_$(CHECK_PARTITION)=$(CHECKS_ECO_BUILD)/$(CHECK_PARTITION)/6_final.v
+
+.PHONY: checks checks-eco checks-bad $(CHECK_TARGETS) $(CHECK_BAD_CASES) $(FLAT_RUNS:%=check-flat-timing-%)
 .DEFAULT_GOAL := $(checks_default_goal)

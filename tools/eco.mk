@@ -84,6 +84,10 @@ export ECO_COMMON = eco/common
 export FLOW_SDC = $(SDC_FUNC)
 export ECO_REPAIR_TCL = tools/hooks/eco_repair.tcl
 export ECO_RAISE_LENGTH = 20
+# Setup is repaired up to this margin on the ECO's extraction, so that the
+# rerouted nets of the repair end above zero (the top read -0.04 ps with none)
+ECO_SETUP_MARGIN ?= 5
+export ECO_SETUP_MARGIN
 export CLOCK_REFERENCE = $(B)/reference/clock.tcl
 export REPORTS = $(B)/reports
 
@@ -98,7 +102,7 @@ FROZEN_KIT = LIB_FILES_SS="$(call corner_libs,SS) $(call frozen_level_libs,SS)" 
 
 # Content stamps, as in the flow
 SETTINGS_TEXT = $(foreach name,DESIGN_NAME VT_FLAVOURS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	MIN_CLK_ROUTING_LAYER CTS_WIRE_LAYER HOLD_SLACK_MARGIN FILL_CELLS ECO_RAISE_LAYERS ECO_RAISE_LENGTH \
+	MIN_CLK_ROUTING_LAYER CTS_WIRE_LAYER HOLD_SLACK_MARGIN FILL_CELLS ECO_RAISE_LAYERS ECO_RAISE_LENGTH ECO_SETUP_MARGIN \
 	TAP_TOLERANCE PLATFORM_DIR,$(name)=$($(name)))
 COMMON_INPUTS = flow/$(ECO_LEVEL)/config.mk flow/common/read_libraries.tcl flow/common/tree_sdc.tcl \
 	eco/common/read_design.tcl eco/common/clock.tcl eco/common/placement.tcl $(ECO_SDC_EXTRA) $(SDC_FUNC) $(BANNED_CELLS)
