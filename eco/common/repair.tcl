@@ -9,6 +9,8 @@ source $::env(CLOCK_REFERENCE)
 
 set block [ord::get_db_block]
 set steps $::env(REPAIR_STEPS)
+# Setup is repaired to a small margin, which the reroute of the repaired nets may take back
+set setup_margin $::env(ECO_SETUP_MARGIN)
 report_corners before
 puts "eco: clock before [format_clock [clock_figures [register_clock_pins]]]"
 if {"clock" in $steps} {
@@ -25,16 +27,16 @@ if {"clock" in $steps} {
     report_corners clock
 }
 
-# Size the cells of failing setup paths first
-if {"setup" in $steps && [worst_slack -max] < 0} {
-    size_for_setup
+# Size the cells of setup paths under the margin first
+if {"setup" in $steps && [worst_slack -max] < $setup_margin} {
+    size_for_setup $setup_margin
     report_corners sized
 }
 
-# Route the long nets of what still fails on higher layers
+# Route the long nets of what is still under the margin on higher layers
 set raised {}
-if {"setup" in $steps && [worst_slack -max] < 0} {
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+if {"setup" in $steps && [worst_slack -max] < $setup_margin} {
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
             set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
@@ -47,12 +49,12 @@ if {"setup" in $steps && [worst_slack -max] < 0} {
     if {[llength $raised]} {
         route_higher [lmap net $raised { $net getName }]
     }
-    puts "eco: [llength $raised] long nets of failing setup paths moved to higher layers"
+    puts "eco: [llength $raised] long nets of setup paths under the margin moved to higher layers"
 }
 
-# Add buffers last, where sizing left a miss
-if {"setup" in $steps && [worst_slack -max] < 0} {
-    buffer_for_setup
+# Add buffers last, where sizing left a path under the margin
+if {"setup" in $steps && [worst_slack -max] < $setup_margin} {
+    buffer_for_setup $setup_margin
     report_corners buffered
 }
 
