@@ -25,6 +25,7 @@ ci:
 .PHONY: ci
 
 # Both levels from a clean checkout to GDS, then sign-off and the project's checks
+# on both builds
 # The frozen builds come first. Make then derives the updated kit, runs the
 # partition's ECO, its views and the top's ECO, and signs off both ECO builds.
 # The four sign-off runs go one after the other, each on all but one of the
@@ -44,7 +45,7 @@ signoff: flow-pb_port handoff-solent_pb
 	$(MAKE) kit kit-eco eco-views-solent_pb
 	signoff run signoff/pb_port_eco.toml -j $(SIGNOFF_CORES_PARTITION) $(SIGNOFF_FLAGS) --out build/signoff/pb_port_eco
 	signoff run signoff/solent_pb_eco.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_FLAGS) --out build/signoff/solent_pb_eco
-	$(MAKE) -k checks count-banned count-changed
+	$(MAKE) -k checks checks-eco count-banned count-changed
 
 .PHONY: signoff
 
