@@ -57,6 +57,10 @@ ECO_CLOCK_TCL = eco/pb_port/clock_tree.tcl
 ECO_SDC_EXTRA =
 ECO_RAISE_LAYERS = M4-M6
 LEVEL_INPUTS =
+# With a 5 ps margin the partition's repair resized 24 cells and its reroute
+# ended at -1.0 ps on a free-list path; with none it resizes 7 and ends at
+# +1.6 ps (sign-off +2.2 ps), so the partition repairs its misses alone
+ECO_SETUP_MARGIN = 0
 else
 FROZEN = $(TOP_FROZEN)
 PARTITION_ECO = $(ECO_BUILD)/$(PARTITION)
@@ -85,7 +89,8 @@ export FLOW_SDC = $(SDC_FUNC)
 export ECO_REPAIR_TCL = tools/hooks/eco_repair.tcl
 export ECO_RAISE_LENGTH = 20
 # Setup is repaired up to this margin on the ECO's extraction, so that the
-# rerouted nets of the repair end above zero (the top read -0.04 ps with none)
+# rerouted nets of the repair end above zero (the top read -0.04 ps with none,
+# +8.7 ps with 5 ps)
 ECO_SETUP_MARGIN ?= 5
 export ECO_SETUP_MARGIN
 export CLOCK_REFERENCE = $(B)/reference/clock.tcl
