@@ -822,10 +822,12 @@ six instances share one database:
 3. Clock step: the tree buffers are resized so that insertion delay and skew
    hold.
 4. Setup, then hold, repaired on the paths that miss: setup on those under a
-   margin of 5 ps on the ECO's own extraction (with none, the top's ECO ended
-   at -0.04 ps there and the flat timing check failed on it), hold on those
-   under its 10 ps margin. Sizing and layer changes come first, added
-   buffers last, with the banned cells dont_use.
+   margin on the ECO's own extraction, 5 ps at the top (with none, the top's
+   ECO ended at -0.04 ps there and the flat timing check failed on it; with
+   5 ps it ends at +8.7 ps) and none at the partition (with 5 ps, its reroute
+   ended at -1.0 ps; with none, +1.6 ps); hold on those under its 10 ps
+   margin. Sizing and layer changes come first, added buffers last, with the
+   banned cells dont_use.
 5. The partition's views are written for each corner in a session of its
    own, with the new clock latency. The top then reads them, retunes its
    boundary taps to the partition's latency, and repeats steps 1 to 4.
