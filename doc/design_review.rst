@@ -446,5 +446,6 @@ R3-8 are that review's findings. R3-6 was not adopted, with the reason given.
        configuration, then runs the partition ECO, its views, the top ECO and
        both ECO sign-offs in that order; hand-off lists every view for each
        level and build.
-     - ``make handoff`` and ``make signoff`` from a clean checkout (not yet
-       run with the ECO builds)
+     - every step of ``make signoff`` from clean checkouts of one commit,
+       ECO builds included, in three clones, and ``make handoff`` (record
+       r028)

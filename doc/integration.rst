@@ -44,8 +44,11 @@ or ``eco`` and LEVEL is ``pb_port`` or ``solent_pb``.
 Use the ECO build with the updated kit, and the frozen build only with the
 kit as it was before the update. The ECO views were made with the updated
 libraries and extraction rules. The two builds differ in the banned cells'
-replacements and a few hundred resized or added cells (record r025); their
-pins, pin order and outlines are the same.
+replacements and a few hundred resized or added cells (record r028: at the
+partition 3 resized, at the top 96 resized and 239 hold buffers); their
+LEF, pins, pin order and outlines are the same, file for file. From a
+clean checkout, ``make handoff`` gathered all four sets in under two minutes
+once the builds were made (record r028).
 
 Clocks and their latency
 ------------------------
@@ -77,7 +80,7 @@ edge. On the frozen top (record r023) the mean arrival at the 1,866
      - 409.8 ps
      - 49.6 ps
 
-The ECO build moves the top's register clocks by about 3 ps (record r025).
+The ECO build moves the top's register clocks by about 3 ps (record r028).
 The latest partition flop is clocked 737.3 ps after the pin at SS, against
 the plan's 595 ps, which is an open item of the block's own; the port budgets
 do not depend on it.
@@ -196,11 +199,10 @@ and leave on the west edge. Keep ``scan_en`` low in functional mode.
 What stays open
 ---------------
 
-The frozen build of both levels is signed off (records r023 and r024). The
-block's own clock targets are not met: the insertion delay to the latest
-partition flop is 737.3 ps against 595 ps, and the largest register skew
-inside the top is 141.6 ps against 100 ps (record r022). The ECO build has
-passed sign-off's timing checks on the updated kit, its counts (no banned
-instance, 0.01% and 0.45% of other instances changed) and the pin order, but
-not yet a whole sign-off run, so use it for floorplanning and timing, and take
-its GDS for tape-out only after that run.
+Both builds of both levels pass a whole sign-off run (SIGNOFF PASS, record
+r028), the ECO builds under the updated kit. The block is not signed off,
+because its own clock targets are not met on either build: the insertion
+delay to the latest partition flop is 737.3 ps (ECO 735.9 ps) against
+595 ps, and the largest register skew inside the top is 141.6 ps (ECO
+141.9 ps) against 100 ps (records r022 and r027). Neither changes the port
+budgets or the latencies above.

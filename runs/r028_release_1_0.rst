@@ -1,8 +1,16 @@
-r028: make signoff from a clean checkout of commit bbb22c6
-=========================================================
+r028: make signoff from a clean checkout of commit bbb22c6, release 1.0
+=======================================================================
 
-Two clean clones of commit bbb22c6, each with an empty build folder, on a
-machine with 15 cores and no other work.
+Three clean clones of commit bbb22c6, each with an empty build folder, on a
+machine with 15 cores. Run A made ``make signoff`` until the machine stopped
+during its sixth step, the top's ECO sign-off. Run B rebuilt both levels
+again, made the project's checks and the partition's ECO sign-off, and was
+stopped during the top's ECO sign-off too. Run C rebuilt both levels a third
+time and made the two ECO sign-off runs. No single run of the whole target
+went through, but every step of it ran to its end on the same commit in one
+of the three, and all four sign-off runs gave SIGNOFF PASS: the frozen
+partition and top in run A, the partition's ECO build in runs A, B and C,
+and the top's ECO build in run C.
 
 Run A: ``make signoff SIGNOFF_FLAGS=--record``
 ----------------------------------------------
@@ -108,8 +116,191 @@ clocks, constrained and sdc; its hold report at FF read +9.5 ps. The lvs,
 routing, drc, levels, goals and record checks had not finished. A run that
 stops has no verdict, and this one is counted as none.
 
+Run B: a second clean clone
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``make flow-pb_port handoff-solent_pb``
+     - 28 min (1,674 s)
+     - built
+   * - ``make kit kit-eco eco-views-solent_pb``
+     - 18 min (1,101 s)
+     - built, with the figures of run A
+   * - ``make handoff``
+     - 69 s
+     - all views of both levels and both builds
+   * - ``signoff run signoff/solent_pb_eco.toml -j 14 --record``
+     - 131 min (7,885 s)
+     - SIGNOFF FAIL, 28 passed, failed: levels
+   * - ``make -k checks checks-eco count-banned count-changed``
+     - 38 min (2,281 s)
+     - all pass but ``check-clock-tree`` on both builds
+   * - ``signoff run signoff/pb_port_eco.toml -j 12 --record``
+     - 25 min (1,485 s), beside the checks
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run signoff/solent_pb_eco.toml -j 14 --record``, again
+     - stopped after about 90 min
+     - no verdict
+
+The first run of the top's ECO build failed one check::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pb_port: no run of its own has judged this GDS; see 'signoff help levels'
+
+Run B had skipped the partition's ECO sign-off, which run A had made, and
+the top's run judges each partition by the report of the partition's own run
+in the same build folder. ``make signoff`` runs the partition first, so the
+target itself is not affected. Every other check of that run passed: setup
++10.2 ps at SS and hold +9.5 ps at FF under the updated kit, no DRC marker
+beyond the 17 stock rules (302,564 markers there) on 875 of 4,375 windows,
+and the same bench figures as the frozen top. Its power figure, 44.9 mW, left
+out the partitions, because a partition counts with its own run's power.
+
+Once the partition's ECO run had passed in that folder, the top's ECO run was
+started again. It had passed mutants, grid, macros, sdc, ir and lvs when the
+machine stopped about 90 minutes in, so it has no verdict either.
+
+Project checks
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Frozen build
+     - ECO build (updated kit)
+   * - ``check-flat-timing``, func: setup at SS; hold at FF
+     - +5.3 ps; +3.1 ps
+     - +7.9 ps; +4.9 ps
+   * - ``check-flat-timing``, scan_shift: setup at SS; hold at FF
+     - +753.0 ps; +3.1 ps
+     - +747.4 ps; +4.9 ps
+   * - ``check-clock-tree``: insertion delay; register skew
+     - 737.3 ps; 141.6 ps (FAIL)
+     - 735.9 ps; 141.9 ps (FAIL)
+   * - ``check-hold-buffers``: fabric, scan, boundary, other
+     - 7,429: 5,549, 1,382, 79, 419
+     - 7,668: 5,549, 1,407, 241, 471
+   * - ``check-idle-power``
+     - 5.3% (11.43 mW of 215.46 mW)
+     - 5.2% (11.44 mW of 219.84 mW)
+   * - ``check-scan-shift``: partition; top
+     - 6,777 flops in 4 chains; 50,401 in 5
+     - the same
+   * - ``check-utilization-pb_port``; ``check-channels-solent_pb``
+     - 54.3%; 11.8 um
+     - 55.3%; 11.8 um
+   * - ``check-slvt``; ``check-reset-x``
+     - 0.0%; 140 control outputs known
+     - the same
+   * - ``count-changed``: other instances changed
+     - not applicable
+     - partition 3 of 35,789 (0.01%, 3 resized); top 335 of 72,863
+       (0.46%, 96 resized and 239 hold buffers added)
+
+``count-banned`` counted 525 banned instances in the frozen partition and 203
+in the frozen top, in both DEF and netlist, and ``count-changed`` 0 left in
+either ECO build. ``check-clock-tree`` fails on both builds against its
+targets, which stay open in ``signoff/pending``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` gathered GDS, netlist, LEF, Liberty and SPEF for SS, TT and
+FF, both modes' SDC and the pin order for each level and build in 69 s, once
+the builds were made. The frozen and ECO LEF and pin-order files of each
+level are equal, byte for byte.
+
+Run C: a third clean clone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``make flow-pb_port handoff-solent_pb``
+     - 9 min (543 s)
+     - built; top at SS +5.3 ps setup, +10.8 ps hold; at FF +10.2 ps hold
+   * - ``make kit kit-eco eco-views-solent_pb``
+     - 8 min (491 s)
+     - built, with the figures of runs A and B
+   * - ``signoff run signoff/pb_port_eco.toml -j 14 --record``
+     - 11 min (657 s)
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run signoff/solent_pb_eco.toml -j 14 --record``
+     - 22:34 to 23:31, 57 min (3,420 s)
+     - SIGNOFF PASS, 29 passed
+
+The two build steps took 543 s and 491 s, against 1,674 s and 1,101 s in
+run B, and the ECO step printed the same figures as in runs A and B (banned
+instances, replacements, timing before and after each repair step). The
+partition's ECO run wrote the figures that ``runs/signoff.csv`` already held from run r026: setup
++2.2 ps, hold +11.6 ps, 62.2 mW at TT, 30,702 synthesized cells.
+
+The top's ECO run passed every check, levels included, since the partition's
+run had judged its GDS in the same folder::
+
+   PASS  slack        36 of 36 items passed, 544 s
+   PASS  corners      17 of 17 items passed, 548 s
+   PASS  mutants      2 of 2 items passed, 773 s
+   PASS  ir           2 of 2 items passed, 1926 s
+   PASS  lvs          7 of 7 items passed, 2274 s
+   PASS  routing      6 of 6 items passed, 3065 s
+   PASS  drc          3 of 3 items passed, 3409 s
+           note: the deck ran on 875 of the die's 4375 windows; --seed draws others
+           note: 302564 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS solent_pb_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen top (run A)
+     - ECO top (run C, updated kit)
+   * - Setup slack at SS; hold slack at FF
+     - +5.1 ps; +10.2 ps
+     - +10.2 ps; +9.5 ps
+   * - Static IR drop, VDD; VSS (limit 2%)
+     - 1.14%; 1.89%
+     - 1.16%; 1.89%
+   * - Power at TT on the workload, partitions included
+     - 416.1 mW
+     - 418.0 mW
+   * - Mutants caught, all; control
+     - 90%; 80%
+     - 90% (27 of 30); 80% (16 of 20)
+   * - Synthesized cells; timed endpoints
+     - 28,278; 46,978
+     - 28,278; 46,978
+
+Its 19 figures are new rows of ``runs/signoff.csv``, since no run of this
+configuration had been recorded before. Seven mutants survived the draw, the
+same seven as on the frozen top. ``doc/plan.rst`` gives the reason for each
+that the bench cannot show.
+
+Time of make signoff
+--------------------
+
+The steps of the target took, in the run that finished each: the frozen
+flows 20 minutes, the partition's sign-off 19, the top's 138 and the ECO
+builds 22 (run A); the project's checks 38 (run B); the partition's ECO
+sign-off 11 and the top's 57 (run C). That is about five hours together on
+15 cores. The same steps ran at very different speeds in the three runs (the
+frozen flows took 20, 28 and 9 minutes, the top's ECO sign-off 131 minutes in
+run B and 57 in run C), so this sum is not the time of one run of the whole
+target.
+
 Not run
 -------
 
-The project's checks at the end of the target, and ``signoff run
---release`` on any configuration.
+``signoff run --release`` on any configuration, because
+``check-clock-tree`` fails on both builds. The whole of ``make signoff`` in
+one run.

@@ -54,3 +54,22 @@ solent_pb,setup_slack_ns,0.005094
 solent_pb,synth_cells,28278
 solent_pb,timed_endpoints,46978
 solent_pb,wire_length_um,2.96271e+06
+solent_pb_eco,bench_egress_cells_per_kcycle,1000
+solent_pb_eco,bench_egress_cells_per_kcycle_mixed,976
+solent_pb_eco,bench_idle_end_ns,2988
+solent_pb_eco,bench_idle_start_ns,2188
+solent_pb_eco,bench_voq_longest_wait_cycles,2901
+solent_pb_eco,bench_voq_starve_target_packets,8
+solent_pb_eco,cell_area_um2,9329.38
+solent_pb_eco,core_area_um2,432261
+solent_pb_eco,die_area_um2,435706
+solent_pb_eco,excepted_endpoints,342
+solent_pb_eco,exceptions,16
+solent_pb_eco,hold_slack_ns,0.009508
+solent_pb_eco,max_delays_ns,6
+solent_pb_eco,period_ns,1
+solent_pb_eco,power_mw,417.96
+solent_pb_eco,setup_slack_ns,0.010169
+solent_pb_eco,synth_cells,28278
+solent_pb_eco,timed_endpoints,46978
+solent_pb_eco,wire_length_um,2.96324e+06

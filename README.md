@@ -19,36 +19,43 @@ from the final DEF by `make picture_routed-pb_port` and
 
 ## Status
 
-**The frozen build is signed off at both levels, and the partition's ECO
-build too; the top's ECO build and the release are not.** The partition `pb_port` and the top `solent_pb` each pass
-a whole run of the sign-off command on their routed GDS in both modes
-(SIGNOFF PASS, runs r024 and r023, the top on commit 434c6b4). Two of the
-plan's own targets, which the sign-off command does not measure, stay open in
-`signoff/pending`: the clock insertion delay (737.3 ps against 595 ps, after
-three attempts, record r022) and the register skew (141.6 ps against
-100 ps). `make checks` therefore fails on its clock-tree check alone.
+**Release 1.0 (record r028), tag `v1.0`. It is not signed off, because two
+of the plan's own targets are missed; every sign-off run passes.** On clean
+checkouts of commit bbb22c6, the steps of `make signoff` rebuilt both levels
+from RTL to GDS, the kit-update ECO included, and the four sign-off runs gave
+SIGNOFF PASS: the frozen partition and top, and their ECO builds under the
+updated kit. The steps ran in three clean clones, because the machine stopped
+twice during the top's ECO sign-off, so no single run of the whole target has
+gone through. The rebuilt frozen builds gave the figures of their earlier
+sign-off runs (r024, r023). Use the ECO build with the updated kit;
+`doc/integration.rst` says what each view is.
 
-The kit update is closed by ECO on both levels (record r025): no banned
-instance is left, 0.01% of the partition's other instances and 0.45% of the
-top's changed, and sign-off's timing checks pass on the updated kit (setup
-+2.2 ps and +2.0 ps, hold +11.6 ps and +9.5 ps). The partition's ECO build
-passes a whole sign-off run (SIGNOFF PASS, record r025); the top's ECO build
-has had sign-off's timing checks alone, and `make signoff` has not yet run
-from a clean checkout, so there is no release. The figures below are from the runs named; their
-records are in `runs/`.
+The two open targets, which the sign-off command does not measure, stand in
+`signoff/pending`, so the project's clock-tree check fails on both builds and
+no `signoff run --release` was made: the clock insertion delay (737.3 ps
+against 595 ps, after three attempts, record r022) and the register skew
+inside the top (141.6 ps against 100 ps; its cause and a first attempt, which
+reached 115.2 ps in a scratch copy and is not merged, are in record r027).
+Every other project check passes on both builds (record r028).
+
+The kit update is closed by ECO on both levels (records r025 and r028): no
+banned instance is left (525 at the partition and 203 at the top before),
+0.01% of the partition's other instances and 0.46% of the top's changed, and
+the ECO builds pass sign-off under the updated kit.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed its nine steps in
-25.7 minutes on commit 397aba0, on a machine that was running a sign-off at
-nine cores beside it; it has not been timed on an idle machine.
+1,218 s (20.3 minutes) in the CI run on commit 6bfdb6a. It was
+not timed on an idle machine here; a clean clone beside a sign-off at nine
+cores took 25.7 minutes on commit 397aba0.
 
 The RTL is frozen at commit 10dca23 (record r018). From there on it changes
-only by a patch in `eco/` that make applies to a copy, and CI runs coverage at
-both levels.
+only by a patch in `eco/` that make applies to a copy (none has been needed),
+and CI runs coverage at both levels.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | partition: setup +10.7 ps, hold +10.5 ps at FF; top: setup +5.1 ps, hold +10.2 ps at FF | r024, r023 |
-| Flat timing across the hierarchy | no negative slack | passes in both modes: setup +5.3 ps at SS, hold +3.1 ps at FF | `check-flat-timing`, commit 434c6b4 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | frozen partition: setup +10.7 ps, hold +10.5 ps at FF; frozen top: setup +5.1 ps, hold +10.2 ps; ECO partition: +2.2 ps, +11.6 ps; ECO top: +10.2 ps, +9.5 ps (updated kit) | r024, r023, r028 |
+| Flat timing across the hierarchy | no negative slack | passes in both modes: frozen setup +5.3 ps at SS, hold +3.1 ps at FF; ECO +7.9 ps, +4.9 ps | `check-flat-timing`, r028 |
 | Margin for the kit update | the update's measured cost on the paths it slows | partition keeps +9.7 ps under the update; the top misses by 9.4 ps on 3 ends and recovers in the ECO | r021, r025 |
 | Throughput | 1,000 egress cells per 1,000 cycles | 1,000 on the slowest port | bench `+test=workload` |
 | Partition cells | about 22,000, ceiling 44,000 | 36,314 placed, 30,702 synthesized (four classes) | r001, r018 |
@@ -56,14 +63,14 @@ both levels.
 | SRAMs | 84 | 84 | r018, r023 |
 | Partition utilization | 53% | 55.2% placed and routed (54.3% placed) | r013, `check-utilization-pb_port` |
 | Channels between partitions | at most 12 um | 11.8 um | `check-channels-solent_pb` |
-| Insertion delay, pin to partition flops | 595 ps | 737.3 ps (open) | `check-clock-tree`, r022 |
-| Register skew | 100 ps | top 141.6 ps, partition boundaries 73.4 to 105.1 ps, partition 56.2 ps, between partitions 97.1 ps (open) | `check-clock-tree`, r022 |
-| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.14% on VDD and 1.89% on VSS | r024, r023 |
+| Insertion delay, pin to partition flops | 595 ps | frozen 737.3 ps, ECO 735.9 ps (open) | `check-clock-tree`, r022, r028 |
+| Register skew | 100 ps | top 141.6 ps (ECO 141.9 ps; 115.2 ps in a scratch attempt), partition boundaries 73.4 to 105.1 ps, partition 56.2 ps, between partitions 97.1 ps (open) | `check-clock-tree`, r022, r027 |
+| Static IR drop | 1% partition, 2% top | partition 0.53% (ECO 0.54%); top 1.14% on VDD and 1.89% on VSS (ECO 1.16% and 1.89%) | r024, r023, r028 |
 | SLVT share | at most 35% | 0% at both levels | `check-slvt-*` |
-| Idle power | at most 15% of full load | 5.3% (11.4 mW against 215.5 mW at TT) | `check-idle-power`, commit 434c6b4 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels: no marker beyond the stock classes (875 windows at the top) | r024, r023 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels | r023, r024 |
-| Kit update | no banned instance; at most 4% of others changed | 0 left at both levels; 0.01% and 0.45% | r025 |
+| Idle power | at most 15% of full load | frozen 5.3% (11.4 mW against 215.5 mW at TT); ECO 5.2% (11.4 mW against 219.8 mW) | `check-idle-power`, r028 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels and builds: no marker beyond the stock classes (875 windows at the top) | r024, r023, r028 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels and builds: partition 96.7% and 80%, top 90% and 80% caught | r023, r024, r028 |
+| Kit update | no banned instance; at most 4% of others changed | 0 left at both levels (525 and 203 before); 0.01% (3 resized) and 0.46% (96 resized, 239 hold buffers) | r028 |
 
 ## Using the repository
 
@@ -79,18 +86,23 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make handoff-solent_pb` | the top level from RTL to GDS and its hand-off views |
 | `make sims`, `make sim TEST=name` | the twelve testbench runs in the simulator |
 | `make checks`, `make checks-bad` | the project's own checks, and each check failing on its bad case |
+| `make checks-eco` | the same checks on the ECO build, timed with the updated kit |
 | `make kit` | the updated kit of the kit-update ECO, derived from the installed kit into `build/kit` |
 | `make kit-eco` | the kit-update ECO of both levels, the partition first, into `build/eco` |
 | `make count-banned`, `make count-changed` | banned instances of both frozen levels by cell; the ECO's banned instances left and share of other instances changed |
 | `make handoff` | the hand-off views of both levels and both builds, with the pin order, in `build/handoff` |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs, then the project's checks and the ECO's counts |
+| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the project's checks on both builds and the ECO's counts; its steps took about five hours together in record r028 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
-run the sign-off of each level; run one at a time, the partition first. The
+run the sign-off of each level; run one at a time, the partition first and
+in the same build folder, since the top's run reads the partition's report. The
 top's design-rule check covers 875 windows of 10 um and takes most of its
 run (about two and a half hours at twelve cores). `signoff/pb_port_eco.toml`
-and `signoff/solent_pb_eco.toml` time the ECO builds under the updated kit.
+and `signoff/solent_pb_eco.toml` sign off the ECO builds under the updated
+kit. A run from a checkout outside the project's own folder finds no locked
+copy to compare and reports its lock check as not applicable; `signoff lock`
+compares it where the lock is present.
 
 ## Project checks
 
