@@ -186,6 +186,7 @@ package pb_agents_pkg;
             FAULT_START: side[6] = !side[6];
             FAULT_END: side[7] = !side[7];
             FAULT_WITHHOLD: valid = 0;
+            FAULT_LENGTH: side[21:13] = 9'd0;
             default: ;
           endcase
         end

@@ -32,6 +32,9 @@ package pb_model_pkg;
   localparam int FAULT_START = 2;
   localparam int FAULT_END = 3;
   localparam int FAULT_WITHHOLD = 4;
+  // A start cell whose length field gives one cell, on a longer packet, is
+  // admitted with one cell and then discarded
+  localparam int FAULT_LENGTH = 5;
 
   // register types
   localparam int REG_NONE = 0;
@@ -562,7 +565,10 @@ package pb_model_pkg;
       packet.queue = queue;
       packet.grant_cycle = cycle;
       packet.low_edges = ready_low_edges;
-      if (packet.fault_kind != FAULT_NONE) begin
+      if (packet.fault_kind == FAULT_LENGTH) begin
+        damaged_later++;
+        lfsr_known = 0;
+      end else if (packet.fault_kind != FAULT_NONE) begin
         framing_cells++;
         if (packet.fault_cell == 0) begin
           damaged_start[queue]++;

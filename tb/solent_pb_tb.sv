@@ -964,8 +964,76 @@ module solent_pb_tb;
     packet.fault_kind = kind;
   endfunction
 
+  // Every descriptor of every port, from reset, is taken by one-cell
+  // discards that alternate between queues 0 and 1. Descriptors are taken
+  // lowest first, so queue 0 holds descriptor 0 and the even ones from 4 up.
+  // Only queue 0 is emptied and refilled, which leaves each even descriptor
+  // in turn among the last free ones while its odd neighbour is taken. The
+  // discards hold one cell slot each and the refill goes to three queues, so
+  // every admission term stays determined.
+  task automatic descriptors_exhausted();
+    int discards;
+
+    discards = 512 - NUM_CLASSES;
+    $display("framing: %0d one-cell discards on every port, then a packet with no descriptor left", discards);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      macs[p].pause = 8'hFF;
+      ports[p].may_drop[1] = 1;
+    end
+    for (int n = 0; n < discards; n++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        faulty(p, p, n % 2, 2, 0, FAULT_LENGTH);
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      void'(send(p, p, 1, 2));
+    end
+    while (!links_idle() && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(40);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_port("FREE_DESC with every descriptor taken", p, 'h038, 0);
+    end
+
+    // Empty queue 0 (priorities 0 and 4). Its discards are picked one every
+    // second cycle.
+    $display("framing: queue 0 emptied on every port");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      macs[p].pause = 8'hEE;
+    end
+    cycles(discards + 130);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_port("FREE_DESC with queue 0 emptied", p, 'h038, discards / 2);
+      macs[p].pause = 8'hFF;
+    end
+
+    // refill exactly the returned descriptors
+    $display("framing: %0d 2-cell packets on queues 0, 2 and 3 of every port", discards / 2);
+    for (int n = 0; n < discards / 2; n++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        void'(send(p, p, n % 3 == 0 ? 0 : 1 + n % 3, 2));
+      end
+    end
+    while (!links_idle() && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(40);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      macs[p].pause = '0;
+    end
+    drain(4000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_equal($sformatf("port %0d packets refused with no descriptor", p), ports[p].refused[1], 1);
+      check_equal($sformatf("port %0d packets sent after the refill", p), ports[p].started, discards / 2);
+      ports[p].may_drop[1] = 0;
+    end
+  endtask
+
   task automatic test_framing();
     logic [31:0] data;
+
+    descriptors_exhausted();
 
     $display("framing: corrupted, withheld and stray cells among good packets");
     links[2].ungranted_pending = 3;
