@@ -1173,8 +1173,23 @@ module solent_pb_tb;
     ports[0].may_abort = 0;
     ports[1].may_abort = 0;
     ports[3].may_abort = 0;
+
+    // single-bit error on every other port
+    $display("link_errors: single-bit error in a 6-cell packet on ports 0, 1, 2, 4 and 5");
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (p != 1 && p != 3) begin
+      if (p != 3) begin
+        port_write(p, 'h020, 32'h1);
+        void'(send(p, p, p, 6));
+      end
+    end
+    drain(1000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p != 3) begin
+        expect_port("LINK_CORRECTED", p, 'h024, 1);
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p != 3) begin
         check_port_counts(p, 0);
       end
     end
