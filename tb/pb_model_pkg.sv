@@ -565,6 +565,11 @@ package pb_model_pkg;
       packet.queue = queue;
       packet.grant_cycle = cycle;
       packet.low_edges = ready_low_edges;
+      // A start cell that is also an end cell is refused at admission
+      if (packet.length == 1) begin
+        refused[queue]++;
+        return;
+      end
       if (packet.fault_kind == FAULT_LENGTH) begin
         damaged_later++;
         lfsr_known = 0;

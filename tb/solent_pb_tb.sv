@@ -1799,6 +1799,44 @@ module solent_pb_tb;
     end
   endtask
 
+  // One-cell packets on one VOQ, each refused at admission and counted in
+  // DROPPED of its queue. A loop keeps the link supplied until the count is
+  // sent, while stream_on is set.
+  int stream_link = 0;
+  int stream_port = 0;
+  int stream_class = 0;
+  int stream_count = 0;
+  int stream_sent = 0;
+  bit stream_on = 1'b0;
+
+  // The packets are alike and never sent, so one object stands for all.
+  task automatic stream_loop();
+    pb_packet packet;
+    packet = new(stream_link, stream_port, stream_class, 1, 32, HEADER_NONE, 2'b00, 0);
+    while (stream_sent < stream_count) begin
+      while (stream_on && stream_sent < stream_count &&
+             links[stream_link].queue[stream_port].items.size() < 16) begin
+        links[stream_link].push(packet);
+        stream_sent++;
+      end
+      cycles(4);
+    end
+    $display("cycle %0d: %0d one-cell packets handed to link %0d for port %0d", cycle, stream_sent, stream_link,
+             stream_port);
+  endtask
+
+  task automatic start_stream(int link, int port, int traffic_class, int count);
+    stream_link = link;
+    stream_port = port;
+    stream_class = traffic_class;
+    stream_count = count;
+    stream_sent = 0;
+    stream_on = 1;
+    fork
+      stream_loop();
+    join_none
+  endtask
+
   task automatic test_registers();
     int kind;
     logic [31:0] reset;
@@ -1811,6 +1849,14 @@ module solent_pb_tb;
     realtime first_time;
     logic [31:0] first_time_value;
     longint hold_start;
+
+    // Through the whole run, one-cell packets of class 3 on VOQ 5,5, which
+    // port 5 refuses and counts in DROPPED3. Queue 3 is the queue of class 3
+    // both at reset and with CLASS_MAP all ones, and the counter is read
+    // only at the end, where it must hold more than 65,535, so that bit 16
+    // of a telemetry read is seen high. Port 5's reset values below do not
+    // include DROPPED3, and the stream writes no cell.
+    start_stream(5, 5, 3, 65600);
 
     // reset values, port 1 first, since a packet waits there from then on
     $display("registers: reset values");
@@ -1933,7 +1979,9 @@ module solent_pb_tb;
     expect_port("FREE_CELLS", 4, 'h034, CELL_SLOTS - 30);
     expect_port("FREE_DESC", 4, 'h038, 512 - NUM_CLASSES - 10);
     macs[4].pause = '0;
+    stream_on = 0;
     drain(2000);
+    stream_on = 1;
     expect_port("WATERMARK2 after draining", 4, 'h198, 30);
     expect_port("WATERMARK2 empty", 4, 'h198, 0);
     expect_port("DEPTH2 empty", 4, 'h194, 0);
@@ -1973,8 +2021,9 @@ module solent_pb_tb;
     check_range("TIME advance over a known interval", longint'(data - first_time_value),
                 longint'(($realtime - first_time) / period_ns) - 60, longint'(($realtime - first_time) / period_ns) + 60);
 
-    // release the held packet, its queue's quantum back at 8
-    while (cycle < hold_start + 66000) begin
+    // release the held packet, its queue's quantum back at 8, once the
+    // one-cell stream is sent
+    while ((cycle < hold_start + 66000 || stream_sent < stream_count) && cycle < limit_cycles) begin
       cycles(100);
     end
     $display("registers: the packet on port 1 released at cycle %0d", cycle);
@@ -1988,6 +2037,9 @@ module solent_pb_tb;
     check_equal("port 1 packets certain to fall in HIST13", ports[1].hist_certain[13], 1);
     expect_port("unmapped offset 0x044 after a packet in HIST13", 1, 'h044, 0);
     check_histogram(1);
+    check_equal("one-cell packets refused on port 5", ports[5].refused[3], stream_count);
+    expect_port("DROPPED3 after the one-cell stream", 5, 'h1E0, ports[5].refused[3]);
+    ports[5].refused[3] = 0;
     check_all_ports(0);
   endtask
 
