@@ -767,21 +767,60 @@ A target that is not yet met stands in the pending list of the sign-off
 configuration with its figure, and the run records give the figures with the
 run that made them.
 
-Some mutants of the sign-off draw survive every run. The first two below
-change nothing that the pins can show, and the third shows only after far
-more events than a run can give:
+Five mutants of the partition's sign-off draw and seven of the top's
+survived the bench of commit bbb22c6. The bench catches four of them since,
+each shown failing against a mutated scratch copy of the RTL:
 
-* A lost reset of a partition's ``rb_`` boundary register in
-  ``pbt_rb_fanout`` changes the partition's ``rb_`` pins only while the
-  partition is in reset on the same edges, and the four strip stages in front
-  of it are empty well before a reset of eight cycles ends.
-* A lost reset of a middle stage of a link's grant record in ``pbt_fab_in``
-  moves a stale port only beside a cleared valid bit, and the framing check
-  reads the port only with that bit set.
-* A counter of the top that no longer saturates (``pbt_rc_counter``) differs
-  only after 2^32 - 1 events. At one event a cycle that is 4.3 s of traffic,
-  several days of simulation at the 5,000 to 13,000 cycles a second that
-  the bench runs under full traffic.
+* Three nodes of a partition's descriptor search that hide free descriptors
+  (``pb_ffs``, node 439 stuck at 0 and node 255 inverted in the partition's
+  draw, node 818 stuck at 0 in the top's) fail the ``framing`` run, which
+  uses up every descriptor of every port and reads ``FREE_DESC`` at 0 before
+  it refills them.
+* Bit 16 of a partition's telemetry read data held at 0 (``pb_telem``) fails
+  the ``registers`` run, which streams 65,600 one-cell packets to port 5,
+  each refused and counted, and reads ``DROPPED3`` once at the end.
+
+The other eight cannot be shown by a run of the bench's length, for the
+reasons below, and stay survivors that the draws' bars allow for:
+
+* Bit 31 of a partition counter's adder stuck at 0 (``pb_telem``) differs
+  only once a counter reaches 2^31 between two reads. The fastest counter
+  rises by one cell a cycle at most, so that takes 2,147,483,648 cycles,
+  about 10,800 times all twelve runs together.
+* A link write that no longer waits for a read of its bank (``pb_store``)
+  also writes its word into the address being read in that cycle. The read
+  still returns the old word, since the RAM returns its old contents on a
+  read and write in one cycle, and the word overwritten belongs to a cell
+  that is read once and then freed. The parked write follows as before. The
+  mutant fires 5,967 times in the twelve runs, and every run passes. With a
+  scratch RAM model that returns the written word instead, the bench fails
+  at once, so the survivor rests on the RAM's read-during-write behaviour.
+* Two mutants stop a top counter from saturating (``pbt_rc_counter`` of
+  ``FRAMING0`` and ``FRAMING1``). They differ from the design only at the
+  2^32-th event, because the counters are read-only, cleared by a read and
+  have no preset. At one event a cycle that is 4.3 s of traffic, and days of
+  simulation at the 6,000 to 25,000 cycles a second that the bench runs.
+* A partition's ``MARKED`` counter with bit 23 stuck at 0 (``pb_telem``)
+  needs 2^23 marked packets between two reads, at least 16.8 million cycles.
+* A lost reset of the second to sixth stages of a link's grant record
+  (``pbt_fab_in``) is equivalent at the module's outputs: the port field
+  shifts beside the valid bit, which reset clears, and is read only beside a
+  set one. A proof by property-directed reachability from a start of zeros,
+  with clock, reset and ``scan_en`` free, showed the outputs equal, and the
+  same check found a difference at step 11 once the valid bit's reset was
+  removed too. It ran in a scratch folder and is not one of the project's
+  checks.
+* A lost reset of partition 0's ``rb_`` boundary register
+  (``pbt_rb_fanout``) changes the partition's ``rb_`` pins only while it is
+  in reset and on the first edge after it, and then only the write data
+  beside a low valid bit. A stale valid bit would need a reset of at most
+  five cycles, against the eight that the interface requires.
+* A link decoder whose syndrome bit 2 is stuck at 1 in its "known column"
+  test (``pb_link_dec``) differs only for syndrome 11, a single flipped bit
+  in stored bit 6. The stored words are always the encoder's output, with at
+  most the flip of bit 0 or bits 0 and 1 that ``ERR_INJECT`` makes, so no
+  port can reach it. A scratch comparison of the decoder with the mutant
+  over every word a port can store found no difference.
 
 Kit update ECO
 --------------
