@@ -769,7 +769,9 @@ run that made them.
 
 Five mutants of the partition's sign-off draw and seven of the top's
 survived the bench of commit bbb22c6. The bench catches four of them since,
-each shown failing against a mutated scratch copy of the RTL:
+each shown failing against a mutated scratch copy of the RTL, and the draws
+of CI's sign-off runs on commit c3e35f6 caught them too (partition 100% of
+all and 90% of control mutants, top 90% and 85%):
 
 * Three nodes of a partition's descriptor search that hide free descriptors
   (``pb_ffs``, node 439 stuck at 0 and node 255 inverted in the partition's

@@ -44,9 +44,8 @@ banned instance is left (525 at the partition and 203 at the top before),
 the ECO builds pass sign-off under the updated kit.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed its nine steps in
-1,218 s (20.3 minutes) in the CI run on commit 6bfdb6a. It was
-not timed on an idle machine here; a clean clone beside a sign-off at nine
-cores took 25.7 minutes on commit 397aba0.
+709 s (11.8 minutes) on commit c3e35f6, on this machine with nothing else
+running. The bench and mutant runs of both levels took 141 s and 380 s of it.
 
 The RTL is frozen at commit 10dca23 (record r018). From there on it changes
 only by a patch in `eco/` that make applies to a copy (none has been needed),
