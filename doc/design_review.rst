@@ -446,6 +446,5 @@ R3-8 are that review's findings. R3-6 was not adopted, with the reason given.
        configuration, then runs the partition ECO, its views, the top ECO and
        both ECO sign-offs in that order; hand-off lists every view for each
        level and build.
-     - every step of ``make signoff`` from clean checkouts of one commit,
-       ECO builds included, in three clones, and ``make handoff`` (record
-       r028)
+     - ``make signoff`` whole from a clean checkout, ECO builds included,
+       and ``make handoff`` (record r028)

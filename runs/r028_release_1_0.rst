@@ -1,19 +1,113 @@
-r028: make signoff from a clean checkout of commit bbb22c6, release 1.0
-=======================================================================
+r028: make signoff from clean checkouts, release 1.0
+====================================================
 
-Three clean clones of commit bbb22c6, each with an empty build folder, on a
-machine with 15 cores. Run A made ``make signoff`` until the machine stopped
-during its sixth step, the top's ECO sign-off. Run B rebuilt both levels
-again, made the project's checks and the partition's ECO sign-off, and was
-stopped during the top's ECO sign-off too. Run C rebuilt both levels a third
-time and made the two ECO sign-off runs. No single run of the whole target
-went through, but every step of it ran to its end on the same commit in one
-of the three, and all four sign-off runs gave SIGNOFF PASS: the frozen
-partition and top in run A, the partition's ECO build in runs A, B and C,
-and the top's ECO build in run C.
+Run D made the whole of ``make signoff SIGNOFF_FLAGS=--record`` in one go,
+on a clean clone of commit c3e35f6 with an empty build folder, on a machine
+with 15 cores and no other work: both levels from RTL to GDS, the four
+sign-off runs, the kit-update ECO and the project's checks on both builds,
+in 2 hours 53 minutes (10,370 s). All four sign-off runs gave SIGNOFF PASS,
+and every project check passed except ``check-clock-tree``, whose two
+targets stay open.
+Commit c3e35f6 differs from bbb22c6 only in the bench (three tests, which
+catch four more mutants) and in documents and records.
 
-Run A: ``make signoff SIGNOFF_FLAGS=--record``
-----------------------------------------------
+Runs A, B and C came before it, on three clean clones of commit bbb22c6.
+None of them made the whole target: the machine stopped A and B during the
+top's ECO sign-off, and C made only the steps still missing. Between them
+every step ran to its end on that commit, with the verdicts and figures of
+run D apart from the mutant figures.
+
+Run D: ``make signoff SIGNOFF_FLAGS=--record`` on commit c3e35f6
+----------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Time
+     - Result
+   * - Frozen flows of both levels to GDS and views
+     - 23:53
+     - 9 min
+     - built
+   * - ``signoff run signoff/pb_port.toml -j 14 --record``
+     - 00:02
+     - 9 min
+     - SIGNOFF PASS, 27 passed
+   * - ``signoff run signoff/solent_pb.toml -j 14 --record``
+     - 00:58
+     - 57 min
+     - SIGNOFF PASS, 28 passed
+   * - Updated kit, ECO of both levels and their views
+     - 01:07
+     - 8 min
+     - built
+   * - ``signoff run signoff/pb_port_eco.toml -j 14 --record``
+     - 01:17
+     - 10 min
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run signoff/solent_pb_eco.toml -j 14 --record``
+     - 02:19
+     - 61 min
+     - SIGNOFF PASS, 29 passed
+   * - ``make -k checks checks-eco count-banned count-changed``
+     - 02:37
+     - 18 min
+     - all pass but ``check-clock-tree`` on both builds
+
+The run started at 23:44. Every figure that ``--record`` wrote is the one
+that ``runs/signoff.csv`` already held, so that file did not change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and build
+     - Setup at SS
+     - Hold at FF
+     - IR drop, VDD; VSS
+     - Mutants caught, all; control
+   * - ``pb_port``, frozen
+     - +10.7 ps
+     - +10.5 ps
+     - 0.53%; 0.39% (limit 1%)
+     - 100%; 90%
+   * - ``solent_pb``, frozen
+     - +5.1 ps
+     - +10.2 ps
+     - 1.14%; 1.89% (limit 2%)
+     - 90%; 85%
+   * - ``pb_port``, ECO under the updated kit
+     - +2.2 ps
+     - +11.6 ps
+     - 0.54%; 0.39%
+     - 100%; 90%
+   * - ``solent_pb``, ECO under the updated kit
+     - +10.2 ps
+     - +9.5 ps
+     - 1.16%; 1.89%
+     - 90%; 85%
+
+The top's design-rule deck ran on 875 of 4,375 windows at each build and
+found no marker beyond the 17 rules that stock blocks break too. The mutant
+figures are higher than in runs A to C, because the bench of c3e35f6 catches
+four survivors of those draws (``doc/plan.rst`` names them and the eight
+left).
+
+The project's checks gave the figures of run B below, item for item, on both
+builds: flat timing, hold buffers by group, idle power, scan shift,
+utilization, channels, SLVT share, reset-x, and the ECO's counts of banned
+and changed instances. ``check-clock-tree`` failed on both builds, as
+expected, with the open figures::
+
+   clock_tree: FAIL, insertion delay 737.3 ps, register skew 141.6 ps
+   clock_tree: FAIL, insertion delay 735.9 ps, register skew 141.9 ps
+
+so the target ended with exit status 2, after every other check had run,
+since the checks run with ``-k``.
+
+Run A: ``make signoff SIGNOFF_FLAGS=--record`` on commit bbb22c6
+----------------------------------------------------------------
 
 The whole target ran until the machine was stopped during its sixth step, the
 sign-off of the top's ECO build, about five hours in. Its times:
@@ -289,18 +383,15 @@ that the bench cannot show.
 Time of make signoff
 --------------------
 
-The steps of the target took, in the run that finished each: the frozen
-flows 20 minutes, the partition's sign-off 19, the top's 138 and the ECO
-builds 22 (run A); the project's checks 38 (run B); the partition's ECO
-sign-off 11 and the top's 57 (run C). That is about five hours together on
-15 cores. The same steps ran at very different speeds in the three runs (the
-frozen flows took 20, 28 and 9 minutes, the top's ECO sign-off 131 minutes in
-run B and 57 in run C), so this sum is not the time of one run of the whole
-target.
+Run D took 2 hours 53 minutes from start to end on 15 cores: 9 minutes for
+the frozen flows, 66 for the frozen sign-off runs, 8 for the ECO, 71 for the
+ECO sign-off runs and 18 for the checks. The same steps took two to three
+times as long in runs A and B (the frozen flows 20 and 28 minutes, the top's
+sign-off 138 minutes in run A, the top's ECO sign-off 131 minutes in run B),
+on the same machine with no other work.
 
 Not run
 -------
 
 ``signoff run --release`` on any configuration, because
-``check-clock-tree`` fails on both builds. The whole of ``make signoff`` in
-one run.
+``check-clock-tree`` fails on both builds.

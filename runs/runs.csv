@@ -26,4 +26,4 @@ r024,2026-12-21,pb_port,59482d9,sign-off (whole run),10.7,0.0,10.5,0,0,"36,314 p
 r023,2026-12-21,solent_pb,434c6b4,sign-off (whole run on routed GDS),5.1,0.0,10.2,"438,944 first, 70 on 67 edges final",0 beyond stock (875 windows),"73,066 placed (7,429 hold buffers); 28,284 synthesized","435,706 die",r023_top_signoff.rst
 r026,2026-12-21,pb_port,9aa171d,ECO build sign-off (whole run under the updated kit),2.2,0.0,11.6,0,0,"banned 0 left; 0.01% of other instances changed","37,118 die",r025_kit_update_eco.rst
 r027,2026-12-21,solent_pb,434c6b4,register skew: cause and attempt 1 (groups balanced on the routed layout; scratch copy; not merged),-8.1,,-11.0,,"255 on M1 (not routed again)","25 buffers added, 1 removed, 73 group buffers resized",,r027_top_register_skew.rst
-r028,2026-12-21,both,bbb22c6,make signoff from clean checkouts (steps in three clones); four sign-off runs pass; checks pass but the clock tree,10.2,0.0,9.5,,0 beyond stock (875 windows),"ECO top 73,066 placed before ECO, 406 replacements; partition 36,314","435,706 die",r028_release_1_0.rst
+r028,2026-12-21,both,c3e35f6,make signoff whole from a clean checkout (run D; runs A to C on bbb22c6); four sign-off runs pass; checks pass but the clock tree,10.2,0.0,9.5,,0 beyond stock (875 windows),"ECO top 73,066 placed before ECO, 406 replacements; partition 36,314","435,706 die",r028_release_1_0.rst

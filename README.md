@@ -20,15 +20,15 @@ from the final DEF by `make picture_routed-pb_port` and
 ## Status
 
 **Release 1.0 (record r028), tag `v1.0`. It is not signed off, because two
-of the plan's own targets are missed; every sign-off run passes.** On clean
-checkouts of commit bbb22c6, the steps of `make signoff` rebuilt both levels
-from RTL to GDS, the kit-update ECO included, and the four sign-off runs gave
-SIGNOFF PASS: the frozen partition and top, and their ECO builds under the
-updated kit. The steps ran in three clean clones, because the machine stopped
-twice during the top's ECO sign-off, so no single run of the whole target has
-gone through. The rebuilt frozen builds gave the figures of their earlier
-sign-off runs (r024, r023). Use the ECO build with the updated kit;
-`doc/integration.rst` says what each view is.
+of the plan's own targets are missed; every sign-off run passes.** `make
+signoff` ran whole from a clean checkout of commit c3e35f6 in 2 hours 53
+minutes: it rebuilt both levels from RTL to GDS, the kit-update ECO included,
+and the four sign-off runs gave SIGNOFF PASS (the frozen partition and top,
+and their ECO builds under the updated kit). The project's checks then
+passed on both builds, all but the clock-tree check. It gave the figures of
+the earlier sign-off runs (r024, r023) and of three clean runs on commit
+bbb22c6 before it. Use the ECO build with the updated kit; `doc/integration.rst`
+says what each view is.
 
 The two open targets, which the sign-off command does not measure, stand in
 `signoff/pending`, so the project's clock-tree check fails on both builds and
@@ -68,7 +68,7 @@ and CI runs coverage at both levels.
 | SLVT share | at most 35% | 0% at both levels | `check-slvt-*` |
 | Idle power | at most 15% of full load | frozen 5.3% (11.4 mW against 215.5 mW at TT); ECO 5.2% (11.4 mW against 219.8 mW) | `check-idle-power`, r028 |
 | DRC and LVS | no class beyond a stock block's | pass at both levels and builds: no marker beyond the stock classes (875 windows at the top) | r024, r023, r028 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels and builds: partition 96.7% and 80%, top 90% and 80% caught | r023, r024, r028 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels and builds: partition 100% and 90%, top 90% and 85% caught | r023, r024, r028 |
 | Kit update | no banned instance; at most 4% of others changed | 0 left at both levels (525 and 203 before); 0.01% (3 resized) and 0.46% (96 resized, 239 hold buffers) | r028 |
 
 ## Using the repository
@@ -91,13 +91,13 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make count-banned`, `make count-changed` | banned instances of both frozen levels by cell; the ECO's banned instances left and share of other instances changed |
 | `make handoff` | the hand-off views of both levels and both builds, with the pin order, in `build/handoff` |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the project's checks on both builds and the ECO's counts; its steps took about five hours together in record r028 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the project's checks on both builds and the ECO's counts, 2 hours 53 minutes in record r028 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
 run the sign-off of each level; run one at a time, the partition first and
-in the same build folder, since the top's run reads the partition's report. The
-top's design-rule check covers 875 windows of 10 um and takes most of its
-run (about two and a half hours at twelve cores). `signoff/pb_port_eco.toml`
+in the same build folder, since the top's run reads the partition's report.
+The top's run takes about an hour at fourteen cores (record r028), most of it
+in the design-rule check of 875 windows of 10 um. `signoff/pb_port_eco.toml`
 and `signoff/solent_pb_eco.toml` sign off the ECO builds under the updated
 kit. A run from a checkout outside the project's own folder finds no locked
 copy to compare and reports its lock check as not applicable; `signoff lock`
