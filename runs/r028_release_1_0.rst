@@ -9,7 +9,9 @@ in 2 hours 53 minutes (10,370 s). All four sign-off runs gave SIGNOFF PASS,
 and every project check passed except ``check-clock-tree``, whose two
 targets stay open.
 Commit c3e35f6 differs from bbb22c6 only in the bench (three tests, which
-catch four more mutants) and in documents and records.
+catch four more mutants) and in documents and records. The release tag
+``v1.0`` is on the commit that adds this record, which differs from c3e35f6
+only in documents and records.
 
 Runs A, B and C came before it, on three clean clones of commit bbb22c6.
 None of them made the whole target: the machine stopped A and B during the

@@ -19,7 +19,8 @@ from the final DEF by `make picture_routed-pb_port` and
 
 ## Status
 
-**Release 1.0 (record r028), tag `v1.0`. It is not signed off, because two
+**Release 1.0 (record r028), tag `v1.0`, on a commit that differs from
+c3e35f6 only in documents and records. It is not signed off, because two
 of the plan's own targets are missed; every sign-off run passes.** `make
 signoff` ran whole from a clean checkout of commit c3e35f6 in 2 hours 53
 minutes: it rebuilt both levels from RTL to GDS, the kit-update ECO included,
