@@ -824,6 +824,12 @@ reasons below, and stay survivors that the draws' bars allow for:
   port can reach it. A scratch comparison of the decoder with the mutant
   over every word a port can store found no difference.
 
+Two weaknesses of the bench follow from these survivors. Its telemetry reads
+never return a value with bits 17 to 31 set, and no counter reaches
+saturation, so a fault in those bits alone goes unseen. A link word written
+into a bank during a read of it is never visible at the pins with the RAM
+models in use, so no bench can see a fault that adds such a write.
+
 Kit update ECO
 --------------
 
