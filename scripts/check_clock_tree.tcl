@@ -55,6 +55,51 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set register_level $instance $level
 }
 
+# Find the spine tap that clocks a top register
+# The walk goes up the clock network through buffers, inverters and clock
+# gates until it meets a tap's leaf or feed buffer. Taps 0 to 2 form the west
+# half of the spine and taps 3 to 5 the east half.
+proc tap_of {pin} {
+    for {set step 0} {$step < 64} {incr step} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            return unknown
+        }
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects $net] {
+            if {[get_property $candidate direction] eq "output"} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return unknown
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {clock_spine_(?:feed|leaf)(\d)$} [get_full_name $cell] -> tap]} {
+            return $tap
+        }
+        set input ""
+        foreach candidate [get_pins -quiet -of_objects $cell] {
+            if {[get_property $candidate direction] eq "input" && [get_property $candidate lib_pin_name] in {A CLK}} {
+                set input $candidate
+                break
+            }
+        }
+        if {$input eq ""} {
+            return unknown
+        }
+        set pin $input
+    }
+    return unknown
+}
+proc half_of {tap} {
+    if {$tap eq "unknown"} {
+        return unknown
+    }
+    expr {$tap < 3 ? "west" : "east"}
+}
+
 # Find the worst setup and hold paths of every endpoint
 # Each group holds far fewer paths than the count asked for, so no endpoint
 # is cut off. An endpoint's worst path by slack need not have its worst skew,
@@ -64,6 +109,9 @@ set group_paths 10000000
 set endpoint_paths 8
 set group_worst {}
 set group_count {}
+set class_worst {}
+set class_count {}
+set register_tap {}
 set examined 0
 set measured 0
 foreach reason {port gate clock other} {
@@ -134,6 +182,35 @@ foreach {analysis delay} {setup max hold min} {
             set group "between partitions"
         }
         dict incr group_count $group
+
+        # Sort the pair into its class: inside one half of the spine or across
+        # the halves, into or out of a partition, or a scan link
+        if {$group eq "top" && [get_name [get_property $path_end startpoint_clock]] ne "core_clk"} {
+            set class "top, [get_name [get_property $path_end startpoint_clock]]"
+        } elseif {$group eq "top"} {
+            foreach instance [list $launch_instance $capture_instance] {
+                if {![dict exists $register_tap $instance]} {
+                    dict set register_tap $instance [tap_of [dict get $register_pin $instance]]
+                }
+            }
+            set launch_half [half_of [dict get $register_tap $launch_instance]]
+            set capture_half [half_of [dict get $register_tap $capture_instance]]
+            if {"unknown" in [list $launch_half $capture_half]} {
+                set class "top, tap not found"
+            } elseif {$launch_half eq $capture_half} {
+                set class "top, one half"
+            } else {
+                set class "top, across halves"
+            }
+        } elseif {[string match boundary* $group]} {
+            set class [expr {$launch_level eq "top" ? "into $capture_level" : "out of $launch_level"}]
+        } else {
+            set class $group
+        }
+        dict incr class_count $class
+        if {![dict exists $class_worst $class] || abs($skew) > abs([lindex [dict get $class_worst $class] 0])} {
+            dict set class_worst $class [list $skew $analysis $launch_pin $capture_pin]
+        }
         if {![dict exists $group_worst $group] || abs($skew) > abs([lindex [dict get $group_worst $group] 0])} {
             dict set group_worst $group [list $skew $analysis [get_full_name $launch_pin] $launch \
                 [get_full_name $capture_pin] $capture $crpr]
@@ -176,6 +253,31 @@ if {$measured == 0} {
 puts [format "$check: largest register skew %.1f ps in group %s (at most %.0f ps)" $worst_skew $worst_group $skew_limit]
 if {$worst_skew > $skew_limit} {
     incr failures
+}
+
+# Split the worst pair of each class into raw skew and derate
+# The same pair is timed again without the derates. What the timer then gives
+# as the pair's skew is the raw skew, which still holds the difference between
+# early and late pin loads and slews. The rest comes from the 5% derates on
+# the unshared clock paths.
+unset_timing_derate
+foreach class [lsort [dict keys $class_worst]] {
+    lassign [dict get $class_worst $class] skew analysis launch_pin capture_pin
+    set delay [expr {$analysis eq "setup" ? "max" : "min"}]
+    set path_ends [find_timing_paths -path_delay $delay -from $launch_pin \
+        -to [get_cells -of_objects $capture_pin] -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] != 1} {
+        puts "$check: FAIL, no $analysis path without derates for class $class"
+        exit 1
+    }
+    set raw [expr {[[lindex $path_ends 0] clk_skew] * 1e12}]
+    if {$skew < 0} {
+        set skew [expr {-$skew}]
+        set raw [expr {-$raw}]
+    }
+    puts [format "$check: skew by class, %s, %.1f ps = raw %.1f ps + derate %.1f ps (%s, %d paths), %s to %s" \
+        $class $skew $raw [expr {$skew - $raw}] $analysis [dict get $class_count $class] \
+        [get_full_name $launch_pin] [get_full_name $capture_pin]]
 }
 
 set summary [format "insertion delay %.1f ps, register skew %.1f ps" $latest $worst_skew]
