@@ -9,7 +9,9 @@ R2-1 to R2-3 come from a second review of the plan as written into the
 specification, rows CR-1 to CR-5 from a review of the change of the clock
 plan that moved the root gates from the clock entry to the spine's taps, by a
 reviewer given only the requirements and the plan, and rows R3-1 to R3-8 from
-a review of the closure and kit-update sections. Every fix is now part of
+a review of the closure and kit-update sections, and rows R4-1 to R4-3 from
+a review of the clock tree's state after release 1.0, given the plan with the
+released scripts and run records. Every fix is now part of
 the plan or of Solent-PB interface, or the row says that it is open.
 
 .. list-table::
@@ -448,3 +450,49 @@ R3-8 are that review's findings. R3-6 was not adopted, with the reason given.
        level and build.
      - ``make signoff`` whole from a clean checkout, ECO builds included,
        and ``make handoff`` (record r028)
+   * - R4-1
+     - The next insertion attempt planned, shorter spine stages, could not
+       gain. The script rounds each run up to whole stages, so the outer
+       path is 74.5, 155, 155, 206 and 74.5 um with about 90 ps of wire, and
+       the spacing with the least delay per um for BUFx16f on this wire is
+       about 190 um. At 150 um the wire gives back about 30 ps and two more
+       buffers cost 64 to 120 ps. The six cells alone put the pins at about
+       334 ps.
+     - serious
+     - The shorter-stage attempt is dropped. The plan gives where the
+       insertion goes, and any further attempt must change the cells on the
+       path or the partition's tree and show a measured gain. The pending
+       row keeps the arithmetic.
+     - the plan, section Clock; record r029
+   * - R4-2
+     - The partition takes 313 ps or more of the 737.3 ps, above its 295 ps
+       share, while the top aimed every boundary group at the pin plus
+       280 ps, 20 to 30 ps ahead of the partition's flops, which builds raw
+       skew into every boundary path.
+     - serious
+     - Attempt 2 of record r029 measured the clock latency of the
+       partition's boundary flops on its routed layout at SS with the late
+       derate (299.0 to 315.4 ps) and aimed every group at the middle of that
+       range. It was taken back with the balance stage (row R4-3), so the
+       released flow still aims at 280 ps. The plan names the partition's
+       tree as the place where insertion could still be won. That tree was
+       not changed, so the partition keeps its sign-off.
+     - ``check-clock-tree`` by class, before and after (record r029)
+   * - R4-3
+     - A 30 ps derate share cannot hold for pairs across the spine's two
+       halves (``g_link[1].u_xbar_centre`` under tap 2 and
+       ``g_port[5].u_xbar_out`` behind root gate 5), which share only the
+       entry stage. Such pairs carry about 65 ps of derate, and the centre
+       registers cannot move under one tap with all their captures.
+     - serious
+     - The budget for cross-half pairs is about 65 ps of derate and at most
+       35 ps of raw skew, so every group must route within about 15 ps of its
+       target. A balance stage after the first detailed route brought each
+       group within 12 ps of its target before hold repair and took the skew
+       from 141.6 to 113.6 ps, but the kit-update ECO then missed setup by
+       16.4 ps or more, so the stage was taken back. Measured, such pairs
+       carry 60 to 65 ps of derate and also 23 to 32 ps of early and late
+       load difference, so they reach 100 ps only with their registers within
+       about 5 to 15 ps. The target stays open at 141.6 ps after three
+       attempts.
+     - ``check-clock-tree`` by class (record r029)

@@ -506,8 +506,22 @@ made (record r022): a wide-wire rule (no gain in sign-off's extraction),
 stages and drive derived from the measured stage delays (ICGx8DC root gates
 and a buffer above each partition pin that drives the root gate alone, 27 ps
 gained), and a pre-placed trunk in the partition (14 ps worse at the tree
-stage, not routed). The partition pins are clocked at about 440 ps and the
-latest partition flop at 737.3 ps (commit 434c6b4), so the target stays open.
+stage, not routed). The partition pins are clocked at 411 to 424 ps and the
+latest partition flop at 737.3 ps (commit 434c6b4), so the target stays
+open.
+
+The path to an outer partition pin is 74.5, 155, 155, 206 and 74.5 um of
+wire with six cells, the root gate included. The wire carries about 90 ps
+(0.5 r c L^2 at 12.6 ohm/um and 0.14 fF/um) and the cells the rest, so the
+six cells alone would put the pins at about 334 ps. For this wire and BUFx16f
+the least delay per um comes at stages of about 190 um, close to the present
+ones, so shorter stages gain nothing, and one more cell costs more than it
+saves (a shared stage for both halves cost 18.6 ps, record r029). The
+partition takes 313 to 326 ps from its pin to its latest flop, above its
+295 ps share. Meeting 595 ps needs the top at about 280 ps and the partition
+at its share together, which only fewer cells on the path, smaller loads on
+the half-run and branch buffers, a stronger root gate or a shallower
+partition tree could give.
 
 Skew is the largest difference in clock arrival between the launch and capture
 registers (flip-flops and SRAM clock pins) of a timed path, at SS with the 5%
@@ -526,15 +540,28 @@ tree and not a register, so it is timed by sign-off's setup and hold checks
 and is not part of the skew figure. The root gates sit at the spine's taps,
 about 375 ps earlier than the registers that they clock, by design.
 
-Note that paths inside the top between taps on opposite halves of the strip
-(the crossbar's centre register to the multiplexer register above a
-partition, and the ``rb_``, ``ts_now`` and ``tel_`` pipelines) share only the
-first two stages of the spine, so they see about 65 ps of derate, twice the
-share above. They stay within 100 ps only if their raw skew is held to about
-25 ps. The skew and insertion-delay script therefore reports the largest
-register skew of each group on its own: inside the top, across each
-partition's boundary, inside the partition, and from one partition to the
-next, where the scan chains pass. Paths to and from ports are left out,
+Note that register pairs on opposite halves of the spine (the crossbar's
+centre register to the multiplexer register above a partition, the
+``rb_``, ``ts_now``, ``tel_`` and event-return pipelines, and the scan link
+from ``u_port2`` to ``u_port3``) share only the entry stage, so they see 60
+to 65 ps of derate, twice the share above. The timer's early and late pin
+loads and slews add 23 to 32 ps at about 700 ps even without derates. Such a
+pair therefore stands at 85 to 95 ps before its registers differ in arrival,
+and stays within 100 ps only if they are clocked within about 5 to 15 ps of
+each other. On the layout of commit 434c6b4 the worst pair across the
+halves stands at 141.6 ps (79.7 ps raw, 61.9 ps derate). Groups aimed at the
+partition's measured boundary latency (299.0 to 315.4 ps after the pin, not
+280 ps) and balanced on the routed layout before hold repair brought it to
+113.6 ps, but the kit-update ECO did not close setup on that layout, so the
+flow keeps the released tree (record r029). The target stays open.
+
+The skew and insertion-delay script reports the largest register skew of each
+group on its own: inside the top, across each partition's boundary, inside
+the partition, and from one partition to the next, where the scan chains
+pass. It also sorts the pairs into classes (inside one half of the spine,
+across the halves, into and out of each partition, scan links, ``reg_clk``)
+and times the worst pair of each class again without the derates, which
+splits its skew into raw skew and derate. Paths to and from ports are left out,
 because the port budgets cover them.
 
 Power
