@@ -27,3 +27,7 @@ r023,2026-12-21,solent_pb,434c6b4,sign-off (whole run on routed GDS),5.1,0.0,10.
 r026,2026-12-21,pb_port,9aa171d,ECO build sign-off (whole run under the updated kit),2.2,0.0,11.6,0,0,"banned 0 left; 0.01% of other instances changed","37,118 die",r025_kit_update_eco.rst
 r027,2026-12-21,solent_pb,434c6b4,register skew: cause and attempt 1 (groups balanced on the routed layout; scratch copy; not merged),-8.1,,-11.0,,"255 on M1 (not routed again)","25 buffers added, 1 removed, 73 group buffers resized",,r027_top_register_skew.rst
 r028,2026-12-21,both,c3e35f6,make signoff whole from a clean checkout (run D; runs A to C on bbb22c6); four sign-off runs pass; checks pass but the clock tree,10.2,0.0,9.5,,0 beyond stock (875 windows),"ECO top 73,066 placed before ECO, 406 replacements; partition 36,314","435,706 die",r028_release_1_0.rst
+r029,2026-12-22,solent_pb,4bc10ad,register skew attempt 2 (groups aimed at the partition's measured latency and balanced on the routed layout; whole build; taken back),5.6,0.0,10.4,,"sign-off stopped in DRC at 615 of 875 windows after 25 checks passed","8,479 hold buffers; 29 delay buffers added, 3 removed",,r029_top_skew_attempts.rst
+r029,2026-12-22,solent_pb,966e2e8,kit-update ECO on the attempt 2 layout (three variants in scratch folders),-16.4,-36.8,12.9,,,"ECO with group buffers kept; -41.4 ps with them retuned, -28.5 ps with raised nets on M6 and M7",,r029_top_skew_attempts.rst
+r029,2026-12-22,solent_pb,4bc10ad,register skew attempt 3 (halves split one stage later, group trees to 10 ps; scratch build; not merged),,,,,,"insertion 753.7 ps, skew 108.9 ps",,r029_top_skew_attempts.rst
+r030,2026-12-22,both,ee3d5d1,make signoff whole from a clean checkout (release 1.1); four sign-off runs pass; checks pass but the clock tree,10.2,0.0,9.5,,0 beyond stock (875 windows),"layouts of release 1.0; ECO 0 banned left, 0.46% changed","435,706 die",r030_release_1_1.rst

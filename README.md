@@ -19,25 +19,36 @@ from the final DEF by `make picture_routed-pb_port` and
 
 ## Status
 
-**Release 1.0 (record r028), tag `v1.0`, on a commit that differs from
-c3e35f6 only in documents and records. It is not signed off, because two
-of the plan's own targets are missed; every sign-off run passes.** `make
-signoff` ran whole from a clean checkout of commit c3e35f6 in 2 hours 53
-minutes: it rebuilt both levels from RTL to GDS, the kit-update ECO included,
-and the four sign-off runs gave SIGNOFF PASS (the frozen partition and top,
-and their ECO builds under the updated kit). The project's checks then
-passed on both builds, all but the clock-tree check. It gave the figures of
-the earlier sign-off runs (r024, r023) and of three clean runs on commit
-bbb22c6 before it. Use the ECO build with the updated kit; `doc/integration.rst`
-says what each view is.
+**Not signed off: every sign-off run passes, but two of the plan's own
+clock targets are missed.** Release 1.1 adds the clock-tree check's split of
+the register skew by pair class and the records of the last clock attempts.
+Its flow and layouts are those of release 1.0.
+
+| Release | Commit | What it holds |
+| --- | --- | --- |
+| 1.0 | 9a45dd5 (tag `v1.0`) | both levels and both builds at SIGNOFF PASS, `make signoff` whole from a clean checkout in 2 h 53 min (record r028) |
+| 1.1 | dc14963 | the same layouts and verdicts, the register skew split by pair class, and three skew attempts recorded; `make signoff` whole from a clean checkout of ee3d5d1, a commit with the same build inputs that did not land, in 3 h 10 min, four SIGNOFF PASS (records r029 and r030) |
 
 The two open targets, which the sign-off command does not measure, stand in
 `signoff/pending`, so the project's clock-tree check fails on both builds and
-no `signoff run --release` was made: the clock insertion delay (737.3 ps
-against 595 ps, after three attempts, record r022) and the register skew
-inside the top (141.6 ps against 100 ps; its cause and a first attempt, which
-reached 115.2 ps in a scratch copy and is not merged, are in record r027).
-Every other project check passes on both builds (record r028).
+no `signoff run --release` was made.
+
+* Insertion delay, 737.3 ps against 595 ps. The spine's six cells alone put
+  the partition pins at about 334 ps, and the partition takes 313 to 326 ps
+  against its 295 ps share, so the target needs both at once. Three attempts
+  are in record r022, and record r029 gives the arithmetic.
+* Register skew, 141.6 ps against 100 ps. A register pair across the spine's
+  two halves shares only the entry stage, so it carries 60 to 65 ps of
+  derate and 23 to 32 ps of early and late load difference before its
+  registers differ in arrival. Of three attempts, the groups balanced on
+  the routed layout before hold repair reached 113.6 ps on a whole build,
+  but the kit-update ECO on that layout missed setup by 16.4 ps or more
+  (7.4 ps in a trial with one pipeline stage placed anew), so the change was
+  taken back. A split of the halves one stage later reached
+  108.9 ps in a scratch build at 18.6 ps more insertion and was not merged
+  (records r027 and r029).
+
+Every other project check passes on both builds (record r030).
 
 The kit update is closed by ECO on both levels (records r025 and r028): no
 banned instance is left (525 at the partition and 203 at the top before),
@@ -63,8 +74,8 @@ and CI runs coverage at both levels.
 | SRAMs | 84 | 84 | r018, r023 |
 | Partition utilization | 53% | 55.2% placed and routed (54.3% placed) | r013, `check-utilization-pb_port` |
 | Channels between partitions | at most 12 um | 11.8 um | `check-channels-solent_pb` |
-| Insertion delay, pin to partition flops | 595 ps | frozen 737.3 ps, ECO 735.9 ps (open) | `check-clock-tree`, r022, r028 |
-| Register skew | 100 ps | top 141.6 ps (ECO 141.9 ps; 115.2 ps in a scratch attempt), partition boundaries 73.4 to 105.1 ps, partition 56.2 ps, between partitions 97.1 ps (open) | `check-clock-tree`, r022, r027 |
+| Insertion delay, pin to partition flops | 595 ps | frozen 737.3 ps, ECO 735.9 ps (open) | `check-clock-tree`, r022, r028, r029 |
+| Register skew | 100 ps | top 141.6 ps across the halves, 131.5 ps in one half (ECO 141.9 ps), into partitions 72.1 to 96.6 ps, out of partitions 73.4 to 105.1 ps, partition 56.2 ps, between partitions 97.1 ps (open; best attempt 108.9 ps, not merged) | `check-clock-tree`, r027, r029 |
 | Static IR drop | 1% partition, 2% top | partition 0.53% (ECO 0.54%); top 1.14% on VDD and 1.89% on VSS (ECO 1.16% and 1.89%) | r024, r023, r028 |
 | SLVT share | at most 35% | 0% at both levels | `check-slvt-*` |
 | Idle power | at most 15% of full load | frozen 5.3% (11.4 mW against 215.5 mW at TT); ECO 5.2% (11.4 mW against 219.8 mW) | `check-idle-power`, r028 |
@@ -92,7 +103,7 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make count-banned`, `make count-changed` | banned instances of both frozen levels by cell; the ECO's banned instances left and share of other instances changed |
 | `make handoff` | the hand-off views of both levels and both builds, with the pin order, in `build/handoff` |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the project's checks on both builds and the ECO's counts, 2 hours 53 minutes in record r028 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the project's checks on both builds and the ECO's counts, 2 hours 53 minutes in record r028 and 3 hours 10 minutes in r030 with other work beside it (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
 run the sign-off of each level; run one at a time, the partition first and
@@ -118,7 +129,7 @@ and `make checks-bad` shows each one failing on its small bad input in
 | `check-reset-x`, `check-reset-x-netlist` | four-state simulation of both resets: no control output unknown after reset | none unknown |
 | `check-scan-shift-pb_port`, `check-scan-shift-solent_pb` | a pattern shifted through every scan chain | every flop on a chain |
 | `check-flat-timing` | setup and hold across the hierarchy, both modes, SS and FF | no negative slack |
-| `check-clock-tree` | insertion delay to partition flops, and register skew of timed paths (inside the top, across each partition boundary, inside the partition, between partitions), flat, at SS | 595 ps and 100 ps |
+| `check-clock-tree` | insertion delay to partition flops, and register skew of timed paths (inside the top, across each partition boundary, inside the partition, between partitions), flat, at SS; the worst pair of each class (one half of the spine, across the halves, into and out of each partition, scan links) split into raw skew and derate | 595 ps and 100 ps |
 | `check-hold-buffers` | the top's hold buffers by endpoint group, with sample clock arrivals at FF | a report |
 | `check-utilization-pb_port`, `check-channels-solent_pb` | partition utilization, gap between partitions | 52 to 58%, 12 um |
 | `check-idle-power` | standard-cell power of the idle window against full load, at TT | 15% |
