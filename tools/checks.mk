@@ -91,7 +91,7 @@ endef
 
 # Unknown control outputs after reset
 RESET_X_BENCH = tb/checks/reset_x_tb.sv
-RESET_X_RTL = -f rtl/top/files.f -f rtl/port/files.f tb/models/ICGx2_ASAP7_75t_R.sv $(CHECK_RAM_MODELS)
+RESET_X_RTL ?= -f rtl/top/files.f -f rtl/port/files.f tb/models/ICGx2_ASAP7_75t_R.sv $(CHECK_RAM_MODELS)
 RESET_X_NETLISTS ?= build/$(CHECK_TOP)/1_synth.v build/$(CHECK_PARTITION)/1_synth.v
 check-reset-x:
 	$(call run_check,reset_x,$(CHECKS_DIR)/reset_x/rtl.log,\
@@ -201,7 +201,8 @@ check-flat-timing-bad:
 # activity of each window is dumped by a second top module. Power is taken at
 # the typical corner, as the sign-off power check takes it.
 IDLE_DIR = $(CHECKS_DIR)/idle_power
-GATE_BENCH = $(POPPY) sim --threads $(CHECK_THREADS) -nospecify -initreg random:1 -f tb/files.f $(FLAT_NETLISTS) $(CHECK_CELL_MODELS) $(CHECK_RAM_MODELS) \
+CHECK_BENCH_FILES ?= -f tb/files.f
+GATE_BENCH = $(POPPY) sim --threads $(CHECK_THREADS) -nospecify -initreg random:1 $(CHECK_BENCH_FILES) $(FLAT_NETLISTS) $(CHECK_CELL_MODELS) $(CHECK_RAM_MODELS) \
 	tb/checks/activity_window.sv --top solent_pb_tb --top activity_window
 FULL_LOAD_CYCLES = 1000
 check-idle-power: $(CHECK_CELL_DIR)/done
@@ -300,5 +301,21 @@ checks-eco: kit
 		CHECK_PARTITION_LEF=$(CHECKS_ECO_BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef \
 		SCAN_NETLIST_$(CHECK_PARTITION)=$(CHECKS_ECO_BUILD)/$(CHECK_PARTITION)/6_final.v
 
-.PHONY: checks checks-eco checks-bad $(CHECK_TARGETS) $(CHECK_BAD_CASES) $(FLAT_RUNS:%=check-flat-timing-%)
+# The same checks on the allocator ECO build: its patched RTL and bench, its
+# synthesized top, and its final top with the kit-update partition
+CHECKS_ALLOC_BUILD ?= build/alloc
+checks-alloc: kit $(CHECKS_ALLOC_BUILD)/rtl.f $(CHECKS_ALLOC_BUILD)/tb.f
+	ln -sfn ../eco/$(CHECK_PARTITION) $(CHECKS_ALLOC_BUILD)/$(CHECK_PARTITION)
+	$(MAKE) --no-print-directory -k checks CHECK_KIT=updated FINAL_BUILD=$(CHECKS_ALLOC_BUILD) CHECKS_DIR=build/checks_alloc \
+		LAYOUT_$(CHECK_PARTITION)=build/eco/$(CHECK_PARTITION)/6_final.def \
+		LAYOUT_$(CHECK_TOP)=$(CHECKS_ALLOC_BUILD)/$(CHECK_TOP)/6_final.def \
+		PLACED_$(CHECK_PARTITION)=build/eco/$(CHECK_PARTITION)/6_final.def \
+		PLACED_$(CHECK_TOP)=$(CHECKS_ALLOC_BUILD)/$(CHECK_TOP)/6_final.def \
+		CHECK_PARTITION_LEF=build/eco/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef \
+		SCAN_NETLIST_$(CHECK_PARTITION)=build/eco/$(CHECK_PARTITION)/6_final.v \
+		RESET_X_RTL="-f $(CHECKS_ALLOC_BUILD)/rtl.f tb/models/ICGx2_ASAP7_75t_R.sv $(CHECK_RAM_MODELS)" \
+		RESET_X_NETLISTS="$(CHECKS_ALLOC_BUILD)/$(CHECK_TOP)/1_synth.v build/$(CHECK_PARTITION)/1_synth.v" \
+		CHECK_BENCH_FILES="-f $(CHECKS_ALLOC_BUILD)/tb.f"
+
+.PHONY: checks checks-eco checks-alloc checks-bad $(CHECK_TARGETS) $(CHECK_BAD_CASES) $(FLAT_RUNS:%=check-flat-timing-%)
 .DEFAULT_GOAL := $(checks_default_goal)

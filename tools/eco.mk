@@ -63,7 +63,7 @@ LEVEL_INPUTS =
 ECO_SETUP_MARGIN = 0
 else
 FROZEN = $(TOP_FROZEN)
-PARTITION_ECO = $(ECO_BUILD)/$(PARTITION)
+PARTITION_ECO ?= $(ECO_BUILD)/$(PARTITION)
 FROZEN_PARTITION_VIEWS ?= $(PARTITION_FROZEN)/views
 MACRO_LEFS = $(PARTITION_ECO)/views/$(PARTITION).lef
 level_libs = $(PARTITION_ECO)/views/$(PARTITION)_$(shell echo $(1) | tr A-Z a-z).lib
@@ -101,7 +101,7 @@ UPDATED_KIT = LIB_FILES_SS="$(UPDATED_LIB_FILES_SS) $(call level_libs,SS)" \
 	LIB_FILES_TT="$(UPDATED_LIB_FILES_TT) $(call level_libs,TT)" \
 	LIB_FILES_FF="$(UPDATED_LIB_FILES_FF) $(call level_libs,FF)" \
 	LAYER_RC=$(UPDATED_LAYER_RC) EXTRACT_RULES=$(UPDATED_RCX_RULES)
-FROZEN_KIT = LIB_FILES_SS="$(call corner_libs,SS) $(call frozen_level_libs,SS)" \
+FROZEN_KIT ?= LIB_FILES_SS="$(call corner_libs,SS) $(call frozen_level_libs,SS)" \
 	LIB_FILES_FF="$(call corner_libs,FF) $(call frozen_level_libs,FF)" \
 	LAYER_RC=$(PLATFORM_DIR)/setRC.tcl EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -147,9 +147,15 @@ $(CLOCK_REFERENCE): $(STAMPS)/reference.sig
 		CORNER=SS STAGE_SPEF=$(@D)/frozen.spef)
 
 # Banned cells replaced and placed, their nets routed again globally
-inputs_replace = eco/common/replace_banned.tcl $(CLOCK_REFERENCE) $(LEVEL_INPUTS) $(UPDATED_LIB_FILES_FF)
+# A functional ECO gives its own edit script and inputs here.
+ECO_EDIT_TCL ?= eco/common/replace_banned.tcl
+ECO_EDIT_INPUTS ?=
+ECO_EDIT_SETTINGS ?=
+# The kit-update ECO retunes the spine's taps before its setup repair
+ECO_SETUP_STEPS ?= clock setup
+inputs_replace = $(ECO_EDIT_TCL) $(ECO_EDIT_INPUTS) $(CLOCK_REFERENCE) $(LEVEL_INPUTS) $(UPDATED_LIB_FILES_FF)
 $(B)/eco_1_replace.odb: $(STAMPS)/replace.sig $(BANNED_CELLS)
-	$(call run_tool,$(LAYPNR),replace,eco/common/replace_banned.tcl,$(FROZEN)/6_final.odb,$@,$(UPDATED_KIT) CORNERS="SS FF" \
+	$(call run_tool,$(LAYPNR),replace,$(ECO_EDIT_TCL),$(FROZEN)/6_final.odb,$@,$(UPDATED_KIT) CORNERS="SS FF" $(ECO_EDIT_SETTINGS) \
 		STAGE_SPEF=$(B)/reference/frozen_kit.spef)
 
 inputs_route = eco/common/route.tcl $(B)/eco_1_replace.odb
@@ -167,7 +173,7 @@ REPAIR_INPUTS = eco/common/repair.tcl $(ECO_REPAIR_TCL) $(NET_LAYERS_TCL) $(CLOC
 inputs_setup = $(REPAIR_INPUTS) $(ECO_CLOCK_TCL) $(B)/eco_2_route.odb
 $(B)/eco_3_setup.odb: $(STAMPS)/setup.sig
 	$(call run_tool,$(LAYPNR),setup,eco/common/repair.tcl,$(B)/eco_2_route.odb,$@,$(UPDATED_KIT) CORNER=SS \
-		REPAIR_STEPS="clock setup" STAGE_SPEF=$(B)/eco_2_route.spef)
+		REPAIR_STEPS="$(ECO_SETUP_STEPS)" STAGE_SPEF=$(B)/eco_2_route.spef)
 
 inputs_hold = $(REPAIR_INPUTS) $(B)/eco_3_setup.odb
 $(B)/eco_3_hold.odb: $(STAMPS)/hold.sig
@@ -178,10 +184,37 @@ inputs_reroute = eco/common/route.tcl $(B)/eco_3_hold.odb
 $(B)/eco_4_route.odb: $(STAMPS)/reroute.sig
 	$(call run_tool,$(LAYPNR),reroute,eco/common/route.tcl,$(B)/eco_3_hold.odb,$@,$(UPDATED_KIT))
 
+# A second round of repair on the rerouted layout, for an ECO whose reroute
+# takes back part of the first round's gain. Its setup session also mends
+# hold misses at SS, where a moved clock mean shifts the port budgets.
+ECO_ROUNDS ?= 1
+ROUTED = $(B)/eco_4_route
+ifeq ($(ECO_ROUNDS),2)
+ROUTED = $(B)/eco_6_route
+inputs_extract2 = eco/common/extract.tcl $(B)/eco_4_route.odb
+$(B)/eco_4_route.spef: $(STAMPS)/extract2.sig
+	$(call run_tool,$(OPENROAD),extract2,eco/common/extract.tcl,$(B)/eco_4_route.def,$@,$(UPDATED_KIT))
+
+REPAIR2_INPUTS = eco/common/repair.tcl $(ECO_REPAIR_TCL) $(NET_LAYERS_TCL) $(CLOCK_REFERENCE) $(B)/eco_4_route.spef $(LEVEL_INPUTS)
+inputs_setup2 = $(REPAIR2_INPUTS) $(B)/eco_4_route.odb
+$(B)/eco_5_setup.odb: $(STAMPS)/setup2.sig
+	$(call run_tool,$(LAYPNR),setup2,eco/common/repair.tcl,$(B)/eco_4_route.odb,$@,$(UPDATED_KIT) CORNER=SS \
+		REPAIR_STEPS="setup hold" STAGE_SPEF=$(B)/eco_4_route.spef)
+
+inputs_hold2 = $(REPAIR2_INPUTS) $(B)/eco_5_setup.odb
+$(B)/eco_5_hold.odb: $(STAMPS)/hold2.sig
+	$(call run_tool,$(LAYPNR),hold2,eco/common/repair.tcl,$(B)/eco_5_setup.odb,$@,$(UPDATED_KIT) CORNER=FF \
+		REPAIR_STEPS=hold STAGE_SPEF=$(B)/eco_4_route.spef)
+
+inputs_reroute2 = eco/common/route.tcl $(B)/eco_5_hold.odb
+$(B)/eco_6_route.odb: $(STAMPS)/reroute2.sig
+	$(call run_tool,$(LAYPNR),reroute2,eco/common/route.tcl,$(B)/eco_5_hold.odb,$@,$(UPDATED_KIT))
+endif
+
 # Final database, DEF and netlist, then their parasitics
-inputs_final = flow/common/final.tcl $(B)/eco_4_route.odb
+inputs_final = flow/common/final.tcl $(ROUTED).odb
 $(B)/6_final.odb: $(STAMPS)/final.sig
-	$(call run_tool,$(LAYPNR),final,flow/common/final.tcl,$(B)/eco_4_route.odb,$@,$(UPDATED_KIT))
+	$(call run_tool,$(LAYPNR),final,flow/common/final.tcl,$(ROUTED).odb,$@,$(UPDATED_KIT))
 
 inputs_final_extract = eco/common/extract.tcl $(B)/6_final.odb
 $(B)/6_final.spef: $(STAMPS)/final_extract.sig
