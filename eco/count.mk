@@ -27,4 +27,10 @@ count-changed-bad:
 			|| { cat $(CHANGED_LOGS)/$$name.log; exit 1; }; \
 	done
 
-.PHONY: count-changed count-changed-bad
+# Changed instances of the allocator ECO against the kit-update top, whose
+# limit its own settings give with their reason
+count-changed-alloc: $(BANNED_CELLS)
+	$(COUNT_CHANGED) --frozen $(ECO_BUILD)/solent_pb/6_final.def --eco $(BUILD)/alloc/solent_pb/6_final.def \
+		--limit $(ALLOC_CHANGE_LIMIT)
+
+.PHONY: count-changed count-changed-alloc count-changed-bad
