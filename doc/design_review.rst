@@ -11,8 +11,12 @@ plan that moved the root gates from the clock entry to the spine's taps, by a
 reviewer given only the requirements and the plan, and rows R3-1 to R3-8 from
 a review of the closure and kit-update sections, and rows R4-1 to R4-3 from
 a review of the clock tree's state after release 1.0, given the plan with the
-released scripts and run records. Every fix is now part of
-the plan or of Solent-PB interface, or the row says that it is open.
+released scripts and run records. Rows R4-4 to R4-8 come from a review of the
+plan's section on allocator reservations for release 1.2, and rows R5-1 to
+R5-11 from a second review of that section, by a reviewer given only the
+requirements, the specification and Solent-PB interface, who worked concrete
+cases through them. Every fix is now part of the plan or of Solent-PB
+interface, or the row says that it is open.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +500,256 @@ R3-8 are that review's findings. R3-6 was not adopted, with the reason given.
        about 5 to 15 ps. The target stays open at 141.6 ps after three
        attempts.
      - ``check-clock-tree`` by class (record r029)
+
+Allocator reservation review
+----------------------------
+
+Rows R4-4 to R4-8 are the findings of the review of the plan's section on
+allocator reservations for release 1.2. Rows R5-1 to R5-11 are the findings
+of a second review of the reservation section, by a reviewer given only the
+requirements, the specification and Solent-PB interface, who worked concrete
+cases through the text and read neither the RTL nor the testbench. R5-4 stays
+open, and so do the parts of R5-2, R5-3 and R5-7 that the testbench does not
+exercise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4-4
+     - A pointer that moves on from an urgent VOQ that it cannot reserve can
+       miss it forever. (0, 0) is urgent at index 0, and (1, 0), (2, 0) and
+       (3, 0) are urgent with long packets. The reservation of port 0 passes
+       from one of them to the next, and port 0 is reserved in every cycle
+       in which the pointer is at index 0.
+     - serious
+     - The pointer stops at an urgent VOQ that is not reserved
+       (``pointer_hold = |(urgent & ~reserved & onehot(pointer))``), so it
+       stays until the reservation stands and moves on in the next cycle, or
+       until the VOQ's age is cleared by its start grant. It reads no grant
+       of the current cycle. The plan derives the bound with these stops, at
+       most L + 3 cycles each.
+     - a directed case in ``+test=voq_tokens`` with three urgent VOQs of
+       port 0 behind (0, 0) that asserts the bound; the reservation model,
+       and ``make model-reserve-bad``, whose pointer does not stop and which
+       breaks the bound
+   * - R4-5
+     - A reservation made in the cycle of its VOQ's start grant, or in the
+       next, need never end. The age is cleared from the grant record one
+       cycle late, so a VOQ granted a single 2-cell packet is still urgent in
+       the next cycle and can be reserved then. After its end grant it holds
+       no cell, and its link and port stay masked until the fabric announces
+       another packet on it.
+     - serious
+     - A VOQ is taken only when it waits and the grant record does not show
+       its start grant, all from registers. This cycle's grant enters only
+       the last gate (``held = (reserved | reserve_set) & waiting``,
+       ``next_reserved = held & ~next_grant``), so the reservation register
+       ends exactly with the grant and with any cycle in which the VOQ does
+       not wait. The link and port ORs are taken from ``held`` and show the
+       reservation one cycle longer. In that cycle the VOQ is inside its
+       lock, or after a single-cell packet its link and port stay idle.
+     - a directed case in ``+test=voq_tokens`` in which an urgent VOQ is
+       granted a single short packet as the pointer reaches it; the RTL
+       assertion that a reserved VOQ holds a cell and is outside a lock, in
+       every cycle; the same invariant in the reservation model, with the
+       ORs as registers
+   * - R4-6
+     - The mask breaks the six-start-edge bound for a free VOQ. (2, 0) with
+       link 2 and port 0 unlocked is free by the definition of release 1.1,
+       but is masked while port 0 is reserved for (0, 0), and the
+       testbench's allocation monitor fails it.
+     - lesser
+     - For release 1.2 a VOQ is free when neither its link nor its port is
+       locked to another VOQ, and it is reserved or neither its link nor its
+       port is marked. Solent-PB interface, section Fairness, states the
+       marks on the pins, with their one edge after the reserved VOQ's start
+       grant, so the monitor can follow them.
+     - the allocation monitor, with the new definition, in every run
+   * - R4-7
+     - An ``AGE_LIMIT`` above every pass count seen in the testbench would
+       come from the starvation phase, where reservations must fire. About
+       264 passes there would need 10-bit ages, no reservation would be made
+       in that phase, and the bound of the plan would grow to about 289,000
+       cycles at an ``AGE_LIMIT`` of 264, or 559,000 at 528.
+     - lesser
+     - ``AGE_LIMIT`` is twice the largest pass count of ordinary traffic,
+       the workload's phases with every VOQ backlogged: 2 x 141 = 282, from
+       ``+test=workload`` of 2026-12-22, with 9-bit ages. The workload prints
+       the number of reservations made, which must be zero. The starvation
+       phase of ``+test=voq_tokens`` reached 258 passes (run of 2026-12-22
+       on the patched testbench), below 282, so no reservation fired in it.
+       The rule is kept, and the phase now runs until its target is reserved
+       (row R5-5).
+     - the figures of ``+test=workload``: reservations made (0) and the
+       largest pass count; the starvation phase of ``+test=voq_tokens``,
+       which fails unless its target is reserved
+   * - R4-8
+     - A bound in cycles for 288-cell packets is short of the longest lock.
+       ``MAX_LENGTH`` is writable up to 511, the sideband carries up to 512
+       cells, and a packet that a port refuses is still granted whole.
+     - lesser
+     - The bound in cycles is derived for 512 cells (1,023 ``AGE_LIMIT`` +
+       19,050 cycles, 307,536 cycles or 307.5 us at 1.0 GHz for an
+       ``AGE_LIMIT`` of 282).
+     - the plan's derivation, section Allocator reservations (release 1.2);
+       a directed case in ``+test=voq_tokens`` with 512-cell packets
+   * - R5-1
+     - A lock lasts until the grant of the cell announced with end of
+       packet, and no fabric rule limited the cells between a start and an
+       end announcement, so L = 512 had no source at the pins. A 700-cell
+       packet of (1, 0) that starts at s holds port 0 until s + 699, and
+       (0, 0), taken at s, is granted at s + 700 instead of by s + 512. If
+       the end-of-packet bit is lost, the lock never ends, link 0 stays
+       masked and the pointer stops for good, so no urgent VOQ is served.
+     - serious
+     - Adopted as a fabric rule. Solent-PB interface, section Requests,
+       allows at most 512 cells from a start-of-packet announcement to its
+       end announcement, and the plan takes L from that rule as a
+       precondition of W. The allocator does not enforce it, since this
+       release makes no RTL change, so a longer packet still holds its lock
+       and W then fails. The alternative, an allocator that ends a lock after
+       its 512th grant, is not adopted for the same reason.
+     - the fabric monitor's check of at most 512 cells a packet, seen to
+       fail by ``make sim-alloc-long-bad``; the 512-cell case of
+       ``+test=voq_tokens``
+   * - R5-2
+     - No listed run showed a reservation in the RTL at an ``AGE_LIMIT`` of
+       282. The workload makes none by construction, the starvation phase
+       reached 258 passes, and the model runs at an ``AGE_LIMIT`` of 1, so a
+       directed case whose VOQs never became urgent would pass its bound
+       without testing it.
+     - serious
+     - Each directed reservation case of ``+test=voq_tokens`` checks its
+       events as cover points (the target urgent, the pointer stopped at it,
+       the target taken, and behind the three urgent VOQs of port 0 the
+       pointer waiting at (0, 0) while port 0 is marked) and fails when one
+       is missing. The starvation phase runs until its target is reserved. A
+       run at a small ``AGE_LIMIT`` is not possible, because the sign-off
+       bench may not override the RTL's parameters, so the directed cases
+       drive enough passes to reach 282. Only the model has been shown to
+       fail with a pointer that does not stop, and no bench run has.
+     - the cover points of ``+test=voq_tokens``; the reservation model and
+       ``make model-reserve-bad``
+   * - R5-3
+     - The bound was "suspended" while a packet waits for a withheld cell,
+       which a monitor can read as a pause or as a restart, and it did not
+       say whose bound. (5, 5) waits from k, (2, 0) has no cell from
+       k + 100 to k + 5,000, and reserved (0, 0) waits for it. One reading
+       allows k + W + 4,900, the other k + 5,000 + W.
+     - serious
+     - Adopted. Solent-PB interface, section Reservations (release 1.2),
+       defines a stall on the pins (a link locked to a port whose VOQ holds
+       no cell) and states the one rule: a VOQ that waits at edge k is
+       start-granted by max(k, s + 1) + W, with s the last stall on any link
+       before that grant. The plan refers to it and says why only the
+       restart follows from the derivation. The fabric model never withholds
+       the announcement of a cell of a packet in progress, so the rule is
+       specified but not exercised. This is a weakness of the bench and
+       stays open.
+     - the allocation monitor's W check, which equals the rule when there is
+       no stall; the stall itself is not covered (open)
+   * - R5-4
+     - "In ordinary traffic no reservation is made" rested on one seed and
+       one pattern, from the run that also sets ``AGE_LIMIT``. With (0, 0)
+       reserved and port 0 locked by a 288-cell packet, link 0 sends nothing
+       for 286 cycles, and the masked (0, q) can gather about 143 passes
+       meanwhile, which with the 141 of ordinary traffic is enough to make
+       the next VOQ urgent.
+     - lesser
+     - The sentence is removed. The plan gives the one measured run
+       (``+test=workload`` of 2026-12-22) and says plainly that other seeds,
+       longer runs and incast or hotspot patterns were not measured and that
+       a cascade of reservations has not been ruled out. Open.
+     - the figures of ``+test=workload``; no run covers the cascade (open)
+   * - R5-5
+     - The conflict between ``AGE_LIMIT`` and the starvation phase was
+       open, stated in the plan only, and at 282 W is about 100 times the
+       wait that release 1.2 was made to bound.
+     - lesser
+     - ``AGE_LIMIT`` stays tied to ordinary traffic at 282, and the
+       starvation phase runs until its target is reserved. Both documents
+       say that W is a guarantee for the worst case and not a service level.
+     - the starvation phase of ``+test=voq_tokens``, which fails unless its
+       target is reserved
+   * - R5-6
+     - The interface called the allocation maximal without a qualifier. With
+       (0, 0) reserved, port 0 locked and link 0 unlocked, (0, 1) holds a
+       cell for a free port 1 and link 0 is not granted, so a monitor that
+       checks maximality from that sentence fails.
+     - lesser
+     - Solent-PB interface, section Grants, now says that the allocation is
+       maximal among the VOQs that hold a cell and are free, and that in
+       release 1.2 a marked link or port can stay idle.
+     - the allocation monitor's check that a free VOQ that holds a cell has
+       its link or its port granted, with the definition of free of release
+       1.2
+   * - R5-7
+     - A withheld cell now idles a second link or port. With (2, 0) stalled
+       and (0, 0) reserved behind it, link 0 stays idle for (0, 1) to (0, 5)
+       while ports 1 to 5 are free, and once the pointer reaches an urgent
+       VOQ of link 0 or port 0 no reservation is made anywhere. The
+       interface said this only vaguely.
+     - lesser
+     - Solent-PB interface, section Reservations (release 1.2), states it
+       plainly with this case. Dropping a reservation that is not granted
+       L + 2 cycles after it was taken is not adopted, because the RTL is
+       frozen to the reviewed patch, and it never fires without a stall.
+     - not covered, since the fabric model makes no stall (row R5-3)
+   * - R5-8
+     - Core reset was not anchored at the pins. The internal reset ends an
+       unknown number of cycles after ``core_rst_n``, grants can follow for
+       up to 8 edges, and W did not say that a wait ends at a reset.
+     - lesser
+     - The rules and W are anchored at R, the first edge after core reset
+       that samples ``fab{i}_ready`` high. They do not apply from
+       ``core_rst_n`` first sampled low up to R, and a wait ends at the
+       reset. At R every age is 0, nothing holds a cell, is reserved or is
+       marked, and the pointer is at index 14. W applies to waits from
+       R + 5. The plan gives the three-edge offset from which 14 follows.
+     - the core reset in a reservation of ``+test=voq_tokens``; the
+       allocation monitor, which skips from ``core_rst_n`` low to R and
+       counts waits from R + 5
+   * - R5-9
+     - The idle edge after a single-cell start grant of a reserved VOQ was
+       promised but not tested, because the directed case uses a 2-cell
+       packet, whose lock hides the mark.
+     - lesser
+     - A single-cell variant of the case of row R4-5 is added. It checks
+       that the VOQ's link and port are idle for exactly one edge and that
+       no reservation is left.
+     - the single-cell variant in ``+test=voq_tokens``
+   * - R5-10
+     - Numbers and wording: the derivation of ``AGE_LIMIT`` and 141 stood
+       in both documents, 258 had no run, the value was said to be in
+       ``pbt_alloc`` while the unit is ``pbt_reserve``, the facts were said
+       to follow from the RTL, the plan lacked the offset behind the pointer
+       index 14, and "moves on at the first edge at which its VOQ is
+       reserved" was ambiguous.
+     - lesser
+     - The derivation and 141 are in the plan alone, and the interface
+       refers to it. 258 is dated (``+test=voq_tokens`` of 2026-12-22 on the
+       patched testbench). The value is the parameter ``AGE_LIMIT`` of
+       ``pbt_alloc``, passed to ``pbt_reserve``. The facts follow from the
+       rules, and the plan gives the three-edge offset. Both documents say
+       that the pointer still shows a VOQ at its first reserved edge and the
+       next index one edge later.
+     - this review
+   * - R5-11
+     - The size of the change and its limit were not stated. The reviewer
+       counted about 378 added flops and asked which database release 1.2
+       is built on and whether its cells count against the kit-update
+       ECO's 4%.
+     - lesser
+     - The ECO is built on the routed top of the kit-update ECO and counted
+       against that build, with a limit of its own in the ECO's settings
+       (``ALLOC_CHANGE_LIMIT``), and the 4% of the kit-update ECO does not
+       apply. The plan's register table now also lists the 36 flops of
+       ``blocked``, the copy of the marks for each VOQ, so the unit adds
+       414 flops.
+     - the allocator ECO's changed-instance count

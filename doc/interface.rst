@@ -26,7 +26,11 @@ Name                          Value  Meaning
 ``NUM_CLASSES``               4      class queues in each port (4 to 8 accepted)
 ``RB_LATENCY``                2      cycles from ``rb_valid`` to ``rb_rvalid`` in a partition
 ``READY_DELAY``               16     cycles from the end of core reset to ``fab{i}_ready`` rising
+``AGE_LIMIT``                 282    release 1.2: passes that make a VOQ urgent (see `Fairness`_)
 ============================  =====  ==========================================
+
+``AGE_LIMIT`` is set from ordinary traffic, as Solent-PB design plan,
+section Allocator reservations (release 1.2), derives it.
 
 The bounds below are not parameters of the RTL. The design must meet them, and
 a testbench may treat a miss as an error.
@@ -190,6 +194,15 @@ sets ``fab{i}_req_eop[p]`` in the same cycle when that cell ends its packet.
 announced on a VOQ after ``fab{i}_ready`` rises, and every cell announced after
 an end-of-packet cell, starts a packet.
 
+The fabric announces at most 512 cells on a VOQ from a start-of-packet
+announcement to its end announcement, which is the longest packet that the
+sideband's length field can give, whatever that field says for the packet.
+The allocator does not check this. A longer packet holds its link and port
+for its whole length, and a packet whose end is never announced holds them
+until core reset, so the bound on the wait in `Reservations (release 1.2)`_
+no longer holds. A testbench should flag such a packet as an error of the
+fabric model.
+
 Count, for each VOQ, the requests sent minus the grants received. The fabric
 may send a request only while this count, taken over the earlier edges, is at
 most 7, so a VOQ never holds more than 8 announced cells without a grant. The
@@ -221,8 +234,10 @@ The lock ends with the grant of the end cell. From the next cycle, link i and
 port p may each be granted to any VOQ, so a new packet can follow without a
 gap. A packet's grants need not be consecutive when its cells are announced
 late. Cells of a VOQ are granted in the order announced. Allocation among
-competing VOQs is rotating and maximal. Its order is not specified beyond the
-bound below.
+competing VOQs is rotating, and maximal among the VOQs that hold a cell and
+are free (see `Fairness`_). In release 1.2 a VOQ of a marked link or port is
+not free, so that link or port can stay idle while one of its VOQs holds a
+cell. The order is not specified beyond the bounds in Fairness.
 
 The fabric must put the granted cell on link i exactly ``FAB_LATENCY`` cycles
 after the grant: a grant sampled at edge k is answered by ``fab{i}_valid``
@@ -235,20 +250,114 @@ The allocator's priority rotates by one step at every edge that carries a
 start-of-packet grant on any link, and stays put at other edges. Six steps
 bring every VOQ to the front once, which gives the following bound.
 
-A VOQ (i, p) is free at edge k when, by the grants sampled up to edge k-1,
-link i is not locked to another port and port p is not locked to another link.
-It holds a cell at edge k when its requests counted up to edge k-4 exceed its
-grants sampled up to edge k-1, because a request counted at edge k can be
-granted at edge k+4 at the earliest. A VOQ that holds a cell and is free at
-six consecutive edges with a start-of-packet grant is granted at one of them.
+A VOQ (i, p) holds a cell at edge k when its requests counted up to edge k-4
+exceed its grants sampled up to edge k-1, because a request counted at edge k
+can be granted at edge k+4 at the earliest. It waits at edge k when it holds
+a cell and, by the grants sampled up to edge k-1, link i is not locked to
+port p. A start grant is the grant of a cell that starts a packet.
 
-Note that the bound does not cover a VOQ whose link and port are taken in turn
-by other packets. The match is maximal, so a free link is always granted to
-some waiting VOQ of a free port, and a VOQ that needs both can wait for as
-long as the locks of its link and its port keep alternating. In the
-starvation phase of the testbench run ``+test=voq_tokens``, a VOQ with 2-cell
-packets waited at most 2,901 cycles while 23-cell and 21-cell packets of other
-VOQs locked its link and its port in turn.
+In releases 1.0 and 1.1, a VOQ (i, p) is free at edge k when, by the grants
+sampled up to edge k-1, link i is not locked to another port and port p is
+not locked to another link. In release 1.2 it is free at edge k when, in
+addition, it is reserved at edge k or neither link i nor port p is marked at
+edge k (see below). In every release, a VOQ that holds a cell and is free at six
+consecutive edges with a start-of-packet grant is granted at one of them.
+
+In releases 1.0 and 1.1 nothing bounds the wait of a VOQ whose link and port
+are taken in turn by other packets. The match is maximal, so a free link is
+always granted to some waiting VOQ of a free port, and a VOQ that needs both
+can wait for as long as the locks of its link and its port keep alternating.
+In the starvation phase of the testbench run ``+test=voq_tokens`` on release
+1.0, a VOQ with 2-cell packets waited at most 2,901 cycles while 23-cell and
+21-cell packets of other VOQs locked its link and its port in turn.
+
+Reservations (release 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 bounds the wait of every VOQ that holds a cell by reserving the
+link and port of a VOQ that has been passed over ``AGE_LIMIT`` times.
+The rules below are stated on the grants at the pins, so that a testbench can
+follow them edge by edge. VOQ (i, p) has index 6i + p, and R is the first
+edge after core reset at which ``fab{i}_ready`` is sampled high.
+
+VOQ (i, p) is passed over at edge k when a start grant to another VOQ on
+link i or on port p is sampled at edge k-1 and (i, p) waits at edge k. Its
+age a(k) is 0 at edge R and then follows these rules, in this order:
+
+* a(k+1) = 0 when (i, p) received a start grant at edge k-1;
+* a(k+1) = a(k) + 1 when it is passed over at edge k and a(k) <
+  ``AGE_LIMIT``;
+* a(k+1) = a(k) otherwise.
+
+One step of the age can stand for two start grants, one on its link and one
+on its port. The VOQ is urgent at edge k when a(k) = ``AGE_LIMIT``.
+
+A pointer visits one VOQ an edge, in index order from 0 to 35 and round
+again, and is at index ``READY_DELAY`` - 2 (14) at edge R. A link or a port
+is marked at edge k when one of its VOQs was held at edge k-1, and nothing is
+marked at edge R. The VOQ at the pointer is taken at edge k when all of these
+hold at edge k:
+
+* it is urgent and waits;
+* it received no start grant at edge k-1;
+* neither its link nor its port is marked.
+
+A VOQ is held at edge k when it waits at edge k and is either reserved or
+taken at edge k. It is reserved at edge k+1 when it is held at edge k and is
+not granted at edge k. The pointer stays at the same index at edge k+1 when
+its VOQ is urgent and not reserved at edge k, and moves to the next index
+otherwise. It therefore still shows a VOQ at the first edge at which that
+VOQ is reserved, and shows the next index one edge later. At most one VOQ of
+each link and of each port is held at any edge, and a reserved VOQ always
+waits.
+
+At edge k, a VOQ that waits and is not reserved receives no start grant when
+its link or its port is marked. Packets in progress continue. A link and a
+port stay marked for one edge after the start grant of their reserved VOQ,
+and for one edge after a VOQ is taken and granted at the same edge. If that
+start grant was of a single-cell packet, neither of them is granted at that
+edge.
+
+A VOQ that waits at edge k, at or after R + 5, receives a start grant by
+edge k + W when there is no stall (below) from edge k up to that grant,
+where::
+
+   W = (2 x AGE_LIMIT + 37) x 512 - AGE_LIMIT + 106 = 1,023 x AGE_LIMIT + 19,050
+
+This is 307,536 edges at an ``AGE_LIMIT`` of 282. The 512 is the longest
+packet that `Requests`_ allows, and the bound holds only for a fabric that
+keeps that rule. The bound covers every VOQ, free or not, and the
+six-start-edge bound above still holds for a free VOQ. W is a guarantee for
+the worst case, in which every pass waits for two locks of 512 cells, and
+not a service level. How often reservations are made in ordinary traffic has
+been measured in one testbench run only (Solent-PB design plan, section
+Allocator reservations (release 1.2)). A reservation can leave its link or
+its port idle for up to 511 edges, and it has not been ruled out that one
+reservation brings on others.
+
+A stall is an edge e at which, by the grants sampled up to edge e-1, a link
+i is locked to a port p, and VOQ (i, p) does not hold a cell at e. The fabric
+makes one when it announces a cell of a packet in progress late, which
+`Grants`_ allows. A stall on any link can delay every VOQ, so the bound
+restarts after it. The rule to check is therefore that a VOQ that waits at
+edge k, at or after R + 5, receives a start grant by edge max(k, s + 1) + W,
+where s is the last stall from edge k up to that grant, and by edge k + W if
+there is none. A fabric that announces every cell of a packet ahead of its
+grant makes no stall. One that cuts through with gaps inside its packets can
+stall so often that no bound is left.
+
+A stall also costs more with reservations than in releases 1.0 and 1.1,
+where it held only the stalled packet's link and port. Suppose (2, 0) stalls
+in a packet while (0, 0) is reserved and waits for port 0. Link 0 is marked,
+so (0, 1) to (0, 5) start no packet for as long as the stall lasts, even when
+ports 1 to 5 are free. Once the pointer reaches an urgent VOQ of link 0 or
+port 0 it stays there, so no VOQ anywhere is reserved until the stall ends.
+
+Core reset ends every reservation. From the edge at which ``core_rst_n`` is
+first sampled low up to edge R, these rules and the bound do not apply, and a
+wait in progress at the reset ends there. At R every age is 0, no VOQ holds a
+cell or is reserved, and nothing is marked. Requests are counted from R + 1,
+so no VOQ holds a cell before R + 5.
 
 Ready and re-announcement
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -107,6 +107,303 @@ and the freed link and port take part in the next cycle's allocation. A new
 packet can therefore follow on the same link without a gap, which the
 throughput of 2-cell packets needs.
 
+Allocator reservations (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The match of releases 1.0 and 1.1 is maximal, and a VOQ whose link and port
+are locked in turn by other packets is never free, so nothing bounds its wait.
+Release 1.2 bounds the wait of every VOQ that holds a cell. A VOQ that has
+been passed over too often reserves its link and its port, and the other VOQs
+of that link and port start no packet until it is granted. The change is a
+functional ECO on the allocator, in a unit of its own (``pbt_reserve``).
+
+The ECO is built on the routed top of the kit-update ECO, and its changed
+instances are counted against that build. Its limit is its own
+(``ALLOC_CHANGE_LIMIT`` in the ECO's settings, with its reason), and the 4%
+limit of the kit-update ECO does not apply to it.
+
+The unit adds the registers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Register
+     - Bits
+     - Content
+   * - ``age[k]``
+     - 36 x ``AGE_BITS``
+     - passes of VOQ k since its last start grant, saturating at
+       ``AGE_LIMIT``, with ``AGE_BITS`` = clog2(``AGE_LIMIT`` + 1), 9 bits at
+       282
+   * - ``reserved``
+     - 36
+     - VOQs that hold a reservation, at most one for each link and port
+   * - ``reserved_link``, ``reserved_port``
+     - 6 + 6
+     - row and column ORs of ``held`` (below), so they show a reservation
+       for one cycle after its VOQ's start grant
+   * - ``blocked``
+     - 36
+     - a copy of ``reserved_link[i] | reserved_port[p]`` for each VOQ, so
+       that its mask is one gate from a register beside the wavefront
+   * - ``pointer``
+     - 6
+     - the VOQ visited in this cycle, index 6i + p
+
+Every input of the unit is a register (the grant record, ``available``,
+``lock``, and its own registers) except this cycle's grant, ``next_grant``,
+which comes late out of the wavefront and enters only the last gate of
+``next_reserved``.
+
+Ages
+^^^^
+
+VOQ k = (i, p) waits in a cycle when it holds a cell and is outside a lock
+(``waiting = available & ~lock``). It is passed over in a cycle when the
+grant record (``grant``, ``link_sop`` and ``port_sop``, registered one cycle
+after the grant) shows a start grant to another VOQ on link i or on port p,
+and k waits in that cycle. Its age counts such cycles, so one count can
+stand for two start grants, one on its link and one on its port. The record
+shows k's own start grant when ``grant[k]`` and ``link_sop[i]`` are both set,
+because a link grants one VOQ a cycle, and the age is cleared at the end of
+that cycle. The age saturates at ``AGE_LIMIT``, and a VOQ whose age equals
+``AGE_LIMIT`` is urgent. Counting passes rather than cycles keeps the counter
+to a few bits and makes it independent of packet length, and reading the
+record keeps the count out of the allocation loop.
+
+Reservations make the match non-maximal for a while, since a reserved link or
+port stays idle until its partner is free as well. They must therefore not
+fire in ordinary traffic. ``AGE_LIMIT`` is twice the largest pass count that
+the run ``+test=workload`` measures with every VOQ backlogged, in its 2-cell
+and its mixed-length phase. The bench run of 2026-12-22 gave 141 passes in
+the mixed-length phase (``FIGURE alloc_max_pass_count 141``), so the
+parameter ``AGE_LIMIT`` of ``pbt_alloc`` is 282, and ``pbt_alloc`` passes it
+to ``pbt_reserve``. It is not taken from the starvation phase of
+``+test=voq_tokens``, because that phase is the case that reservations exist
+for and they must fire in it.
+
+As first written, that phase reached 258 passes (``+test=voq_tokens`` of
+2026-12-22 on the patched testbench), below 282, so it made no reservation.
+The phase now runs until its target is urgent and reserved, and the limit
+stays tied to ordinary traffic.
+
+Ordinary traffic has been measured in that one ``+test=workload`` run alone.
+Other seeds, longer runs and incast or hotspot patterns (several links to one
+port) were not measured, so how often reservations fire in ordinary traffic
+is not known beyond it. One reservation can idle its link or its port for up
+to L - 1 cycles (below) while the masked VOQs of that link or port are passed
+over by the starts on their other ports or links. With 2-cell packets that
+can be about L / 2 passes, almost ``AGE_LIMIT``, so a masked VOQ can become
+urgent and cause the next reservation. Whether this builds into a cascade has
+not been ruled out, and this is an open point.
+
+Pointer and reservations
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pointer visits one VOQ a cycle, from index 0 to 35 and round again. It
+stops at an urgent VOQ that is not reserved::
+
+   pointer_hold = |(urgent & ~reserved & onehot(pointer))
+
+It therefore stays at an urgent VOQ through the first cycle in which the
+reservation register shows that VOQ, and is at the next index in the cycle
+after it. It also leaves once the VOQ's age is cleared by its own start
+grant. It does not wait for a reserved VOQ to be granted, and it reads no
+grant of the current cycle. A pointer that moved on from an
+urgent VOQ that cannot be reserved yet could pass it over forever. With VOQ
+(0, 0) urgent and (1, 0), (2, 0) and (3, 0) urgent with long packets, the
+reservation of port 0 can pass from one of them to the next so that port 0
+is reserved in every cycle in which the pointer comes to (0, 0).
+
+The VOQ at the pointer is taken (``reserve_set``) in a cycle in which all of
+these hold, each of them from registers:
+
+* it is urgent;
+* it waits;
+* the grant record does not show its start grant;
+* neither ``reserved_link`` of its link nor ``reserved_port`` of its port is
+  set.
+
+The third condition keeps a VOQ that was served in the last cycle from
+being taken on an age that is cleared only at the end of this cycle. Since
+the pointer holds at a VOQ that it takes, reservations are made at most one
+in a cycle and at least two cycles apart.
+
+This cycle's grant enters only the last gate::
+
+   held          = (reserved | reserve_set) & waiting
+   next_reserved = held & ~next_grant
+
+A reservation therefore ends at the end of the cycle in which its VOQ is
+granted, and a VOQ taken in the cycle of its own start grant is never
+reserved. It would also end in a cycle in which the VOQ does not wait, but
+a VOQ keeps its cells until it is granted and enters a lock only by its own
+start grant, so only the grant ends it in practice. An assertion in the RTL
+checks in every cycle that a reserved VOQ holds a cell and is outside a
+lock.
+
+``reserved_link`` and ``reserved_port`` are the registered row and column
+ORs of ``held``, not of ``next_reserved``, so they need no late input. They
+show a reservation for one cycle after its VOQ is start-granted. After a
+packet of two or more cells the VOQ is inside its lock in that cycle, and
+its link and port are locked anyway. After a single-cell packet its link and port stay idle for that cycle, and
+the VOQ itself, if it holds another cell, is masked too. A VOQ taken and
+granted in the same cycle masks its link and port in the same way for one
+cycle. Because the ORs cover every reservation, a VOQ is taken only when no
+VOQ of its link or port was held in the previous cycle, and at most one VOQ of each link and each
+port is held or reserved in any cycle.
+
+Mask
+^^^^
+
+While link i or port p is marked in ``reserved_link`` or ``reserved_port``,
+every VOQ of that link or port that is outside a lock and not itself
+reserved is not eligible::
+
+   mask_ok[k]  = reserved[k] | lock[k] | ~(reserved_link[i] | reserved_port[p])
+   eligible[k] = available[k] & lock_ok[k] & mask_ok[k]
+
+The OR of the two marks is kept for each VOQ in ``blocked``, so ``mask_ok``
+comes from registers only. It enters the loop from ``lock_ok`` to the
+wavefront as one more input of the AND that forms ``eligible``, and the
+allocation loop must still close in one cycle at SS. Packets in progress
+are never held back. When the packets that hold link i and port p end, a
+reserved (i, p) is the only eligible VOQ of its row and column, and the
+maximal match grants it in that cycle.
+
+Reset, scan and clock
+^^^^^^^^^^^^^^^^^^^^^
+
+Ages, reservations with their ORs, and the pointer reset with core reset, so
+a reset in the middle of a reservation leaves no reservation and no mask
+behind. After reset the pointer starts at (0, 0) and moves one step a cycle,
+since no VOQ holds a cell before ``fab{i}_ready`` rises.
+
+What the allocator does in cycle c is seen at the pins at edge c + 3, one
+cycle for the requests to reach the centre, one to allocate and one for the
+grants to return to the pin registers. With this offset the rules of this
+section are those that Solent-PB interface, section Reservations (release
+1.2), states on the pins. ``fab{i}_ready`` is first sampled high
+``READY_DELAY`` + 1 edges after the allocator's first cycle out of reset, so
+the pointer is then at index ``READY_DELAY`` - 2 (14).
+
+The new flops are scan flops on the top's chains, and the scan shift check
+must pass with the new chain lengths. The allocator stays on the ungated top
+clock.
+
+Bound on the wait
+^^^^^^^^^^^^^^^^^
+
+The bound below is derived for any maximal match, so the rotation of the
+first diagonal is not used. It uses these symbols:
+
+* A is ``AGE_LIMIT``;
+* L is the longest lock in cells, 512;
+* N is the number of VOQs, 36.
+
+L comes from the fabric. The allocator ends a lock only with the grant of the
+cell announced with end of packet, so a lock is as long as the fabric
+announces it. Solent-PB interface, section Requests, requires at most 512
+cells from a start-of-packet announcement to its end announcement, which the
+sideband's length field also allows, and the bound holds only under that
+rule. ``MAX_LENGTH`` does not shorten a lock, because a packet that a
+partition refuses is still granted whole. The allocator does not enforce the
+rule in this release, since the RTL is frozen to the reviewed patch. A longer
+packet holds its lock for its whole length, and a lost end-of-packet bit
+holds it until core reset.
+
+The derivation also assumes that every packet in progress is granted one
+cell every cycle, which holds while its VOQ holds a cell at every edge. An
+edge at which a packet in progress has no cell is a stall, as defined in
+Solent-PB interface, section Reservations (release 1.2). After a stall the
+ages, the pointer and the reservations can be in any state, and the
+derivation below bounds the wait from any such state, so the bound restarts
+after the last stall, as that section states.
+
+A stall also idles more than its own link and port. A reservation that waits
+for the stalled packet keeps the other link or port of its VOQ idle, and the
+pointer, once stopped at an urgent VOQ that this reservation marks, makes no
+reservation anywhere until the stall ends. Dropping a reservation that is
+still not granted L + 2 cycles after it was taken, with its age left at
+``AGE_LIMIT``, would limit this, and it never fires without a stall (fact
+2). It is not part of this release, because the RTL is frozen to the
+reviewed patch.
+
+Five facts follow from the rules of this section when there is no stall:
+
+#. A packet started in cycle s is granted in cycles s to s + L - 1, and its
+   link and port are free from cycle s + L.
+#. A reservation taken in cycle c ends with its VOQ's start grant g by cycle
+   c + L, and its link and port are marked from c + 1 to g + 1. From c + 1
+   only packets started by cycle c hold them, and these end by c + L - 1. By
+   cycle c + L its VOQ is the only eligible VOQ of its row and column and is
+   granted.
+#. Reservations are taken only at the pointer, one at most in a cycle, and
+   the pointer leaves a VOQ two cycles after taking it at the earliest. Every
+   reservation that is held when the pointer reaches a VOQ in cycle a was
+   taken by cycle a - 2, so its link and port are clear by cycle a + L.
+#. In a cycle in which VOQ k = (i, p) waits, and link i and port p are
+   neither locked nor marked, the maximal match start-grants k or another
+   VOQ of link i or port p. The second case is a pass.
+#. The pointer stays at a VOQ for at most L + 3 cycles. It stays one cycle at
+   a VOQ that is not urgent or is already reserved. At an urgent VOQ it
+   waits until the marks on that VOQ's link and port clear, at most L
+   cycles (fact 3), and takes it in that cycle. If the VOQ is not granted in
+   that cycle, the pointer moves on one cycle later. If it is start-granted
+   as it is taken, it stays urgent for one more cycle, because its age is
+   cleared from the record, and the pointer moves on two cycles later.
+
+The wait of k, from the first cycle in which it holds a cell outside a lock
+to its start grant, then has four parts.
+
+#. Passes. After a pass, any new packet on link i or port p is another pass,
+   so the locks that block k end within L - 1 cycles (fact 1). A reservation
+   of another VOQ taken while k is eligible comes with a pass or with k's
+   grant in the same cycle (fact 4). A reservation taken while k is blocked
+   ends with the start grant of a VOQ that shares link i or port p, which is
+   a pass, within L more cycles (fact 2). Its mark lasts one cycle beyond
+   that pass, which is within the L - 1 cycles that the locks started by
+   that pass may take in any case (L is at least 2). Passes therefore come
+   at most 2L - 1 cycles apart, and so does the first. The age reaches A
+   after A counted cycles, and k is urgent two cycles after the last of
+   them, because the age is taken from the record. This part lasts at most
+   A(2L - 1) + 1 cycles.
+#. The pointer's round. The pointer visits at most N - 1 other VOQs before k,
+   each for at most L + 3 cycles (fact 5). It cannot pass k once k is
+   urgent. This part lasts at most (N - 1)(L + 3) cycles.
+#. Its own stop. The marks on link i and port p clear within L cycles of
+   the pointer's arrival (fact 3), and k is taken in that cycle. This part
+   lasts at most L cycles.
+#. The packets in progress. From the cycle in which k is taken, at most one
+   more packet starts on link i and one on port p, in that very cycle. These
+   and the packets already in progress end within L cycles, and k is granted
+   (fact 2).
+
+Together, the wait W in cycles is::
+
+   W <= A(2L - 1) + 1 + (N - 1)(L + 3) + L + L
+      = (2A + N + 1)L - A + 3N - 2
+
+With N = 36 and L = 512 this is W <= 1,023A + 19,050 cycles. At the
+``AGE_LIMIT`` of 282 it gives 307,536 cycles, or 307.5 us at 1.0 GHz.
+
+Counted in start grants of other VOQs on link i or port p, the passes of k
+are bounded as follows. Until k is urgent there are at most 2A + 2 of them:
+two in each of the A counted cycles and two in the cycle that the record
+adds. While the pointer comes round and waits at k, only the cycles bound
+them, at most two a cycle, because other VOQs of link i and port p can still
+start packets. Once k is taken, at most one more packet starts on each, in
+that cycle, and none after it.
+
+The bound is large. Every pass may wait for two full-length locks, and every
+VOQ ahead of the pointer may wait for a full-length lock before it is taken.
+These are the worst cases of the argument, so W is a guarantee for the worst
+case and not a service level. It is about 100 times the longest wait that
+the starvation phase measured on release 1.0 (Solent-PB interface, section
+Fairness). The reservation model (section `Protocol
+models`_) checks this bound cycle by cycle at its own size.
+
 Register front end
 ~~~~~~~~~~~~~~~~~~
 
@@ -646,7 +943,25 @@ and pause. A transaction-level reference model in SystemVerilog predicts the
 packets of each port and queue, and the scoreboard checks every cell, the
 order within each queue, the admission decisions where they are determined,
 the counters and the registers. Assertions check the grant, lock, skid and
-handshake rules of that document.
+handshake rules of that document. The allocation monitor checks the bound for
+free VOQs with the definition of free for the release under test, and for
+release 1.2 it follows the reservations on the pins and checks W with the
+formula of Solent-PB interface, section Reservations (release 1.2). It
+skips the bound and the reservation rules from the edge at which
+``core_rst_n`` is first sampled low until ``fab{i}_ready`` is first sampled
+high, at edge R, and counts waits from R + 5. The fabric monitor flags a
+packet of more than 512 cells as a fabric violation, and ``make
+sim-alloc-long-bad`` runs a fabric model that sends one and passes only if
+the monitor fails it.
+
+The testbench runs the RTL with its released parameters, since the sign-off
+bench may not override them, so every reservation case runs at an
+``AGE_LIMIT`` of 282 and drives enough passes to reach it. Each directed
+reservation case checks the events it is written for as cover points (the
+target becomes urgent, the pointer stops at it, it is taken) and fails when
+one of them is missing. The fabric model never withholds the announcement of
+a cell of a packet in progress, so the rule for stalls is specified but not
+exercised. This is a weakness of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +974,10 @@ handshake rules of that document.
        unpaused, a phase of 2-cell packets and one of mixed lengths. It
        prints ``FIGURE egress_cells_per_kcycle N``, the lowest port's egress
        cells per 1,000 cycles while every port is backlogged (target 1,000),
-       and gives the activity for power.
+       and gives the activity for power. For release 1.2 it also prints the
+       number of reservations made, which must be 0, and the largest pass
+       count of any VOQ, from which ``AGE_LIMIT`` is set. It is the only
+       measure of ordinary traffic, with one seed and one pattern.
    * - ``+test=voq_tokens``
      - back-to-back 2- and 3-cell packets from one VOQ, several links to one
        port, and a request in the cycle ``fab{i}_ready`` rises. Asserts that no
@@ -667,7 +985,16 @@ handshake rules of that document.
        keeps VOQ 0,0 backlogged with 2-cell packets while 23-cell packets
        lock its link and 21-cell packets lock its port in turn, and prints
        ``FIGURE voq_longest_wait_cycles N``, the target's longest wait for a
-       grant (row I-2 of the design review).
+       grant (row I-2 of the design review). For release 1.2 this phase runs
+       until its target is urgent and reserved, and directed cases follow,
+       each asserting W and its cover points: every VOQ made urgent and
+       reserved once, three urgent VOQs of port 0 behind (0, 0) with the
+       pointer waiting at (0, 0) while port 0 is marked, an urgent VOQ
+       granted a single 2-cell packet, the same with a single-cell packet,
+       whose link and port must be idle for exactly one edge with no
+       reservation left, an urgent VOQ granted as the pointer reaches it, a
+       512-cell packet among 2-cell packets of its link and port, and a core
+       reset in the middle of a reservation.
    * - ``+test=framing``
      - corrupted port, start and end bits, a withheld granted cell, a cell
        without a grant. The free count returns to 1,024 and no other packet is
@@ -718,9 +1045,24 @@ descriptor holding register, discard, bitmap reload and bypasses. Both check
 ownership, data, order and deadlock. They are run with ``make model``, outside
 CI.
 
-The last ``make model`` found no error in either model: the fabric model
-reached 945,864 states in 71 s and the pipeline model 549,112 states in 54 s,
-each on two threads. On the way they gave four counterexamples, and each
+A third model covers the allocator's reservations of release 1.2 at the
+allocator's cycle: ages taken from the grant record, the reservation
+register with its registered link and port ORs, the mask and the pointer,
+with every packet in progress granted one cell a cycle. It runs at four links and one port, where the pointer's
+stop matters, and at two links and two ports, where reservations also meet on
+links, with ``AGE_LIMIT`` 1 and packets of 1 to 3 cells. It checks that a
+reserved VOQ holds a cell and is outside a lock, that no link or port holds
+two reservations, and that every VOQ that holds a cell is start-granted within
+the bound of section `Allocator reservations (release 1.2)`_ for the model's
+size, 30 cycles. ``make model-reserve-bad`` runs the model with a pointer
+that does not stop and passes only if that variant breaks the bound.
+
+The last ``make model`` (2026-12-22) found no error, each model on two
+threads: the fabric model reached 945,864 states in 47 s, the pipeline model
+549,112 states in 40 s, and the reservation model 277,796 states in 50 s and
+27,382 states in 12 s at its second size. The longest wait in the reservation
+model is 21 cycles at four links and one port and 10 cycles at two links and
+two ports. On the way the models gave six counterexamples, and each
 became a rule of this plan:
 
 .. list-table::
@@ -754,14 +1096,31 @@ became a rule of this plan:
        a port depth of zero, which counts a packet's cells until the last one
        is read.
      - ``+test=mac_throttle``, ``+test=link_errors``
+   * - A pointer that moves on from an urgent VOQ that it cannot reserve
+       passes it forever. Another VOQ of the same port is reserved, or is
+       taken and granted at once so that the ORs still mark the port, just
+       before the pointer reaches it, every round.
+     - The pointer stops at an urgent VOQ until the reservation register
+       shows it or its age is cleared by its start grant.
+     - ``+test=voq_tokens``
+   * - A VOQ granted a 1-cell packet in the cycle after another start on its
+       port is counted as passed over in its own grant cycle, and the pointer
+       reserves it in the next cycle with no cell left.
+     - A VOQ is taken only when it holds a cell outside a lock and was not
+       start-granted in the last cycle. A reservation ends when its VOQ is
+       granted, holds no cell or is inside a lock.
+     - ``+test=voq_tokens``
 
 The fabric model leaves out the crossbar's two stages, the VOQ (1, 1), cell
 sequence numbers and fairness of the rotating priority, and checks progress
 as a bound of eight cycles. The pipeline model leaves out admission
 thresholds, DRR and pause, ECN, telemetry, the MAC skid, core reset and
 SEC-DED, so the orphan path of the reload is not exercised there. The
-testbench covers those. The models' sizes and decisions are listed with them
-in the model folder's README.
+reservation model leaves out the pipeline, the fabric's withheld cells, the
+wavefront's diagonals and core reset, and has a pointer round of four VOQs,
+locks of three cells and an ``AGE_LIMIT`` of 1. The testbench covers all of
+these but the withheld cells, which no model or run covers. The models' sizes
+and decisions are listed with them in the model folder's README.
 
 Sign-off and project scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,6 +1276,7 @@ that are not banned. It must be at most 4%, with no banned instance left.
 Each ECO build has its own sign-off configuration (``signoff/pb_port_eco.toml``,
 ``signoff/solent_pb_eco.toml``) with the same locked limits, corners that read
 the updated Liberty and extraction rules, and a table of the frozen design
-that keeps ports, pins, pin order and outline. An RTL or test change that the
-ECO needs is kept as a patch that make applies to a copy; none has been
-needed.
+that keeps ports, pins, pin order and outline. An RTL or test change that an
+ECO needs is kept as a patch that make applies to a copy. The kit-update ECO
+has needed none, and the allocator reservations of release 1.2 are such a
+patch (section `Allocator reservations (release 1.2)`_).
