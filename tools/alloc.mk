@@ -65,9 +65,9 @@ $(ALLOC_SHELL)/cells.tcl: $(ALLOC_DIR)/rtl.sum $(BANNED_CELLS) tools/synth.tcl e
 # keep the kit-update ECO's tuning, so setup is repaired without that step.
 ALLOC_ECO = $(MAKE) --no-print-directory -f tools/eco.mk ECO_LEVEL=solent_pb ECO_BUILD=$(ALLOC_DIR) \
 	TOP_FROZEN=build/eco/solent_pb PARTITION_ECO=build/eco/pb_port FROZEN_PARTITION_VIEWS=build/eco/pb_port/views \
-	FROZEN_KIT='$$(UPDATED_KIT)' ECO_EDIT_TCL=eco/alloc/patch.tcl ECO_SETUP_STEPS=setup ECO_SETUP_MARGIN=$(ALLOC_SETUP_MARGIN) ECO_ROUNDS=$(ALLOC_ECO_ROUNDS) \
+	FROZEN_KIT='$$(UPDATED_KIT)' ECO_EDIT_TCL=eco/alloc/patch.tcl ECO_SETUP_STEPS=setup ECO_SETUP_MARGIN=$(ALLOC_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ALLOC_HOLD_MARGIN) ECO_ROUNDS=$(ALLOC_ECO_ROUNDS) \
 	ECO_EDIT_INPUTS="$(ALLOC_SHELL)/cells.tcl eco/alloc/config.mk" \
-	ECO_EDIT_SETTINGS="ECO_PATCH_CELLS=$(ALLOC_SHELL)/cells.tcl ECO_CLOCK_BUFFER=$(ALLOC_CLOCK_BUFFER) ECO_LEAF_SIZE=$(ALLOC_LEAF_SIZE) ECO_PLACE_DENSITY=$(ALLOC_PLACE_DENSITY) ECO_ISOLATION_BUFFER=$(ALLOC_ISOLATION_BUFFER)"
+	ECO_EDIT_SETTINGS="ECO_PATCH_CELLS=$(ALLOC_SHELL)/cells.tcl ECO_CLOCK_BUFFER=$(ALLOC_CLOCK_BUFFER) ECO_LEAF_SIZE=$(ALLOC_LEAF_SIZE) ECO_BRANCH_SIZE=$(ALLOC_BRANCH_SIZE) ECO_PLACE_DENSITY=$(ALLOC_PLACE_DENSITY) ECO_ISOLATION_BUFFER=$(ALLOC_ISOLATION_BUFFER)"
 
 alloc-layout: $(ALLOC_SHELL)/cells.tcl $(ALLOC_TOP)/1_synth.v
 	+$(ALLOC_ECO) timing gds views
@@ -78,11 +78,12 @@ alloc-stage-%: $(ALLOC_SHELL)/cells.tcl
 # Equivalence of the ECO netlist with the patched RTL
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real build folder with its inputs one below.
-ALLOC_EQ_DIR = $(realpath $(BUILD))/alloc/solent_pb/eqcheck
+ALLOC_EQ_DIR ?= $(realpath $(BUILD))/alloc/solent_pb/eqcheck
+ALLOC_EQ_DB ?= $(ALLOC_TOP)/6_final.odb
 alloc-eqcheck: $(ALLOC_TOP)/1_synth.v
 	@echo "alloc: eqcheck of the ECO netlist"
 	rm -rf $(ALLOC_EQ_DIR) && mkdir -p $(ALLOC_EQ_DIR)/in
-	STAGE_INPUT=$(ALLOC_TOP)/6_final.odb STAGE_OUTPUT=$(ALLOC_EQ_DIR)/in/net.v REMOVE_PORTS=scan_out* \
+	STAGE_INPUT=$(ALLOC_EQ_DB) STAGE_OUTPUT=$(ALLOC_EQ_DIR)/in/net.v REMOVE_PORTS=scan_out* \
 		FLOW_COMMON=flow/common TECH_LEF=/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 		SC_LEFS="$(foreach vt,R L,/opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
 		MACRO_LEFS=build/eco/pb_port/views/pb_port.lef LIB_FILES_SS="$(alloc_libs) build/eco/pb_port/views/pb_port_ss.lib" \
@@ -124,6 +125,15 @@ $(ALLOC_TOP)/solent_pb_routed.png: flow/common/picture_routed.tcl $(ALLOC_TOP)/6
 		openroad -exit -no_splash -threads 1 flow/common/picture_routed.tcl > $(ALLOC_TOP)/logs/picture_routed.log 2>&1
 alloc-picture: $(ALLOC_TOP)/solent_pb_routed.png
 
+# Bad case: the kit-update top, which lacks the reservation logic, must not
+# prove equal to the patched RTL
+alloc-eqcheck-bad: $(ALLOC_TOP)/1_synth.v
+	@if $(MAKE) --no-print-directory alloc-eqcheck ALLOC_EQ_DB=build/eco/solent_pb/6_final.odb \
+		ALLOC_EQ_DIR=$(realpath $(BUILD))/alloc/eqcheck_bad > $(ALLOC_DIR)/eqcheck_bad.log 2>&1; then \
+		echo "alloc: the kit-update top proved equal to the patched RTL, but must not"; exit 1; fi
+	@grep -h "Verdict" $(realpath $(BUILD))/alloc/eqcheck_bad/result.log
+	@echo "alloc: the kit-update top failed against the patched RTL, as it must"
+
 alloc: alloc-layout alloc-eqcheck
 
-.PHONY: alloc alloc-layout alloc-eqcheck alloc-picture
+.PHONY: alloc alloc-layout alloc-eqcheck alloc-eqcheck-bad alloc-picture
