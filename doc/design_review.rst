@@ -583,9 +583,10 @@ exercise.
        ``+test=workload`` of 2026-12-22, with 9-bit ages. The workload prints
        the number of reservations made, which must be zero. The starvation
        phase of ``+test=voq_tokens`` reached 258 passes (run of 2026-12-22
-       on the patched testbench), below 282, so no reservation fired in it.
-       The rule is kept, and the phase now runs until its target is reserved
-       (row R5-5).
+       on the patched testbench), below 282, so no reservation fired in it,
+       and a longer window does not change that. The rule is kept, and the
+       phase gained a second part with equal blockers, in which its target
+       is reserved once (row R5-5).
      - the figures of ``+test=workload``: reservations made (0) and the
        largest pass count; the starvation phase of ``+test=voq_tokens``,
        which fails unless its target is reserved
@@ -629,11 +630,13 @@ exercise.
        events as cover points (the target urgent, the pointer stopped at it,
        the target taken, and behind the three urgent VOQs of port 0 the
        pointer waiting at (0, 0) while port 0 is marked) and fails when one
-       is missing. The starvation phase runs until its target is reserved. A
-       run at a small ``AGE_LIMIT`` is not possible, because the sign-off
+       is missing. The starvation phase fails unless its target is reserved.
+       A run at a small ``AGE_LIMIT`` is not possible, because the sign-off
        bench may not override the RTL's parameters, so the directed cases
-       drive enough passes to reach 282. Only the model has been shown to
-       fail with a pointer that does not stop, and no bench run has.
+       drive enough passes to reach 282. The bench fails on an allocator
+       whose pointer does not stop and on one with a wrong mask (``make
+       sim-alloc-bad``), and the model on the pointer (``make
+       model-reserve-bad``).
      - the cover points of ``+test=voq_tokens``; the reservation model and
        ``make model-reserve-bad``
    * - R5-3
@@ -672,9 +675,13 @@ exercise.
        open, stated in the plan only, and at 282 W is about 100 times the
        wait that release 1.2 was made to bound.
      - lesser
-     - ``AGE_LIMIT`` stays tied to ordinary traffic at 282, and the
-       starvation phase runs until its target is reserved. Both documents
-       say that W is a guarantee for the worst case and not a service level.
+     - ``AGE_LIMIT`` stays tied to ordinary traffic at 282. The 23- and
+       21-cell pattern of the starvation phase repeats and never passes 258,
+       so the phase has a second part with equal 8-cell blockers, which
+       starve the target for good without reservations. There the target is
+       reserved once and then served (489 packets, longest wait 1,163
+       cycles, against 2,901 in the first part). Both documents say that W
+       is a guarantee for the worst case and not a service level.
      - the starvation phase of ``+test=voq_tokens``, which fails unless its
        target is reserved
    * - R5-6

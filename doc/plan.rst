@@ -183,10 +183,18 @@ to ``pbt_reserve``. It is not taken from the starvation phase of
 ``+test=voq_tokens``, because that phase is the case that reservations exist
 for and they must fire in it.
 
-As first written, that phase reached 258 passes (``+test=voq_tokens`` of
-2026-12-22 on the patched testbench), below 282, so it made no reservation.
-The phase now runs until its target is urgent and reserved, and the limit
-stays tied to ordinary traffic.
+The first part of that phase, 23-cell packets on link 0 and 21-cell packets
+to port 0 in turn, brings its target (0, 0) to 258 passes at most, below 282,
+and makes no reservation. Its pattern repeats, so a longer window gains
+nothing: over a trial window of 300,000 cycles the longest wait stayed at
+2,901 cycles from cycle 11,290 on. The phase therefore has a second part of
+20,000 cycles with equal 8-cell blockers on link 0 and port 0, the port's four
+cycles behind, which starve (0, 0) for good without reservations (the bad
+case ``make sim-starve-bad`` on release 1.0). With reservations, (0, 0) is
+reserved once and then served in turn (489 packets in the phase), with a
+longest wait of 1,163 cycles in the second part and 2,901 in the first, both
+within W (``+test=voq_tokens`` of 2026-12-22). The phase fails unless (0, 0)
+is reserved at least once, and the limit stays tied to ordinary traffic.
 
 Ordinary traffic has been measured in that one ``+test=workload`` run alone.
 Other seeds, longer runs and incast or hotspot patterns (several links to one
@@ -1280,3 +1288,69 @@ that keeps ports, pins, pin order and outline. An RTL or test change that an
 ECO needs is kept as a patch that make applies to a copy. The kit-update ECO
 has needed none, and the allocator reservations of release 1.2 are such a
 patch (section `Allocator reservations (release 1.2)`_).
+
+Allocator ECO
+-------------
+
+The reservation logic of release 1.2 enters the routed top of the
+kit-update build as a functional ECO (``make alloc``, into
+``build/alloc/solent_pb``). The partition and every other unit keep their
+layout. The patched RTL is synthesized whole under the updated kit, banned
+cells dont_use, as the reference of the sign-off's equivalence check. The
+logic that the ECO inserts comes from a second synthesis of ``pbt_reserve``
+alone inside a shell (``eco/alloc/pbt_reserve_eco.sv``) whose ports take the
+allocator's register outputs as they are in the layout. The allocator's
+registers are scan flops with QN alone, so the shell reads complements, and
+its one output is the wavefront's ``lock_ok`` term with the mask applied.
+Its registers keep the names that the whole synthesis gives them.
+
+The stages are those of the kit-update ECO, with the patch in place of the
+replacement of banned cells:
+
+1. The shell's cells are created in the database under ``u_alloc.u_reserve``,
+   flops as scan flops of the same drive, and joined to the allocator's
+   nets by the registers' hierarchical names. The wavefront's input from each
+   ``lock_ok`` register moves to the masked term, while the scan path to the
+   next flop stays on the register.
+2. The new cells are spread by global placement over the core at half
+   density, with every existing cell fixed, and legalized in free sites. Most
+   land in the free rows south of the allocator's column. The cells of the
+   allocation loop (the cone of the masked term back to its flops, and the
+   logic from this cycle's grants to the reservation flops) are then placed
+   at the middle of their neighbours beside the allocator.
+3. Each net of the loop that also reaches the rest of the new logic (the
+   request, nonzero and lock registers, and the loop's own cells) drives those
+   far loads through a buffer placed at its driver.
+4. The new flops hang on a subtree of their own under the head of the
+   allocator's clock group, with the group's buffer and depth (a root, then
+   branches of at most 6 leaves, then leaves of at most 40 flops split by
+   halving along the longer side), so that they join the group at its
+   arrival while its own tree keeps its load. All new flops are stitched into
+   the four chain segments that pass the allocator, ahead of one of its
+   registers, nearest first.
+5. The reset and scan enable nets, which now reach the new flops, are
+   repaired for slew and fanout, and the touched nets are routed.
+6. Setup is repaired at SS to a 10 ps margin and hold at FF to 5 ps on the
+   ECO's extraction, and the changed nets are routed again. A second round
+   repairs the rerouted layout, setup and hold at SS, then hold at FF, and
+   routes again. The spine's taps keep the kit-update ECO's tuning.
+
+The first attempts placed the new cells differently (record r031). Pulled to
+the middle of their nets, they piled up in the allocator's column and the
+global route overflowed by 34,813 tracks. Spread over the core without the
+loop placement and the buffers, the loop missed setup by 224 ps before
+repair, and repair changed 6.3% of the top's instances. Held to a fence
+around the allocator, they overflowed its routing again. The setup margin
+stays below the 14 ps of slack of the strip's long inverter chains from the
+gate status to the register core: at 20 ps the repair resized them, their
+nets were routed again a little longer at every stage, and the top ended 44
+to 50 ps short.
+
+The change is counted against the kit-update top (``make
+count-changed-alloc``), with its own limit of 5% in ``eco/alloc/config.mk``:
+the shell adds 2,287 cells to the top's 73,508 (3.1%), its placement about
+250 buffers, and the repair must stay within the rest. A first limit of 4%,
+set before any layout, was missed at 4.06% (record r031). The ECO build has its own
+sign-off configuration, ``signoff/solent_pb_alloc.toml``, with the updated
+kit's corners, the patched RTL and bench, and a table of the kit-update
+database that keeps ports, pins, pin order and outline.

@@ -398,96 +398,102 @@ foreach inst $isolation_cells {
 }
 puts "patch: $isolated loop nets buffered off the rest of the new logic"
 
-# Hang the new flops on leaf buffers of their own, each beside the nearest
-# leaf of the allocator and driven from that leaf's parent, so that the new
-# flops join the allocator's clock group and its existing leaves keep their load
+# Clock the new flops from a subtree of their own under the head of the
+# allocator's clock group, with as many levels as the group's own tree, so
+# that they join the group at its arrival. Hung on the allocator's leaves and
+# their parents instead, the new loads made the allocator's registers 13 ps
+# later and the top's register skew 4 ps worse.
 set leaves {}
 dict for {name inst} $registers {
     if {![string match u_alloc.* $name]} continue
     set leaf_net [[$inst findITerm CLK] getNet]
-    foreach term [$leaf_net getITerms] {
-        if {[$term isOutputSignal]} {
-            dict set leaves [[$term getInst] getName] [$term getInst]
-        }
-    }
+    dict set leaves [[driver_of $leaf_net] getName] [driver_of $leaf_net]
 }
-puts "patch: the allocator's registers hang on [dict size $leaves] leaf buffers"
-set by_leaf {}
-set direct 0
-foreach flop $new_flops {
-    lassign [$flop getLocation] x y
-    set best ""
-    dict for {name leaf} $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $name
-            set best_distance $distance
-        }
+set leaf [lindex [dict values $leaves] 0]
+set levels {}
+set net [[$leaf findITerm A] getNet]
+while {[llength $levels] < 2} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "patch: the allocator's leaf [$leaf getName] has no tree of two levels above it"
     }
-    # Flops of the allocation loop join the nearest leaf itself, so that
-    # they are clocked with the registers around them
-    if {[dict exists $loop_set [$flop getName]]} {
-        set leaf_net [[[dict get $leaves $best] findITerm Y] getNet]
-        [$flop findITerm CLK] connect $leaf_net
-        lappend touched_nets $leaf_net
-        incr direct
-        continue
-    }
-    dict lappend by_leaf $best $flop
+    lappend levels $driver
+    set net [[$driver findITerm A] getNet]
 }
-puts "patch: $direct flops of the allocation loop on the allocator's own leaves"
-set clock_master [$db findMaster $clock_buffer]
-set new_buffers {}
-set index 0
-dict for {leaf_name flops} $by_leaf {
-    set leaf [dict get $leaves $leaf_name]
-    set parent [[$leaf findITerm A] getNet]
+set group_head_net $net
+set group_head [driver_of $net]
+puts "patch: the allocator's clock group hangs on [$group_head getName], through [join [lmap inst $levels {$inst getName}] {, }]"
 
-    # Split a leaf's share into compact groups along its longer side
+# Split into compact groups by halving along the longer side
+proc bisect {insts size} {
+    if {[llength $insts] <= $size} {
+        return [list $insts]
+    }
     set xs {}
     set ys {}
-    foreach flop $flops {
-        lassign [$flop getLocation] x y
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
         lappend xs $x
         lappend ys $y
     }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set keyed {}
-    foreach flop $flops x $xs y $ys {
-        lappend keyed [list [expr {$width >= $height ? $x : $y}] $flop]
+    foreach inst $insts x $xs y $ys {
+        lappend keyed [list [expr {$along == 0 ? $x : $y}] $inst]
     }
-    set flops [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-    set groups [expr {([llength $flops] + $leaf_size - 1) / $leaf_size}]
-    set per_group [expr {([llength $flops] + $groups - 1) / $groups}]
-
-    for {set first 0} {$first < [llength $flops]} {incr first $per_group} {
-        set group [lrange $flops $first [expr {$first + $per_group - 1}]]
-        set buffer [odb::dbInst_create $block $clock_master [escaped "$prefix.clkbuf_$index"]]
-        set net [odb::dbNet_create $block [escaped "$prefix.clknet_$index"]]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach flop $group {
-            [$flop findITerm CLK] connect $net
-            lassign [$flop getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        lappend new_buffers $buffer
-        lappend touched_nets $parent $net
-        incr index
-    }
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]
 }
+
+proc clock_buffer {name input loads} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] [escaped "$::prefix.$name"]]
+    set net [odb::dbNet_create $block [escaped "$::prefix.${name}_out"]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        set pin [expr {[$load findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set term [$load findITerm $pin]
+        if {[$term getNet] ne "NULL"} {
+            $term disconnect
+        }
+        $term connect $net
+        lassign [$load getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    lappend ::touched_nets $input $net
+    return $buffer
+}
+
+set new_buffers {}
+set leaf_buffers {}
+set index 0
+foreach group [bisect $new_flops $leaf_size] {
+    lappend leaf_buffers [clock_buffer clkbuf_leaf_$index $group_head_net $group]
+    incr index
+}
+set middle_buffers {}
+set index 0
+foreach group [bisect $leaf_buffers $::env(ECO_BRANCH_SIZE)] {
+    lappend middle_buffers [clock_buffer clkbuf_branch_$index $group_head_net $group]
+    incr index
+}
+set root [clock_buffer clkbuf_root $group_head_net $middle_buffers]
+lassign [$group_head getLocation] x y
+$root setLocation $x $y
+set new_buffers [concat $leaf_buffers $middle_buffers [list $root]]
 global_connect
 place_new_cells $new_buffers
 lappend new_cells {*}$new_buffers
-puts "patch: [llength $new_buffers] leaf buffers for [expr {[llength $new_flops] - $direct}] new flops"
+puts "patch: [llength $leaf_buffers] leaf and [llength $middle_buffers] branch buffers for [llength $new_flops] new flops under [$group_head getName]"
 
 # Find the chain of each allocator register, walking back to a scan input
 # A chain enters a partition at its scan_in pin and leaves at the scan_out
