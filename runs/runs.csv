@@ -31,3 +31,5 @@ r029,2026-12-22,solent_pb,4bc10ad,register skew attempt 2 (groups aimed at the p
 r029,2026-12-22,solent_pb,966e2e8,kit-update ECO on the attempt 2 layout (three variants in scratch folders),-16.4,-36.8,12.9,,,"ECO with group buffers kept; -41.4 ps with them retuned, -28.5 ps with raised nets on M6 and M7",,r029_top_skew_attempts.rst
 r029,2026-12-22,solent_pb,4bc10ad,register skew attempt 3 (halves split one stage later, group trees to 10 ps; scratch build; not merged),,,,,,"insertion 753.7 ps, skew 108.9 ps",,r029_top_skew_attempts.rst
 r030,2026-12-22,both,ee3d5d1,make signoff whole from a clean checkout (release 1.1); four sign-off runs pass; checks pass but the clock tree,10.2,0.0,9.5,,0 beyond stock (875 windows),"layouts of release 1.0; ECO 0 banned left, 0.46% changed","435,706 die",r030_release_1_1.rst
+r031,2026-12-22,solent_pb,b916fd0,allocator ECO on the routed kit-update top (placement attempts; final layout),10.4,0.0,5.3,503,0,"2,287 shell cells; 4.06% of the top changed","435,706 die",r031_alloc_eco_layout.rst
+r032,2026-12-23,solent_pb,b916fd0,allocator ECO sign-off (whole run) and checks; clock tree 737.1 / 142.0 ps,10.4,0.0,9.5,,0 beyond stock,"76,399 placed","435,706 die",r032_alloc_eco_signoff.rst

@@ -54,6 +54,29 @@ solent_pb,setup_slack_ns,0.005094
 solent_pb,synth_cells,28278
 solent_pb,timed_endpoints,46978
 solent_pb,wire_length_um,2.96271e+06
+solent_pb_alloc,bench_alloc_max_pass_count,141
+solent_pb_alloc,bench_alloc_reservations,0
+solent_pb_alloc,bench_egress_cells_per_kcycle,1000
+solent_pb_alloc,bench_egress_cells_per_kcycle_mixed,976
+solent_pb_alloc,bench_idle_end_ns,2988
+solent_pb_alloc,bench_idle_start_ns,2188
+solent_pb_alloc,bench_voq_longest_wait_cycles,2901
+solent_pb_alloc,bench_voq_starve_reservations,1
+solent_pb_alloc,bench_voq_starve_target_packets,489
+solent_pb_alloc,bench_voq_starve_target_reservations,1
+solent_pb_alloc,cell_area_um2,9683.53
+solent_pb_alloc,core_area_um2,432261
+solent_pb_alloc,die_area_um2,435706
+solent_pb_alloc,excepted_endpoints,342
+solent_pb_alloc,exceptions,16
+solent_pb_alloc,hold_slack_ns,0.009508
+solent_pb_alloc,max_delays_ns,6
+solent_pb_alloc,period_ns,1
+solent_pb_alloc,power_mw,418.938
+solent_pb_alloc,setup_slack_ns,0.010407
+solent_pb_alloc,synth_cells,30784
+solent_pb_alloc,timed_endpoints,48634
+solent_pb_alloc,wire_length_um,2.99604e+06
 solent_pb_eco,bench_egress_cells_per_kcycle,1000
 solent_pb_eco,bench_egress_cells_per_kcycle_mixed,976
 solent_pb_eco,bench_idle_end_ns,2988

@@ -24,6 +24,17 @@ clock targets are missed.** Release 1.1 adds the clock-tree check's split of
 the register skew by pair class and the records of the last clock attempts.
 Its flow and layouts are those of release 1.0.
 
+Release 1.2 is in progress. It bounds every VOQ's wait by allocator
+reservations (Solent-PB interface, section Fairness), added as a patch to the
+RTL and the bench and as a functional ECO on the routed kit-update top
+(records r031 and r032). The allocator ECO build passes a whole sign-off run
+(SIGNOFF PASS, 30 passed, record r032) and every project check but the clock
+tree, whose two targets stay open. The whole `make signoff` from a clean
+checkout that names its commit has not been run yet, so no commit is listed
+for it.
+
+![The routed allocator ECO top of record r031](runs/solent_pb_alloc_routed.png)
+
 | Release | Commit | What it holds |
 | --- | --- | --- |
 | 1.0 | 9a45dd5 (tag `v1.0`) | both levels and both builds at SIGNOFF PASS, `make signoff` whole from a clean checkout in 2 h 53 min (record r028) |
@@ -60,13 +71,14 @@ CI (`.ci/run` on a clean clone with an empty HOME) passed its nine steps in
 running. The bench and mutant runs of both levels took 141 s and 380 s of it.
 
 The RTL is frozen at commit 10dca23 (record r018). From there on it changes
-only by a patch in `eco/` that make applies to a copy (none has been needed),
-and CI runs coverage at both levels.
+only by a patch in `eco/` that make applies to a copy. The first is release
+1.2's allocator reservations (`eco/alloc/rtl.patch` with its bench patch),
+and CI runs coverage at both levels and on the patched top.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | frozen partition: setup +10.7 ps, hold +10.5 ps at FF; frozen top: setup +5.1 ps, hold +10.2 ps; ECO partition: +2.2 ps, +11.6 ps; ECO top: +10.2 ps, +9.5 ps (updated kit) | r024, r023, r028 |
-| Flat timing across the hierarchy | no negative slack | passes in both modes: frozen setup +5.3 ps at SS, hold +3.1 ps at FF; ECO +7.9 ps, +4.9 ps | `check-flat-timing`, r028 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | frozen partition: setup +10.7 ps, hold +10.5 ps at FF; frozen top: setup +5.1 ps, hold +10.2 ps; ECO partition: +2.2 ps, +11.6 ps; ECO top: +10.2 ps, +9.5 ps (updated kit); allocator ECO top: +10.4 ps, +9.5 ps | r024, r023, r028, r032 |
+| Flat timing across the hierarchy | no negative slack | passes in both modes: frozen setup +5.3 ps at SS, hold +3.1 ps at FF; ECO +7.9 ps, +4.9 ps; allocator ECO +7.9 ps, +5.0 ps | `check-flat-timing`, r028, r032 |
 | Margin for the kit update | the update's measured cost on the paths it slows | partition keeps +9.7 ps under the update; the top misses by 9.4 ps on 3 ends and recovers in the ECO | r021, r025 |
 | Throughput | 1,000 egress cells per 1,000 cycles | 1,000 on the slowest port | bench `+test=workload` |
 | Partition cells | about 22,000, ceiling 44,000 | 36,314 placed, 30,702 synthesized (four classes) | r001, r018 |
@@ -74,14 +86,16 @@ and CI runs coverage at both levels.
 | SRAMs | 84 | 84 | r018, r023 |
 | Partition utilization | 53% | 55.2% placed and routed (54.3% placed) | r013, `check-utilization-pb_port` |
 | Channels between partitions | at most 12 um | 11.8 um | `check-channels-solent_pb` |
-| Insertion delay, pin to partition flops | 595 ps | frozen 737.3 ps, ECO 735.9 ps (open) | `check-clock-tree`, r022, r028, r029 |
-| Register skew | 100 ps | top 141.6 ps across the halves, 131.5 ps in one half (ECO 141.9 ps), into partitions 72.1 to 96.6 ps, out of partitions 73.4 to 105.1 ps, partition 56.2 ps, between partitions 97.1 ps (open; best attempt 108.9 ps, not merged) | `check-clock-tree`, r027, r029 |
-| Static IR drop | 1% partition, 2% top | partition 0.53% (ECO 0.54%); top 1.14% on VDD and 1.89% on VSS (ECO 1.16% and 1.89%) | r024, r023, r028 |
+| Insertion delay, pin to partition flops | 595 ps | frozen 737.3 ps, ECO 735.9 ps, allocator ECO 737.1 ps (open) | `check-clock-tree`, r022, r028, r029, r032 |
+| Register skew | 100 ps | top 141.6 ps across the halves, 131.5 ps in one half (ECO 141.9 ps, allocator ECO 142.0 ps), into partitions 72.1 to 96.6 ps, out of partitions 73.4 to 105.1 ps, partition 56.2 ps, between partitions 97.1 ps (open; best attempt 108.9 ps, not merged) | `check-clock-tree`, r027, r029 |
+| Static IR drop | 1% partition, 2% top | partition 0.53% (ECO 0.54%); top 1.14% on VDD and 1.89% on VSS (ECO 1.16% and 1.89%; allocator ECO 1.89% at worst) | r024, r023, r028, r032 |
 | SLVT share | at most 35% | 0% at both levels | `check-slvt-*` |
-| Idle power | at most 15% of full load | frozen 5.3% (11.4 mW against 215.5 mW at TT); ECO 5.2% (11.4 mW against 219.8 mW) | `check-idle-power`, r028 |
+| Idle power | at most 15% of full load | frozen 5.3% (11.4 mW against 215.5 mW at TT); ECO 5.2% (11.4 mW against 219.8 mW); allocator ECO 5.5% (12.3 mW against 221.2 mW) | `check-idle-power`, r028, r032 |
 | DRC and LVS | no class beyond a stock block's | pass at both levels and builds: no marker beyond the stock classes (875 windows at the top) | r024, r023, r028 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels and builds: partition 100% and 90%, top 90% and 85% caught | r023, r024, r028 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels and builds: partition 100% and 90%, top 90% and 85% caught; patched top 90% and 85%, 99.8% of lines and 99.4% of branches | r023, r024, r028, r032 |
 | Kit update | no banned instance; at most 4% of others changed | 0 left at both levels (525 and 203 before); 0.01% (3 resized) and 0.46% (96 resized, 239 hold buffers) | r028 |
+| Wait of a VOQ that holds a cell (release 1.2) | bounded; 1,023 x `AGE_LIMIT` + 19,050 cycles for packets of up to 512 cells | `AGE_LIMIT` 282 (twice the workload's 141 passes), bound 307,536 cycles; starvation phase: 2,901 cycles in its first part (no reservation), 1,163 in its second (one reservation, target served 489 packets); workload 0 reservations, 1,000 cells per kcycle; model at 4x1 and 2x2 passes | bench `+test=voq_tokens`, `make model`, r032 |
+| Allocator ECO | no banned instance; the ECO's own limit of 5% of the top changed | 0 banned; 4.06% (2,287 shell cells, 2,985 instances in all); netlist proved equal to the patched RTL | `count-changed-alloc`, `alloc-eqcheck`, r031 |
 
 ## Using the repository
 
@@ -102,11 +116,16 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make kit-eco` | the kit-update ECO of both levels, the partition first, into `build/eco` |
 | `make count-banned`, `make count-changed` | banned instances of both frozen levels by cell; the ECO's banned instances left and share of other instances changed |
 | `make handoff` | the hand-off views of both levels and both builds, with the pin order, in `build/handoff` |
-| `make model` | the two protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the project's checks on both builds and the ECO's counts, 2 hours 53 minutes in record r028 and 3 hours 10 minutes in r030 with other work beside it (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make model` | the three protocol models, and `make model-reserve-bad` the reservation model's bad pointer (outside CI; needs the `rumur` package) |
+| `make alloc-src` | the allocator patch of release 1.2 applied to a copy of the RTL and the bench in `build/alloc/src` |
+| `make sims-alloc`, `make sim-alloc TEST=name`, `make sim-alloc-bad` | the twelve runs on the patched copy, and the bench failing on two broken allocators |
+| `make alloc`, `make alloc-eqcheck` | the allocator ECO on the routed kit-update top into `build/alloc/solent_pb`, and the equivalence of its netlist with the patched RTL |
+| `make checks-alloc`, `make count-changed-alloc` | the project's checks on the allocator ECO build, and its share of the top's instances changed |
+| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the allocator ECO of release 1.2 and its sign-off run (about 70 minutes more, record r032), then the project's checks on every build and the ECOs' counts, 2 hours 53 minutes in record r028 and 3 hours 10 minutes in r030 with other work beside it (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
-run the sign-off of each level; run one at a time, the partition first and
+run the sign-off of each level, and `signoff/solent_pb_alloc.toml` that of
+the allocator ECO build of release 1.2, after `signoff/pb_port_eco.toml`; run one at a time, the partition first and
 in the same build folder, since the top's run reads the partition's report.
 The top's run takes about an hour at fourteen cores (record r028), most of it
 in the design-rule check of 875 windows of 10 um. `signoff/pb_port_eco.toml`
