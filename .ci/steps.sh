@@ -40,8 +40,9 @@ step function-solent_pb signoff_step build/ci/function-solent_pb.verdict \
     signoff/solent_pb.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/solent_pb
 
 # Function of release 1.2: the allocator patch applied to a copy of the RTL
-# and the bench, then the same function checks on the patched top
-step alloc-src make alloc-src
+# and the bench, then the same function checks on the patched top, whose
+# corners read the updated kit
+step alloc-src make kit alloc-src
 step function-solent_pb_alloc signoff_step build/ci/function-solent_pb_alloc.verdict \
     signoff/solent_pb_alloc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/solent_pb_alloc
 
