@@ -112,5 +112,21 @@ wrote the allocator build's views beside the others; its LEF and pin order
 equal the kit-update build's, file for file, and rebuilding the patch stage
 for it gave the same database, so no later stage ran again.
 
+Clean checkout and CI
+---------------------
+
+A clean clone of commit 5fdeb13, with ``build/`` an empty folder, ran
+``make flow-pb_port handoff-solent_pb``, ``make kit kit-eco
+eco-views-solent_pb`` and ``make alloc`` in 1,582 s (01:28 to 01:54 on
+2026-12-23, beside CI). Its allocator ECO DEF and netlist are the same, byte
+for byte, as those of the layout signed off above (MD5 cd3c3256... and
+2626448e...), and its equivalence check passed again.
+
+CI (``.ci/run`` in a clean clone of commit 75a78e6, with an empty HOME)
+passed its eleven steps in 1,139 s, the patched top's function checks in
+414 s of it. A first run failed those checks in 0 s, because the patched
+top's corners read the updated kit, which CI had not derived; the step now
+runs ``make kit`` first.
+
 Not run: ``signoff run --release`` (the clock-tree check fails), and the
 whole ``make signoff`` from a clean checkout that release 1.2 needs.

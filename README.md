@@ -69,6 +69,9 @@ the ECO builds pass sign-off under the updated kit.
 CI (`.ci/run` on a clean clone with an empty HOME) passed its nine steps in
 709 s (11.8 minutes) on commit c3e35f6, on this machine with nothing else
 running. The bench and mutant runs of both levels took 141 s and 380 s of it.
+With the patched top's function checks added, it passed its eleven steps in
+1,139 s on commit 75a78e6 (record r032), with a build of four threads beside
+it; those checks took 414 s.
 
 The RTL is frozen at commit 10dca23 (record r018). From there on it changes
 only by a patch in `eco/` that make applies to a copy. The first is release
