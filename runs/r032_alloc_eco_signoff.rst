@@ -92,8 +92,8 @@ The insertion delay and the skew miss release 1.1's figures of the kit-update
 build by 1.2 ps and 0.1 ps. The arrival at every spine output was compared
 in both layouts: it is equal at the entry buffer and 1.2 ps later from the
 first stage west of the entry on (``clock_spine_west_0``, 88.85 ps against
-87.60 ps), whose wire passes over the allocator and the rerouted nets around
-it. Both are within the frozen build's figures (737.3 ps and 141.6 ps against
+87.60 ps). That stage's route is the same in both DEFs, so the 1.2 ps is the
+coupling of the new nets routed beside its wire over the allocator. Both are within the frozen build's figures (737.3 ps and 141.6 ps against
 the same pair in one half), and both targets stay open in
 ``signoff/pending``.
 
