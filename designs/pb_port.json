@@ -47,6 +47,7 @@
       "rtl/top/pbt_fab_in.sv",
       "rtl/top/pbt_voq.sv",
       "rtl/top/pbt_wavefront.sv",
+      "rtl/top/pbt_reserve.sv",
       "rtl/top/pbt_alloc.sv",
       "rtl/top/pbt_xbar_centre.sv",
       "rtl/top/pbt_xbar_out.sv",

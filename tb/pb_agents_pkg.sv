@@ -411,11 +411,33 @@ package pb_agents_pkg;
     endfunction
   endclass
 
-  // Locks and start-of-packet grants rebuilt from the link pins, and the
-  // bound on how often the rotating priority passes a free VOQ over
+  // Locks and start-of-packet grants rebuilt from the link pins, the
+  // allocator's reservations rebuilt cycle by cycle from the same pins, the
+  // bound on how often the rotating priority passes a free VOQ over, and the
+  // bound on every wait
   class pb_allocation_monitor;
     localparam int PASS_LIMIT = 6;
     localparam int GRANT_DELAY = 4;
+    localparam int NUM_VOQS = NUM_LINKS * NUM_PORTS;
+
+    // The design's AGE_LIMIT, which the bench cannot read from it
+    localparam int AGE_LIMIT = 282;
+
+    // Longest packet from its start announcement to its end announcement
+    localparam int LONGEST_PACKET = 512;
+
+    // Bound W(L) = (2A + N + 1)L - A + 3N - 2 on a wait, for packets of at
+    // most L cells. A wait runs from the first edge at which the VOQ waits
+    // in the bound's own sense to its start grant, so the bound applies with
+    // no pin offset. That edge is GRANT_DELAY edges after the request at the
+    // pins, or the edge after the VOQ's last grant, so a wait counted from
+    // the request pin (as the starvation phase's own watch does) may exceed
+    // the same wait by up to GRANT_DELAY edges.
+    static function int wait_bound(int longest);
+      return (2 * AGE_LIMIT + NUM_VOQS + 1) * longest - AGE_LIMIT + 3 * NUM_VOQS - 2;
+    endfunction
+
+    localparam int WAIT_LIMIT = (2 * AGE_LIMIT + NUM_VOQS + 1) * LONGEST_PACKET - AGE_LIMIT + 3 * NUM_VOQS - 2;
 
     bit ready_before [NUM_LINKS];
     int waiting [NUM_LINKS][NUM_PORTS];
@@ -429,6 +451,60 @@ package pb_agents_pkg;
     longint grants;
     int longest;
 
+    // allocator state of the cycle whose grants reach the pins at this edge
+    bit in_reset;
+    int age [NUM_VOQS];
+    bit reserved [NUM_VOQS];
+    bit link_reserved [NUM_LINKS];
+    bit port_reserved [NUM_PORTS];
+    int pointer;
+    bit record_start [NUM_VOQS];
+
+    // reservation figures
+    longint reservations;
+    longint reserved_grants;
+    int passes [NUM_VOQS];
+    int most_passes;
+    int reserved_order [$];
+    longint urgent_edge [NUM_VOQS];
+    longint urgent_wait [NUM_VOQS];
+    longint granted_cells [NUM_VOQS];
+    longint granted_edge [NUM_VOQS];
+    longint start_wait [NUM_VOQS];
+    longint ready_edge;
+    longint first_grant_edge;
+    int pointer_distance [NUM_VOQS];
+    longint pointer_grants;
+    bit trace;
+
+    // waits, counted in edges and in edges without a stalled lock
+    longint edge_count;
+    longint clock;
+    longint wait_since_clock [NUM_VOQS];
+    longint wait_since_edge [NUM_VOQS];
+    bit overdue [NUM_VOQS];
+    int packet_cells [NUM_LINKS];
+    int announced_cells [NUM_LINKS][NUM_PORTS];
+    longint long_announcements;
+    int longest_packet;
+    longint longest_wait;
+    longint longest_wait_edges;
+    int longest_wait_voq;
+    longint stalled_edges;
+
+    // cover points of the directed cases
+    bit became_urgent [NUM_VOQS];
+    int pointer_stops [NUM_VOQS];
+    int marked_stops [NUM_VOQS];
+    int record_stops [NUM_VOQS];
+    longint port_masked_edges [NUM_VOQS];
+    longint link_masked_edges [NUM_VOQS];
+    int taken_granted [NUM_VOQS];
+    longint take_edge;
+    int take_voq;
+    bit marked_after_take [2];
+    bit granted_after_take [2];
+
     function new();
       for (int p = 0; p < NUM_PORTS; p++) begin
         port_lock[p] = -1;
@@ -436,19 +512,87 @@ package pb_agents_pkg;
       for (int i = 0; i < NUM_LINKS; i++) begin
         forget(i);
       end
+      clear_reservations();
+      pointer = 0;
+      edge_count = 0;
+      clock = 0;
+      ready_edge = 0;
+      first_grant_edge = 0;
+      for (int k = 0; k < NUM_VOQS; k++) begin
+        granted_cells[k] = 0;
+        granted_edge[k] = 0;
+        start_wait[k] = 0;
+      end
+      longest_packet = 2;
+      long_announcements = 0;
+      trace = 0;
+      restart();
+    endfunction
+
+    // Counts of a new phase, on the same allocator state
+    function void restart();
       start_edges = 0;
       grants = 0;
       longest = 0;
+      reservations = 0;
+      reserved_grants = 0;
+      most_passes = 0;
+      longest_wait = 0;
+      longest_wait_edges = 0;
+      longest_wait_voq = 0;
+      stalled_edges = 0;
+      reserved_order.delete();
+      pointer_grants = 0;
+      take_voq = -1;
+      take_edge = -1;
+      for (int n = 0; n < 2; n++) begin
+        marked_after_take[n] = 0;
+        granted_after_take[n] = 0;
+      end
+      for (int k = 0; k < NUM_VOQS; k++) begin
+        became_urgent[k] = 0;
+        pointer_stops[k] = 0;
+        marked_stops[k] = 0;
+        record_stops[k] = 0;
+        port_masked_edges[k] = 0;
+        link_masked_edges[k] = 0;
+        taken_granted[k] = 0;
+      end
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          passed[i][p] = 0;
+        end
+      end
+    endfunction
+
+    function void clear_reservations();
+      for (int k = 0; k < NUM_VOQS; k++) begin
+        age[k] = 0;
+        passes[k] = 0;
+        reserved[k] = 0;
+        urgent_edge[k] = -1;
+        urgent_wait[k] = -1;
+        record_start[k] = 0;
+      end
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        link_reserved[i] = 0;
+        port_reserved[i] = 0;
+      end
     endfunction
 
     // A link whose ready is low has no counted cells and no lock
     function void forget(int link);
       ready_before[link] = 0;
       link_lock[link] = -1;
+      packet_cells[link] = 0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         waiting[link][p] = 0;
         passed[link][p] = 0;
         eop_bits[link][p] = '0;
+        wait_since_clock[NUM_PORTS * link + p] = -1;
+        wait_since_edge[NUM_PORTS * link + p] = -1;
+        overdue[NUM_PORTS * link + p] = 0;
+        announced_cells[link][p] = 0;
         for (int d = 0; d < GRANT_DELAY - 1; d++) begin
           recent[d][link][p] = 0;
         end
@@ -458,33 +602,244 @@ package pb_agents_pkg;
       end
     endfunction
 
-    function void step(logic ready [NUM_LINKS], logic [5:0] gnt [NUM_LINKS], logic [5:0] req [NUM_LINKS],
-                       logic [5:0] req_eop [NUM_LINKS]);
+    // The VOQ that holds the reservation on a link or a port, or -1
+    function int reservation_on(int link, int port);
+      for (int k = 0; k < NUM_VOQS; k++) begin
+        if (reserved[k] && (k / NUM_PORTS == link || k % NUM_PORTS == port)) return k;
+      end
+      return -1;
+    endfunction
+
+    // One allocator cycle of ages, pointer and reservations. The cycle's
+    // grant record is the last edge's grants, its VOQ state comes from the
+    // counted requests and the grants up to the last edge, and its own
+    // grants are this edge's.
+    function void reserve_step(bit held [NUM_VOQS], bit locked [NUM_VOQS], bit granted [NUM_VOQS]);
+      bit link_start [NUM_LINKS];
+      bit port_start [NUM_PORTS];
+      bit outside [NUM_VOQS];
+      bit urgent [NUM_VOQS];
+      bit pass;
+      bit set;
+      bit reserved_before;
+      int link;
+      int port;
+      bit kept [NUM_VOQS];
+
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        link_start[i] = 0;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_start[p] = 0;
+      end
+      for (int k = 0; k < NUM_VOQS; k++) begin
+        if (record_start[k]) begin
+          link_start[k / NUM_PORTS] = 1;
+          port_start[k % NUM_PORTS] = 1;
+        end
+      end
+
+      // passes, saturating at the limit, cleared by the VOQ's own start
+      for (int k = 0; k < NUM_VOQS; k++) begin
+        link = k / NUM_PORTS;
+        port = k % NUM_PORTS;
+        outside[k] = held[k] && !locked[k];
+        urgent[k] = age[k] == AGE_LIMIT;
+        pass = (link_start[link] || port_start[port]) && !record_start[k] && outside[k];
+        if (record_start[k]) begin
+          age[k] = 0;
+          passes[k] = 0;
+          urgent_edge[k] = -1;
+        end else if (pass) begin
+          passes[k]++;
+          if (passes[k] > most_passes) begin
+            most_passes = passes[k];
+          end
+          if (!urgent[k]) begin
+            age[k]++;
+            if (age[k] == AGE_LIMIT) begin
+              urgent_edge[k] = edge_count;
+              became_urgent[k] = 1;
+            end
+          end
+        end
+      end
+
+      // distance of the pointer at each start grant, and grants of an urgent
+      // VOQ in the cycle in which the pointer reaches it
+      for (int k = 0; k < NUM_VOQS; k++) begin
+        if (granted[k] && outside[k]) begin
+          pointer_distance[k] = (k - pointer + NUM_VOQS) % NUM_VOQS;
+        end
+      end
+      if (granted[pointer] && outside[pointer] && urgent[pointer] && !reserved[pointer]) begin
+        pointer_grants++;
+      end
+
+      // reservation at the pointer
+      link = pointer / NUM_PORTS;
+      port = pointer % NUM_PORTS;
+      set = urgent[pointer] && outside[pointer] && !record_start[pointer] && !link_reserved[link] &&
+            !port_reserved[port];
+      reserved_before = reserved[pointer];
+      if (urgent[pointer] && outside[pointer] && !reserved[pointer] && (link_reserved[link] || port_reserved[port])) begin
+        marked_stops[pointer]++;
+      end
+      if (urgent[pointer] && outside[pointer] && record_start[pointer] && !link_reserved[link] &&
+          !port_reserved[port]) begin
+        record_stops[pointer]++;
+      end
+      if (set && granted[pointer]) begin
+        taken_granted[pointer]++;
+        take_edge = edge_count;
+        take_voq = pointer;
+      end
+      if (set) begin
+        reservations++;
+        reserved_order.push_back(pointer);
+        if (trace) begin
+          $display("cycle %0d: VOQ %0d,%0d reserved", cycle, link, port);
+        end
+      end
+
+      // This cycle's grants end a reservation, and the link and port stay
+      // reserved one cycle longer
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        link_reserved[i] = 0;
+        port_reserved[i] = 0;
+      end
+      for (int k = 0; k < NUM_VOQS; k++) begin
+        if (reserved[k] && granted[k]) begin
+          reserved_grants++;
+        end
+        kept[k] = (reserved[k] || (set && k == pointer)) && outside[k];
+        if (kept[k]) begin
+          link_reserved[k / NUM_PORTS] = 1;
+          port_reserved[k % NUM_PORTS] = 1;
+        end
+      end
+
+      // the pointer moves on once the reservation stands, a cycle after it is set
+      if (!urgent[pointer] || reserved_before) begin
+        pointer = (pointer + 1) % NUM_VOQS;
+      end else begin
+        pointer_stops[pointer]++;
+      end
+      for (int k = 0; k < NUM_VOQS; k++) begin
+        reserved[k] = kept[k] && !granted[k];
+      end
+    endfunction
+
+    function void step(logic core_rst_n, logic ready [NUM_LINKS], logic [5:0] gnt [NUM_LINKS],
+                       logic [5:0] req [NUM_LINKS], logic [5:0] req_eop [NUM_LINKS]);
       bit open [NUM_LINKS][NUM_PORTS];
       bit start_edge;
       int held;
       bit last_cell;
+      bit holds [NUM_VOQS];
+      bit locked [NUM_VOQS];
+      bit granted [NUM_VOQS];
+      bit starts [NUM_VOQS];
+      bit masked;
+      bit stalled;
+      int k;
+      int other;
+      longint waited;
+      longint waited_edges;
 
+      edge_count++;
       for (int i = 0; i < NUM_LINKS; i++) begin
         if (ready[i] !== 1'b1) begin
           forget(i);
         end
       end
 
-      // Find the VOQs that hold a cell the allocator can see and are free of
-      // other locks, and whether this edge starts a packet
+      // The allocator leaves reset READY_DELAY + 1 edges before ready is
+      // seen high, and its pointer has moved one VOQ a cycle since. The
+      // reservation and wait checks are off from core reset until ready is
+      // first seen high (edge R).
+      if (core_rst_n !== 1'b1 || ready[0] !== 1'b1) begin
+        in_reset = 1;
+        clear_reservations();
+      end else if (in_reset) begin
+        in_reset = 0;
+        pointer = (READY_DELAY - 2) % NUM_VOQS;
+        ready_edge = edge_count;
+        first_grant_edge = 0;
+      end
+
+      // Find the VOQs that hold a cell the allocator can see, and whether
+      // this edge starts a packet
       start_edge = 0;
+      stalled = 0;
       for (int i = 0; i < NUM_LINKS; i++) begin
         for (int p = 0; p < NUM_PORTS; p++) begin
+          k = NUM_PORTS * i + p;
           held = waiting[i][p];
           for (int d = 0; d < GRANT_DELAY - 1; d++) begin
             held -= int'(recent[d][i][p]);
           end
-          open[i][p] = held > 0 && (link_lock[i] < 0 || link_lock[i] == p) && (port_lock[p] < 0 || port_lock[p] == i);
+          holds[k] = held > 0;
+          locked[k] = link_lock[i] == p;
+          granted[k] = ready[i] === 1'b1 && gnt[i][p] === 1'b1;
+          starts[k] = granted[k] && link_lock[i] < 0;
+          if (locked[k] && !holds[k]) begin
+            stalled = 1;
+          end
           if (gnt[i][p] === 1'b1 && link_lock[i] < 0) begin
             start_edge = 1;
           end
         end
+      end
+
+      // A VOQ is free when neither its link nor its port is locked to, or
+      // reserved for, another VOQ. A reservation does not mask a VOQ inside
+      // its own lock.
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          k = NUM_PORTS * i + p;
+          masked = !locked[k] && !reserved[k] && (link_reserved[i] || port_reserved[p]);
+          open[i][p] = holds[k] && (link_lock[i] < 0 || link_lock[i] == p) &&
+                       (port_lock[p] < 0 || port_lock[p] == i) && !masked;
+        end
+      end
+
+      // The match is maximal, honours the reservations, and grants a
+      // reserved VOQ as soon as its link and port are free of locks
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          k = NUM_PORTS * i + p;
+          masked = !locked[k] && !reserved[k] && (link_reserved[i] || port_reserved[p]);
+          if (in_reset) begin
+            continue;
+          end
+          if (holds[k] && masked) begin
+            link_masked_edges[k] += longint'(link_reserved[i]);
+            port_masked_edges[k] += longint'(port_reserved[p]);
+          end
+          if (granted[k] && masked) begin
+            report_error($sformatf("VOQ %0d,%0d granted while its link or port is reserved for another VOQ", i, p));
+          end
+          if (reserved[k] && holds[k] && link_lock[i] < 0 && port_lock[p] < 0 && !granted[k]) begin
+            report_error($sformatf("reserved VOQ %0d,%0d not granted with its link and port free", i, p));
+          end
+          if (open[i][p] && !granted[k] && !ready_granted(ready, gnt, i, p)) begin
+            report_error($sformatf("free VOQ %0d,%0d holds a cell, and neither link %0d nor port %0d is granted", i,
+                                   p, i, p));
+          end
+        end
+      end
+
+      // marks and grants on the link and port of a VOQ taken and granted
+      // at one edge, at the two edges after it
+      if (take_voq >= 0 && (edge_count == take_edge + 1 || edge_count == take_edge + 2)) begin
+        other = int'(edge_count - take_edge) - 1;
+        marked_after_take[other] = link_reserved[take_voq / NUM_PORTS] || port_reserved[take_voq % NUM_PORTS];
+        granted_after_take[other] = ready_granted(ready, gnt, take_voq / NUM_PORTS, take_voq % NUM_PORTS);
+      end
+
+      if (!in_reset) begin
+        reserve_step(holds, locked, granted);
       end
 
       // count the start edges that pass each open VOQ over
@@ -501,7 +856,7 @@ package pb_agents_pkg;
               longest = passed[i][p];
             end
             if (passed[i][p] == PASS_LIMIT) begin
-              report_error($sformatf("VOQ %0d,%0d passed over at %0d start edges in a row while free of other locks",
+              report_error($sformatf("VOQ %0d,%0d passed over at %0d start edges in a row while free of other locks and reservations",
                                      i, p, PASS_LIMIT));
             end
           end else if (start_edge) begin
@@ -510,11 +865,55 @@ package pb_agents_pkg;
         end
       end
 
-      // take the grants and move the locks
+      // Edges of a lock whose VOQ holds no cell do not count toward a wait,
+      // because the fabric may announce a packet's cells late
+      if (stalled) begin
+        stalled_edges++;
+      end else begin
+        clock++;
+      end
+
+      // Start the waits. The first requests after core reset are counted at
+      // R + 1 and held at R + 5, so no wait starts before R + 5.
+      for (k = 0; k < NUM_VOQS; k++) begin
+        if (in_reset || edge_count < ready_edge + GRANT_DELAY + 1) begin
+          wait_since_clock[k] = -1;
+          wait_since_edge[k] = -1;
+          overdue[k] = 0;
+        end else if (holds[k] && !locked[k] && wait_since_clock[k] < 0) begin
+          wait_since_clock[k] = clock;
+          wait_since_edge[k] = edge_count;
+        end
+      end
+
+      // take the grants, check the waits and move the locks
       for (int i = 0; i < NUM_LINKS; i++) begin
         for (int p = 0; p < NUM_PORTS; p++) begin
+          k = NUM_PORTS * i + p;
           if (ready[i] === 1'b1 && gnt[i][p] === 1'b1 && waiting[i][p] > 0) begin
             grants++;
+            packet_cells[i] = link_lock[i] < 0 ? 1 : packet_cells[i] + 1;
+            if (packet_cells[i] > longest_packet) begin
+              longest_packet = packet_cells[i];
+            end
+            if (link_lock[i] < 0 && wait_since_clock[k] >= 0) begin
+              waited = clock - wait_since_clock[k];
+              waited_edges = edge_count - wait_since_edge[k];
+              note_wait(k, waited, waited_edges);
+              start_wait[k] = waited;
+              wait_since_clock[k] = -1;
+              wait_since_edge[k] = -1;
+              overdue[k] = 0;
+            end
+            if (urgent_edge[k] >= 0) begin
+              urgent_wait[k] = edge_count - urgent_edge[k];
+              urgent_edge[k] = -1;
+            end
+            granted_cells[k]++;
+            granted_edge[k] = edge_count;
+            if (first_grant_edge == 0) begin
+              first_grant_edge = edge_count;
+            end
             waiting[i][p]--;
             last_cell = eop_bits[i][p][0];
             eop_bits[i][p] = eop_bits[i][p] >> 1;
@@ -531,6 +930,23 @@ package pb_agents_pkg;
         end
       end
 
+      // a VOQ still waiting past the bound
+      for (k = 0; k < NUM_VOQS; k++) begin
+        if (wait_since_clock[k] >= 0 && !overdue[k]) begin
+          waited = clock - wait_since_clock[k];
+          if (waited > wait_bound(longest_packet)) begin
+            overdue[k] = 1;
+            other = reservation_on(k / NUM_PORTS, k % NUM_PORTS);
+            report_error($sformatf("VOQ %0d,%0d waited %0d edges without a start grant, over the bound of %0d (age %0d, pointer at %0d, reservation %0d)",
+                                   k / NUM_PORTS, k % NUM_PORTS, waited, wait_bound(longest_packet), age[k],
+                                   pointer, other));
+          end
+        end
+      end
+
+      // the start grants of the next cycle's record
+      record_start = starts;
+
       // Count this edge's requests, which the allocator sees GRANT_DELAY
       // edges later at the pins
       for (int d = GRANT_DELAY - 2; d > 0; d--) begin
@@ -538,14 +954,45 @@ package pb_agents_pkg;
       end
       for (int i = 0; i < NUM_LINKS; i++) begin
         for (int p = 0; p < NUM_PORTS; p++) begin
+          k = NUM_PORTS * i + p;
           recent[0][i][p] = 0;
           if (ready[i] === 1'b1 && ready_before[i] && req[i][p] === 1'b1) begin
             eop_bits[i][p][waiting[i][p]] = req_eop[i][p] === 1'b1;
             waiting[i][p]++;
             recent[0][i][p] = 1;
+            announced_cells[i][p]++;
+            if (announced_cells[i][p] == LONGEST_PACKET + 1) begin
+              long_announcements++;
+              report_error($sformatf("fabric announced a packet of more than %0d cells on VOQ %0d,%0d, outside the wait bound",
+                                     LONGEST_PACKET, i, p));
+            end
+            if (req_eop[i][p] === 1'b1) begin
+              announced_cells[i][p] = 0;
+            end
           end
         end
         ready_before[i] = ready[i] === 1'b1;
+      end
+    endfunction
+
+    // Some grant on a link or a port at this edge
+    function bit ready_granted(logic ready [NUM_LINKS], logic [5:0] gnt [NUM_LINKS], int link, int port);
+      if (ready[link] === 1'b1 && gnt[link] != 6'd0) return 1;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (ready[i] === 1'b1 && gnt[i][port] === 1'b1) return 1;
+      end
+      return 0;
+    endfunction
+
+    function void note_wait(int voq, longint waited, longint waited_edges);
+      if (waited > longest_wait) begin
+        longest_wait = waited;
+        longest_wait_edges = waited_edges;
+        longest_wait_voq = voq;
+      end
+      if (waited > wait_bound(longest_packet)) begin
+        report_error($sformatf("VOQ %0d,%0d start-granted after a wait of %0d edges, over the bound of %0d",
+                               voq / NUM_PORTS, voq % NUM_PORTS, waited, wait_bound(longest_packet)));
       end
     endfunction
   endclass

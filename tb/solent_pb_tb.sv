@@ -597,8 +597,9 @@ module solent_pb_tb;
     end else if (test_name == "admission") begin
       limit_cycles = 40000;
     end else if (test_name == "voq_tokens") begin
-      limit_cycles = 48000;
+      limit_cycles = 80000 + starve_window + starve_equal_window;
     end
+    watch_allocation();
     start_up();
     case (test_name)
       "workload": test_workload();
@@ -615,34 +616,45 @@ module solent_pb_tb;
       "random": test_random();
       default: report_error($sformatf("no run named %s", test_name));
     endcase
+    report_allocation(test_name);
     finish_run();
   end
 
 
   // Runs
 
-  // Check the allocation bound at every edge for the rest of the run. A
-  // later call starts the counts again on the same watch, and must come
-  // while the fabric is idle.
+  // Check the allocation bounds at every edge of the run. The watch starts
+  // before the first reset, because the reservation model takes its pointer
+  // from the release of reset. A later call starts the counts again on the
+  // same allocator state, and must come while the fabric is idle.
   pb_allocation_monitor allocation;
 
   task automatic watch_allocation();
-    bit running;
-    running = allocation != null;
-    allocation = new();
-    if (!running) begin
-      fork
-        forever begin
-          @(posedge core_clk);
-          allocation.step(fab_ready, fab_gnt, fab_req, fab_req_eop);
-        end
-      join_none
+    if (allocation != null) begin
+      allocation.restart();
+      return;
     end
+    allocation = new();
+    allocation.trace = trace;
+    $display("allocator: AGE_LIMIT %0d, wait bound W = (2A + N + 1)L - A + 3N - 2 = %0d edges at N = %0d and L = %0d cells",
+             allocation.AGE_LIMIT, allocation.WAIT_LIMIT, allocation.NUM_VOQS, allocation.LONGEST_PACKET);
+    fork
+      forever begin
+        @(posedge core_clk);
+        allocation.step(core_rst_n, fab_ready, fab_gnt, fab_req, fab_req_eop);
+      end
+    join_none
   endtask
 
   function automatic void report_allocation(string run);
     $display("%s: %0d grants, %0d start edges, at most %0d passes of a free VOQ in a row (limit %0d)", run,
              allocation.grants, allocation.start_edges, allocation.longest, allocation.PASS_LIMIT - 1);
+    $display("%s: %0d reservations, %0d reserved VOQs granted, at most %0d passes of a waiting VOQ", run,
+             allocation.reservations, allocation.reserved_grants, allocation.most_passes);
+    $display("%s: longest wait %0d edges (%0d with stalled locks) on VOQ %0d,%0d, bound %0d for packets up to %0d cells",
+             run, allocation.longest_wait, allocation.longest_wait_edges, allocation.longest_wait_voq / NUM_PORTS,
+             allocation.longest_wait_voq % NUM_PORTS, allocation.wait_bound(allocation.longest_packet),
+             allocation.longest_packet);
   endfunction
 
   // Bring every VOQ up to 64 cells at the fabric. Mixed lengths run from
@@ -724,9 +736,17 @@ module solent_pb_tb;
     end
     $display("FIGURE egress_cells_per_kcycle_mixed %0d", lowest_mixed);
 
+    // Ordinary traffic must never make a VOQ urgent, so AGE_LIMIT is kept
+    // at twice the passes seen in both backlogged phases or more
+    $display("FIGURE alloc_max_pass_count %0d", allocation.most_passes);
+    check_range("passes of a waiting VOQ with every VOQ backlogged, twice over", 2 * allocation.most_passes, 0,
+                allocation.AGE_LIMIT);
+
     drain(8000);
     check_all_ports(1);
     report_allocation("workload");
+    $display("FIGURE alloc_reservations %0d", allocation.reservations);
+    check_equal("reservations in the workload run", allocation.reservations, 0);
   endtask
 
   task automatic test_voq_tokens();
@@ -802,6 +822,16 @@ module solent_pb_tb;
     // idle, then the starvation phase on fresh counts
     cycles(200);
     starve_phase();
+
+    // reservations
+    reserve_every_voq();
+    urgent_chain();
+    urgent_short();
+    urgent_at_pointer(2);
+    urgent_at_pointer(1);
+    granted_before_pointer();
+    longest_packet();
+    reset_in_reservation();
   endtask
 
   // Blockers of the target VOQ in the starvation phase
@@ -809,6 +839,9 @@ module solent_pb_tb;
   int starve_link_length = 23;
   int starve_port_length = 21;
   int starve_port_delay = 0;
+  int starve_equal_window = 20000;
+  int starve_equal_length = 8;
+  int starve_equal_delay = 4;
 
   // Grants of one VOQ, with the longest wait of a counted cell
   int target_link = 0;
@@ -891,11 +924,10 @@ module solent_pb_tb;
   endtask
 
   task automatic starve_phase();
-    int voq_link [3];
-    int voq_port [3];
-    int voq_length [3];
     int dry;
-    int sent;
+    int dry_equal;
+    int target_reservations;
+    longint bound;
 
     // Target VOQ 0,0 with 2-cell packets, VOQ 0,5 holding link 0 and VOQ
     // 1,0 holding port 0. The blockers sit on diagonals 5 and 1, so the
@@ -904,27 +936,84 @@ module solent_pb_tb;
     // every fifth meeting of the two ends. Blocker lengths whose sum less one
     // shares a factor with six, or equal lengths out of phase, starve the
     // target for good.
-    voq_link = '{0, 0, 1};
-    voq_port = '{0, 5, 0};
-    voq_length = '{2, starve_link_length, starve_port_length};
     $display("voq_tokens: starvation phase, VOQ 0,0 with 2-cell packets, VOQ 0,5 with %0d cells, VOQ 1,0 with %0d cells %0d cycles later",
              starve_link_length, starve_port_length, starve_port_delay);
     watch_allocation();
     watch_target(0, 0);
+    starve_blockers(starve_link_length, starve_port_length, starve_port_delay, starve_window, dry);
 
-    // release the blockers first and the target one cycle later
+    // The first blockers repeat their pattern every few thousand cycles and
+    // never bring the target to AGE_LIMIT passes, however long they run. The
+    // second part uses equal blockers out of phase, which never let the
+    // target win on the rotating priority, so only a reservation serves it.
+    drain(8000);
+    $display("voq_tokens: starvation phase, equal blockers of %0d cells, VOQ 1,0 %0d cycles later", starve_equal_length,
+             starve_equal_delay);
+    starve_blockers(starve_equal_length, starve_equal_length, starve_equal_delay, starve_equal_window, dry_equal);
+    dry += dry_equal;
+    stop_target();
+    check_equal("VOQs found without cells in the starvation window", dry, 0);
+
+    target_reservations = 0;
+    foreach (allocation.reserved_order[n]) begin
+      if (allocation.reserved_order[n] == voq(0, 0)) begin
+        target_reservations++;
+      end
+    end
+    $display("voq_tokens: VOQ 0,0 got %0d cells in %0d packets in %0d cycles, longest wait %0d cycles (ended at cycle %0d)",
+             target_cells, target_packets, starve_window + starve_equal_window, target_longest, target_longest_at);
+    $display("voq_tokens: %0d reservations in the starvation phase, %0d of VOQ 0,0", allocation.reservations,
+             target_reservations);
+    $display("FIGURE voq_longest_wait_cycles %0d", target_longest);
+    $display("FIGURE voq_starve_target_packets %0d", target_packets);
+    $display("FIGURE voq_starve_reservations %0d", allocation.reservations);
+    $display("FIGURE voq_starve_target_reservations %0d", target_reservations);
+    if (target_packets == 0) begin
+      report_error($sformatf("VOQ 0,0 got no grant in %0d cycles", starve_window + starve_equal_window));
+    end
+    if (target_reservations == 0) begin
+      report_error("VOQ 0,0 never reserved in the starvation phase");
+    end
+
+    // The watch counts a wait from the request pin, up to GRANT_DELAY edges
+    // before the wait of the bound starts
+    bound = allocation.wait_bound(allocation.longest_packet) + allocation.GRANT_DELAY;
+    $display("voq_tokens: longest wait of VOQ 0,0 %0d cycles, bound %0d for packets up to %0d cells", target_longest,
+             bound, allocation.longest_packet);
+    check_range("longest wait of VOQ 0,0 in the starvation phase", target_longest, 0, bound);
+    check_range("longest wait of VOQ 0,0 against W(512)", target_longest, 0,
+                allocation.WAIT_LIMIT + allocation.GRANT_DELAY);
+    report_allocation("voq_tokens starvation");
+
+    drain(8000);
+    check_all_ports(1);
+    report_allocation("voq_tokens starvation");
+  endtask
+
+  // Keep the target and its two blockers backlogged for a window, and count
+  // in dry how often one of them was found without cells. The blockers are
+  // released first and the target one cycle later.
+  task automatic starve_blockers(input int link_length, input int port_length, input int port_delay,
+                                 input int window, output int dry);
+    int voq_link [3];
+    int voq_port [3];
+    int voq_length [3];
+    int sent;
+
+    voq_link = '{0, 0, 1};
+    voq_port = '{0, 5, 0};
+    voq_length = '{2, link_length, port_length};
     sent = 0;
     for (int v = 0; v < 3; v++) begin
       while (links[voq_link[v]].backlog(voq_port[v]) < 64) begin
         void'(send(voq_link[v], voq_port[v], (v + sent) % NUM_PRIORITIES, voq_length[v], -1, -1, 0,
-                   cycle + (v == 0 ? 3 : (v == 2 ? 2 + starve_port_delay : 2))));
+                   cycle + (v == 0 ? 3 : (v == 2 ? 2 + port_delay : 2))));
         sent++;
       end
     end
 
-    // keep all three backlogged for the window
     dry = 0;
-    for (int t = 0; t < starve_window; t += 16) begin
+    for (int t = 0; t < window; t += 16) begin
       for (int v = 0; v < 3; v++) begin
         if (links[voq_link[v]].backlog(voq_port[v]) == 0) begin
           dry++;
@@ -936,25 +1025,483 @@ module solent_pb_tb;
       end
       cycles(16);
       if ((t + 16) / 5000 != t / 5000) begin
-        $display("cycle %0d: VOQ 0,0 granted %0d packets so far, longest wait %0d cycles", cycle, target_packets,
-                 target_longest);
+        $display("cycle %0d: VOQ 0,0 granted %0d packets so far, longest wait %0d cycles, %0d reservations", cycle,
+                 target_packets, target_longest, allocation.reservations);
       end
     end
-    stop_target();
-    check_equal("VOQs found without cells in the starvation window", dry, 0);
+  endtask
 
-    $display("voq_tokens: VOQ 0,0 got %0d cells in %0d packets in %0d cycles, longest wait %0d cycles (ended at cycle %0d)",
-             target_cells, target_packets, starve_window, target_longest, target_longest_at);
-    $display("FIGURE voq_longest_wait_cycles %0d", target_longest);
-    $display("FIGURE voq_starve_target_packets %0d", target_packets);
-    if (target_packets == 0) begin
-      report_error($sformatf("VOQ 0,0 got no grant in %0d cycles", starve_window));
+  // Reservations. Blockers with packets of one length, the port's blocker
+  // half a packet ahead of the links' blockers, keep every target VOQ's link
+  // or port locked, so that only a reservation brings the target its grant.
+  int blocker_link [$];
+  int blocker_port [$];
+  int reserve_sent = 0;
+  localparam int CHAIN_LENGTH = 120;
+
+  function automatic void keep_fed(int link, int port, int length, int cells, longint release_at = 0);
+    while (links[link].backlog(port) < cells) begin
+      void'(send(link, port, reserve_sent % NUM_PRIORITIES, length, -1, -1, 0, release_at));
+      reserve_sent++;
     end
-    report_allocation("voq_tokens starvation");
+  endfunction
 
-    drain(8000);
+  // Start the blockers: the first one holds a port, the others links
+  function automatic void start_blockers(int link_list [$], int port_list [$]);
+    blocker_link = link_list;
+    blocker_port = port_list;
+    foreach (blocker_link[b]) begin
+      keep_fed(blocker_link[b], blocker_port[b], 8, 32, cycle + (b == 0 ? 2 : 6));
+    end
+  endfunction
+
+  function automatic void feed_blockers(int length = 8, int cells = 32);
+    foreach (blocker_link[b]) begin
+      keep_fed(blocker_link[b], blocker_port[b], length, cells);
+    end
+  endfunction
+
+  function automatic int voq(int link, int port);
+    return NUM_PORTS * link + port;
+  endfunction
+
+  // Fail the run when a directed case misses an event that it is built for
+  function automatic void cover_event(string event_name, longint count);
+    $display("cover: %s: %0d", event_name, count);
+    if (count == 0) begin
+      report_error($sformatf("cover point missed: %s", event_name));
+    end
+  endfunction
+
+  function automatic int reserved_count(int target);
+    int count;
+    count = 0;
+    foreach (allocation.reserved_order[n]) begin
+      count += int'(allocation.reserved_order[n] == target);
+    end
+    return count;
+  endfunction
+
+  // Urgent, taken and pointer stop of a target VOQ
+  function automatic void cover_reservation(int target);
+    string name;
+    name = $sformatf("VOQ %0d,%0d", target / NUM_PORTS, target % NUM_PORTS);
+    cover_event({name, " urgent"}, allocation.became_urgent[target]);
+    cover_event({name, " taken"}, reserved_count(target));
+    cover_event({name, " pointer stop"}, allocation.pointer_stops[target]);
+  endfunction
+
+  function automatic int reserved_ahead(int first, int second);
+    foreach (allocation.reserved_order[n]) begin
+      if (allocation.reserved_order[n] == first) return 1;
+      if (allocation.reserved_order[n] == second) return 0;
+    end
+    return 0;
+  endfunction
+
+  // Every VOQ urgent and reserved once, three at a time. Targets (i, i + d)
+  // of links 0 to 2, then of links 3 to 5, hold a single 2-cell packet each.
+  // Each target has blockers of its own with 2-cell packets, (i + 3, i + d)
+  // on its port and (i, i + d + 3) on its link, one cycle apart, so that no
+  // reservation frees another target's link or port.
+  task automatic reserve_every_voq();
+    int target [3];
+    longint cells_before [3];
+    longint start;
+    int done;
+    int link;
+    int port;
+
+    $display("voq_tokens: every VOQ urgent and reserved, three at a time");
+    for (int d = 0; d < NUM_PORTS; d++) begin
+      for (int half = 0; half < 2; half++) begin
+        allocation.restart();
+        blocker_link.delete();
+        blocker_port.delete();
+        for (int n = 0; n < 3; n++) begin
+          link = 3 * half + n;
+          port = (link + d) % NUM_PORTS;
+          target[n] = voq(link, port);
+          cells_before[n] = allocation.granted_cells[target[n]];
+          blocker_link.push_back((link + 3) % NUM_LINKS);
+          blocker_port.push_back(port);
+          blocker_link.push_back(link);
+          blocker_port.push_back((port + 3) % NUM_PORTS);
+          keep_fed((link + 3) % NUM_LINKS, port, 2, 32, cycle + 2);
+          keep_fed(link, (port + 3) % NUM_PORTS, 2, 32, cycle + 3);
+        end
+        for (int n = 0; n < 3; n++) begin
+          void'(send(target[n] / NUM_PORTS, target[n] % NUM_PORTS, n, 2, -1, -1, 0, cycle + 6));
+        end
+        start = cycle;
+        done = 0;
+        while (done < 3 && cycle < start + 2000) begin
+          feed_blockers(2);
+          cycles(8);
+          done = 0;
+          for (int n = 0; n < 3; n++) begin
+            if (allocation.granted_cells[target[n]] >= cells_before[n] + 2) begin
+              done++;
+            end
+          end
+        end
+        blocker_link.delete();
+        blocker_port.delete();
+        check_equal($sformatf("targets granted on diagonal %0d, links %0d to %0d", d, 3 * half, 3 * half + 2), done,
+                    3);
+        for (int n = 0; n < 3; n++) begin
+          cover_reservation(target[n]);
+        end
+        $display("cycle %0d: diagonal %0d, links %0d to %0d reserved in order %p", cycle, d, 3 * half,
+                 3 * half + 2, allocation.reserved_order);
+        drain(3000);
+      end
+    end
+    check_all_ports(0);
+    report_allocation("voq_tokens every VOQ reserved");
+  endtask
+
+  // Three urgent VOQs of port 0 with long packets, and VOQ 0,0 urgent behind
+  // them. VOQ 0,0 starts its wait 80 cycles after the others, so that it is
+  // urgent only once the pointer has passed index 0 on its way to them, and
+  // its reservation waits for all three packets.
+  task automatic urgent_chain();
+    longint cells_before;
+    longint start;
+    int bound;
+
+    $display("voq_tokens: VOQs 1,0 2,0 and 3,0 urgent with %0d-cell packets, VOQ 0,0 urgent behind them",
+             CHAIN_LENGTH);
+    allocation.restart();
+    cells_before = allocation.granted_cells[voq(0, 0)];
+    start_blockers('{5, 0, 1, 2, 3}, '{0, 1, 2, 3, 4});
+    for (int i = 1; i < 4; i++) begin
+      void'(send(i, 0, i, CHAIN_LENGTH, -1, -1, 0, cycle + 8));
+    end
+    void'(send(0, 0, 0, 2, -1, -1, 0, cycle + 88));
+    start = cycle;
+    while (allocation.granted_cells[voq(0, 0)] < cells_before + 2 && cycle < start + 6000) begin
+      feed_blockers();
+      cycles(8);
+    end
+    blocker_link.delete();
+    $display("voq_tokens: reservations in order %p, VOQ 0,0 waited %0d cycles, %0d of them urgent",
+             allocation.reserved_order, allocation.start_wait[voq(0, 0)], allocation.urgent_wait[voq(0, 0)]);
+    if (allocation.granted_cells[voq(0, 0)] < cells_before + 2) begin
+      report_error("VOQ 0,0 not granted behind the three urgent VOQs");
+    end
+    for (int i = 1; i < 4; i++) begin
+      if (!reserved_ahead(voq(i, 0), voq(0, 0))) begin
+        report_error($sformatf("VOQ 0,0 reserved before VOQ %0d,0, so it did not wait behind it", i));
+      end
+    end
+
+    cover_reservation(voq(0, 0));
+    for (int i = 1; i < 4; i++) begin
+      cover_event($sformatf("VOQ %0d,0 urgent", i), allocation.became_urgent[voq(i, 0)]);
+      cover_event($sformatf("VOQ %0d,0 taken", i), reserved_count(voq(i, 0)));
+    end
+    cover_event("edges at which VOQ 0,0 waits while port 0 is marked", allocation.port_masked_edges[voq(0, 0)]);
+    cover_event("pointer stops at VOQ 0,0 while port 0 is marked", allocation.marked_stops[voq(0, 0)]);
+
+    // Behind three packets, the urgent wait is at most four pointer holds
+    // and a round of the pointer
+    bound = allocation.wait_bound(allocation.longest_packet);
+    check_range("wait of VOQ 0,0 behind three urgent VOQs", allocation.start_wait[voq(0, 0)], CHAIN_LENGTH, bound);
+    check_range("urgent wait of VOQ 0,0 behind three urgent VOQs", allocation.urgent_wait[voq(0, 0)], CHAIN_LENGTH,
+                4 * (CHAIN_LENGTH + 4) + allocation.NUM_VOQS);
+    drain(3000);
+    check_all_ports(0);
+    report_allocation("voq_tokens urgent chain");
+  endtask
+
+  // An urgent VOQ with a single 2-cell packet: its reservation ends with the
+  // grant, and its link and port go to the blockers at the next edge
+  task automatic urgent_short();
+    int target;
+    longint cells_before;
+    longint start;
+    bit link_next;
+    bit port_next;
+
+    $display("voq_tokens: VOQ 2,5 urgent with a single 2-cell packet");
+    allocation.restart();
+    target = voq(2, 5);
+    cells_before = allocation.granted_cells[target];
+    start_blockers('{4, 2}, '{5, 1});
+    void'(send(2, 5, 2, 2, -1, -1, 0, cycle + 8));
+    start = cycle;
+    while (allocation.granted_cells[target] < cells_before + 2 && cycle < start + 4000) begin
+      feed_blockers();
+      @(negedge core_clk);
+    end
+    if (allocation.granted_cells[target] < cells_before + 2) begin
+      report_error("VOQ 2,5 not granted its packet");
+    end
+    if (allocation.reservation_on(2, 5) >= 0) begin
+      report_error("a reservation on link 2 or port 5 outlived the grant of VOQ 2,5");
+    end
+    @(negedge core_clk);
+    link_next = fab_gnt[2][1] === 1'b1;
+    port_next = fab_gnt[4][5] === 1'b1;
+    $display("voq_tokens: VOQ 2,5 reserved %0d time(s), waited %0d cycles; next edge grants link 2 to port 1 %b, port 5 to link 4 %b",
+             allocation.reservations, allocation.start_wait[target], link_next, port_next);
+    check_equal("reservations of VOQ 2,5", allocation.reservations, 1);
+    cover_reservation(target);
+    check_equal("grant of VOQ 2,1 at the edge after the end of VOQ 2,5", link_next, 1);
+    check_equal("grant of VOQ 4,5 at the edge after the end of VOQ 2,5", port_next, 1);
+    blocker_link.delete();
+    drain(3000);
+    check_all_ports(0);
+    report_allocation("voq_tokens urgent short packet");
+  endtask
+
+  // An urgent VOQ taken and granted its single packet at the edge at which
+  // the pointer reaches it. Blockers with a short backlog stop once the pointer
+  // is a lead of VOQs away from the target, and fresh blocker packets are
+  // released for the cycles after the target's packet. The blockers end on
+  // 2-cycle boundaries, so each try starts at a chosen pointer parity, and
+  // the tries run through leads and parities until one meets the pointer.
+  // The link and port stay marked for exactly the next edge, and with a
+  // 1-cell packet neither is granted at that edge.
+  task automatic urgent_at_pointer(int length);
+    int target;
+    int distance;
+    int tries;
+    longint cells_before;
+    longint start;
+    bit link_next;
+    bit port_next;
+
+    $display("voq_tokens: VOQ 2,5 urgent with a %0d-cell packet, taken and granted as the pointer reaches it", length);
+    target = voq(2, 5);
+    tries = 0;
+    allocation.restart();
+    for (int lead = 10; lead < 15 && allocation.taken_granted[voq(2, 5)] == 0; lead++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        tries++;
+        allocation.restart();
+        @(negedge core_clk);
+        while (allocation.pointer != parity) begin
+          @(negedge core_clk);
+        end
+        cells_before = allocation.granted_cells[target];
+        blocker_link = '{4, 2};
+        blocker_port = '{5, 1};
+        keep_fed(4, 5, 2, 12, cycle + 2);
+        keep_fed(2, 1, 2, 12, cycle + 3);
+        void'(send(2, 5, 2, length, -1, -1, 0, cycle + 6));
+        start = cycle;
+
+        // wait for the target to be urgent and the pointer to stand the lead away
+        distance = -1;
+        while (cycle < start + 2000) begin
+          feed_blockers(2, 12);
+          @(negedge core_clk);
+          distance = (target - allocation.pointer + allocation.NUM_VOQS) % allocation.NUM_VOQS;
+          if (allocation.age[target] == allocation.AGE_LIMIT && (distance == lead || allocation.reserved[target])) begin
+            break;
+          end
+        end
+        blocker_link.delete();
+        blocker_port.delete();
+        if (!allocation.reserved[target]) begin
+          void'(send(4, 5, 0, 2, -1, -1, 0, cycle + distance - 2));
+          void'(send(2, 1, 1, 2, -1, -1, 0, cycle + distance - 2));
+        end
+        while (allocation.granted_cells[target] < cells_before + length && cycle < start + 3000) begin
+          @(negedge core_clk);
+        end
+
+        // the target's link and port go to others as soon as they hold a cell
+        link_next = 0;
+        port_next = 0;
+        repeat (3) begin
+          @(negedge core_clk);
+          link_next |= fab_gnt[2][1] === 1'b1;
+          port_next |= fab_gnt[4][5] === 1'b1;
+        end
+        $display("voq_tokens: try %0d, lead %0d, parity %0d: VOQ 2,5 granted with the pointer %0d VOQs away, %0d grants at the pointer, %0d taken and granted, link 2 and port 5 granted to others within 3 edges: %b %b",
+                 tries, lead, parity, allocation.pointer_distance[target], allocation.pointer_grants,
+                 allocation.taken_granted[target], link_next, port_next);
+        check_equal("grant of VOQ 2,1 within 3 edges of the end of VOQ 2,5", link_next, 1);
+        check_equal("grant of VOQ 4,5 within 3 edges of the end of VOQ 2,5", port_next, 1);
+        if (allocation.reservation_on(2, 5) >= 0) begin
+          report_error("a reservation on link 2 or port 5 outlived the grant of VOQ 2,5");
+        end
+        drain(3000);
+        if (allocation.taken_granted[target] != 0) begin
+          break;
+        end
+      end
+    end
+
+    // marks after the take
+    cover_event($sformatf("VOQ 2,5 urgent, %0d-cell packet", length), allocation.became_urgent[target]);
+    cover_event($sformatf("VOQ 2,5 taken and granted at one edge, %0d-cell packet", length),
+          allocation.taken_granted[target]);
+    cover_event($sformatf("pointer stop at VOQ 2,5, %0d-cell packet", length), allocation.pointer_stops[target]);
+    if (allocation.taken_granted[target] != 0) begin
+      $display("voq_tokens: VOQ 2,5 taken and granted at edge %0d; link 2 or port 5 marked %b then %b, granted %b then %b",
+               allocation.take_edge, allocation.marked_after_take[0], allocation.marked_after_take[1],
+               allocation.granted_after_take[0], allocation.granted_after_take[1]);
+      check_equal("link 2 and port 5 marked at the edge after the take", allocation.marked_after_take[0], 1);
+      check_equal("link 2 and port 5 marked two edges after the take", allocation.marked_after_take[1], 0);
+      if (length == 1) begin
+        check_equal("grant on link 2 or port 5 at the edge after the take", allocation.granted_after_take[0], 0);
+        check_equal("grant on link 2 or port 5 two edges after the take", allocation.granted_after_take[1], 1);
+      end
+      check_equal("reservation held by VOQ 2,5 after its grant", allocation.reserved[target], 0);
+    end
+    check_all_ports(0);
+    report_allocation($sformatf("voq_tokens grant at the pointer, %0d-cell packet", length));
+  endtask
+
+  // An urgent VOQ start-granted a 1-cell packet at the edge before the
+  // pointer reaches it, with a second packet behind it. At the pointer it is
+  // still urgent and waits, but its age is being cleared, so it must not be
+  // taken. A 1-cell packet of VOQ 2,3 is due at the edge after, when a
+  // wrong take would mark link 2. The tries run through leads and parities
+  // as above.
+  task automatic granted_before_pointer();
+    int target;
+    int distance;
+    int tries;
+    longint cells_before;
+    longint start;
+
+    $display("voq_tokens: VOQ 2,5 urgent, granted a 1-cell packet at the edge before the pointer reaches it");
+    target = voq(2, 5);
+    tries = 0;
+    allocation.restart();
+    for (int lead = 6; lead < 24 && allocation.record_stops[target] == 0; lead++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        tries++;
+        allocation.restart();
+        @(negedge core_clk);
+        while (allocation.pointer != parity) begin
+          @(negedge core_clk);
+        end
+        cells_before = allocation.granted_cells[target];
+        blocker_link = '{4, 2};
+        blocker_port = '{5, 1};
+        keep_fed(4, 5, 2, 12, cycle + 2);
+        keep_fed(2, 1, 2, 12, cycle + 3);
+        void'(send(2, 5, 2, 1, -1, -1, 0, cycle + 6));
+        void'(send(2, 5, 3, 1, -1, -1, 0, cycle + 6));
+        start = cycle;
+
+        distance = -1;
+        while (cycle < start + 2000) begin
+          feed_blockers(2, 12);
+          @(negedge core_clk);
+          distance = (target - allocation.pointer + allocation.NUM_VOQS) % allocation.NUM_VOQS;
+          if (allocation.age[target] == allocation.AGE_LIMIT && (distance == lead || allocation.reserved[target])) begin
+            break;
+          end
+        end
+        blocker_link.delete();
+        blocker_port.delete();
+        if (!allocation.reserved[target]) begin
+          void'(send(4, 5, 0, 2, -1, -1, 0, cycle + distance - 2));
+          void'(send(2, 1, 1, 2, -1, -1, 0, cycle + distance - 2));
+          void'(send(2, 3, 2, 1, -1, -1, 0, cycle + distance - 3));
+        end
+        while (allocation.granted_cells[target] < cells_before + 2 && cycle < start + 3000) begin
+          @(negedge core_clk);
+        end
+        $display("voq_tokens: try %0d, lead %0d, parity %0d: %0d stops at VOQ 2,5 with its own start in the record, %0d reservations of it",
+                 tries, lead, parity, allocation.record_stops[target], reserved_count(target));
+        drain(3000);
+        if (allocation.record_stops[target] != 0) begin
+          break;
+        end
+      end
+    end
+    cover_event("VOQ 2,5 urgent, granted the edge before the pointer", allocation.became_urgent[target]);
+    cover_event("pointer at VOQ 2,5 with its own start in the record", allocation.record_stops[target]);
+    check_all_ports(0);
+    report_allocation("voq_tokens grant before the pointer");
+  endtask
+
+  // A packet of 512 cells, the longest that the sideband carries. MAX_LENGTH
+  // is left at 287, so port 1 refuses it, and it is still granted whole.
+  int long_packet_cells = 512;
+
+  task automatic longest_packet();
+    int target;
+    longint cells_before;
+
+    $display("voq_tokens: a %0d-cell packet on VOQ 4,1 among 2-cell packets of its link and port", long_packet_cells);
+    allocation.restart();
+    target = voq(4, 1);
+    cells_before = allocation.granted_cells[target];
+    ports[1].may_drop[1] = 1;
+    void'(send(4, 1, 1, long_packet_cells, -1, -1, 0, cycle + 2));
+    for (int n = 0; n < 12; n++) begin
+      void'(send(4, 2, 2, 2, -1, -1, 0, cycle + 6));
+      void'(send(4, 3, 3, 2, -1, -1, 0, cycle + 6));
+      void'(send(0, 1, 0, 2, -1, -1, 0, cycle + 6));
+      void'(send(2, 1, 2, 2, -1, -1, 0, cycle + 6));
+    end
+    drain(4000);
+    check_equal("cells granted to VOQ 4,1", allocation.granted_cells[target] - cells_before, long_packet_cells);
+    check_equal("packets announced with more than 512 cells", allocation.long_announcements, 0);
+    $display("voq_tokens: longest wait %0d cycles beside the 512-cell packet, bound %0d", allocation.longest_wait,
+             allocation.wait_bound(allocation.longest_packet));
+    check_range("longest wait beside the 512-cell packet", allocation.longest_wait, 500,
+                allocation.wait_bound(allocation.longest_packet));
     check_all_ports(1);
-    report_allocation("voq_tokens starvation");
+    ports[1].may_drop[1] = 0;
+    report_allocation("voq_tokens 512-cell packet");
+  endtask
+
+  // Core reset while a reservation waits for a long packet: the first
+  // allocation after reset comes at the earliest edge, and no VOQ stays masked
+  task automatic reset_in_reservation();
+    longint start;
+    int holder;
+
+    $display("voq_tokens: core reset in the middle of a reservation");
+    allocation.restart();
+    top_write('h014, 32'h5A5A_0002);
+    start_blockers('{4, 1, 2}, '{1, 2, 3});
+    void'(send(1, 1, 1, 200, -1, -1, 0, cycle + 8));
+    void'(send(2, 1, 2, 200, -1, -1, 0, cycle + 8));
+    start = cycle;
+    while (allocation.reservations < 2 && cycle < start + 4000) begin
+      feed_blockers();
+      @(negedge core_clk);
+    end
+    cycles(40);
+    @(negedge core_clk);
+    holder = allocation.reservation_on(1, 1) >= 0 ? allocation.reservation_on(1, 1) : allocation.reservation_on(2, 1);
+    $display("cycle %0d: %0d reservations, VOQ %0d,%0d holds one", cycle, allocation.reservations, holder / NUM_PORTS,
+             holder % NUM_PORTS);
+    if (holder < 0) begin
+      report_error("no reservation held when the core reset starts");
+    end
+    blocker_link.delete();
+
+    hold_core_reset(12);
+    fork
+      release_core();
+      begin
+        wait (core_rst_n === 1'b1);
+        @(posedge reg_clk);
+        expect_top("SCRATCH after core reset in a reservation", 'h014, 0);
+      end
+    join
+    allocation.restart();
+    cycles(20);
+    $display("voq_tokens: ready seen at monitor edge %0d, first grant at edge %0d", allocation.ready_edge,
+             allocation.first_grant_edge);
+    check_equal("edges from ready to the first grant after core reset",
+                allocation.first_grant_edge - allocation.ready_edge, allocation.GRANT_DELAY + 1);
+    drain(4000);
+    check_equal("reservations after core reset", allocation.reservations, 0);
+    check_all_ports(1);
+    report_allocation("voq_tokens core reset");
   endtask
 
   function automatic void faulty(int link, int port, int traffic_class, int length, int cell_index, int kind);

@@ -1,7 +1,8 @@
 // Cell allocator with packet locks
 
 module pbt_alloc #(
-  parameter int READY_DELAY = 16
+  parameter int READY_DELAY = 16,
+  parameter int AGE_LIMIT   = 282
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -24,6 +25,7 @@ module pbt_alloc #(
   logic [35:0] lock;
   logic [35:0] lock_ok;
   logic [35:0] eligible;
+  logic [35:0] mask_ok;
   logic [35:0] next_grant;
   logic [35:0] next_lock;
   logic [35:0] next_lock_ok;
@@ -59,8 +61,24 @@ module pbt_alloc #(
     );
   end
 
-  // match free links and ports
-  assign eligible = available & lock_ok;
+  // reservations of VOQs passed over too often
+  pbt_reserve #(
+    .AGE_LIMIT (AGE_LIMIT)
+  ) u_reserve (
+    .clk        (clk),
+    .reset      (reset),
+    .grant      (grant),
+    .link_sop   (link_sop),
+    .port_sop   (port_sop),
+    .available  (available),
+    .lock       (lock),
+    .next_grant (next_grant),
+    .mask_ok    (mask_ok)
+  );
+
+  // match free links and ports, outside the links and ports reserved for
+  // other VOQs
+  assign eligible = available & lock_ok & mask_ok;
 
   // Rotate the first diagonal only in cycles that start a packet, because
   // with 2-cell packets a rotation every cycle never brought half of the
