@@ -282,7 +282,7 @@ CHECK_TARGETS = check-reset-x check-reset-x-netlist check-slvt-$(CHECK_PARTITION
 	check-idle-power check-scan-shift-$(CHECK_PARTITION) check-scan-shift-$(CHECK_TOP)
 CHECK_BAD_CASES = check-reset-x-bad check-slvt-bad check-utilization-bad check-channels-bad check-clock-tree-bad \
 	check-hold-buffers-bad check-flat-timing-bad check-idle-power-bad check-scan-shift-bad \
-	kit-bad count-banned-bad count-changed-bad pin-order-bad sim-starve-bad sim-alloc-bad sim-alloc-long-bad alloc-eqcheck-bad
+	kit-bad count-banned-bad count-changed-bad pin-order-bad sim-reserve-bad sim-long-packet-bad
 checks: $(CHECK_TARGETS)
 checks-bad: $(CHECK_BAD_CASES)
 
@@ -301,21 +301,5 @@ checks-eco: kit
 		CHECK_PARTITION_LEF=$(CHECKS_ECO_BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef \
 		SCAN_NETLIST_$(CHECK_PARTITION)=$(CHECKS_ECO_BUILD)/$(CHECK_PARTITION)/6_final.v
 
-# The same checks on the allocator ECO build: its patched RTL and bench, its
-# synthesized top, and its final top with the kit-update partition
-CHECKS_ALLOC_BUILD ?= build/alloc
-checks-alloc: kit $(CHECKS_ALLOC_BUILD)/rtl.f $(CHECKS_ALLOC_BUILD)/tb.f
-	ln -sfn ../eco/$(CHECK_PARTITION) $(CHECKS_ALLOC_BUILD)/$(CHECK_PARTITION)
-	$(MAKE) --no-print-directory -k checks CHECK_KIT=updated FINAL_BUILD=$(CHECKS_ALLOC_BUILD) CHECKS_DIR=build/checks_alloc \
-		LAYOUT_$(CHECK_PARTITION)=build/eco/$(CHECK_PARTITION)/6_final.def \
-		LAYOUT_$(CHECK_TOP)=$(CHECKS_ALLOC_BUILD)/$(CHECK_TOP)/6_final.def \
-		PLACED_$(CHECK_PARTITION)=build/eco/$(CHECK_PARTITION)/6_final.def \
-		PLACED_$(CHECK_TOP)=$(CHECKS_ALLOC_BUILD)/$(CHECK_TOP)/6_final.def \
-		CHECK_PARTITION_LEF=build/eco/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef \
-		SCAN_NETLIST_$(CHECK_PARTITION)=build/eco/$(CHECK_PARTITION)/6_final.v \
-		RESET_X_RTL="-f $(CHECKS_ALLOC_BUILD)/rtl.f tb/models/ICGx2_ASAP7_75t_R.sv $(CHECK_RAM_MODELS)" \
-		RESET_X_NETLISTS="$(CHECKS_ALLOC_BUILD)/$(CHECK_TOP)/1_synth.v build/$(CHECK_PARTITION)/1_synth.v" \
-		CHECK_BENCH_FILES="-f $(CHECKS_ALLOC_BUILD)/tb.f"
-
-.PHONY: checks checks-eco checks-alloc checks-bad $(CHECK_TARGETS) $(CHECK_BAD_CASES) $(FLAT_RUNS:%=check-flat-timing-%)
+.PHONY: checks checks-eco checks-bad $(CHECK_TARGETS) $(CHECK_BAD_CASES) $(FLAT_RUNS:%=check-flat-timing-%)
 .DEFAULT_GOAL := $(checks_default_goal)

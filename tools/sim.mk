@@ -46,88 +46,42 @@ sims: $(SIM_SOURCES)
 	echo "$$(( $(words $(SIM_TESTS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Bad case: equal blockers out of phase starve the target in the starvation
-# phase of voq_tokens, and the run must fail
-sim-starve-bad: $(SIM_SOURCES)
-	$(sim_command) tests/cases/voq_starve/equal_blockers.sv --top voq_starve_equal_blockers \
-	  +test=voq_tokens +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/voq_starve_bad.log 2>&1 || true
-	grep -q 'VOQ 0,0 got no grant' $(SIM_DIR)/voq_starve_bad.log
-	tail -n 1 $(SIM_DIR)/voq_starve_bad.log | grep -qx 'BENCH FAIL'
-	@echo "voq_tokens: the starvation bad case failed as expected"
-
-.PHONY: sim sims sim-starve-bad
-
-# Runs on the allocator ECO's patched copy of the RTL and bench
-ALLOC_SRC ?= build/alloc/src
-ALLOC_SIM_DIR ?= build/alloc/sim
-ALLOC_SIM_SOURCES = $(ALLOC_SIM_DIR)/sources.f
-alloc_sim_command = timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(ALLOC_SIM_SOURCES) --top solent_pb_tb \
-	--timescale 1ns/1ps --threads $(SIM_THREADS) --cache $(ALLOC_SIM_DIR)/cache
-
-# Source list of a patched tree, whose file lists name paths from the tree's root
-alloc_source_list = { sed "s|^|$(1)/|" $(1)/rtl/top/files.f $(1)/rtl/port/files.f; \
-	printf "$(1)/%s\n" $(SIM_MODELS); sed "s|^|$(1)/|" $(1)/tb/files.f; }
-
-$(ALLOC_SIM_SOURCES): $(ALLOC_SRC)/.patched
-	mkdir -p $(ALLOC_SIM_DIR)
-	$(call alloc_source_list,$(ALLOC_SRC)) > $@
-
 # Last verdict line of a run's log. The simulator may print a warning
 # after the verdict, so the log's last line is not used.
-alloc_verdict = grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1
+sim_verdict = grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1
 
-# One run: make sim-alloc TEST=name [SEED=n]
-sim-alloc: $(ALLOC_SIM_SOURCES)
-	set -o pipefail; $(alloc_sim_command) +test=$(TEST) $(if $(sim_seed),+seed=$(sim_seed)) \
-	  +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $(ALLOC_SIM_DIR)/$(TEST).log
-	$(call alloc_verdict,$(ALLOC_SIM_DIR)/$(TEST).log) | grep -qx 'BENCH PASS'
-
-# All twelve runs, with a summary line and the run time each
-sims-alloc: $(ALLOC_SIM_SOURCES)
-	@failed=0; \
-	for test in $(SIM_TESTS); do \
-	  echo "run $$test"; \
-	  seed=; [ $$test = random ] && seed=+seed=$(SIM_SEED_random); \
-	  start=$$(date +%s.%N); \
-	  $(alloc_sim_command) +test=$$test $$seed +period_ns=$(SIM_PERIOD_NS) > $(ALLOC_SIM_DIR)/$$test.log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  verdict=$$($(call alloc_verdict,$(ALLOC_SIM_DIR)/$$test.log)); \
-	  echo "$$test: $${verdict:-no verdict} ($$seconds s)"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
-	done; \
-	echo "$$(( $(words $(SIM_TESTS)) - failed )) passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
-
-# Bad cases of the reservation model: the patched RTL with each extra patch
-# in tests/cases/alloc (a mask without the port's reservation, a pointer that
-# never stops), on which voq_tokens must fail
-ALLOC_BAD_PATCHES ?= $(wildcard tests/cases/alloc/*.patch)
-ALLOC_BAD_DIR = build/alloc/sim_bad
-sim-alloc-bad: $(ALLOC_SRC)/.patched
-	@for patch_file in $(ALLOC_BAD_PATCHES); do \
-	  case_dir=$(ALLOC_BAD_DIR)/$$(basename $$patch_file .patch); \
+# Bad cases of the reservations: a copy of the RTL and the bench with each
+# patch in tests/cases/alloc (a mask without the port's reservation, a
+# pointer that never stops), on which voq_tokens must fail
+RESERVE_BAD_PATCHES ?= $(wildcard tests/cases/alloc/*.patch)
+RESERVE_BAD_DIR = $(SIM_DIR)/reserve_bad
+case_source_list = { sed "s|^|$(1)/|" $(1)/rtl/top/files.f $(1)/rtl/port/files.f; \
+	printf "%s\n" $(SIM_MODELS); sed "s|^|$(1)/|" $(1)/tb/files.f; }
+sim-reserve-bad:
+	@for patch_file in $(RESERVE_BAD_PATCHES); do \
+	  case_dir=$(RESERVE_BAD_DIR)/$$(basename $$patch_file .patch); \
 	  echo "bad case $$patch_file in $$case_dir"; \
-	  rm -rf $$case_dir; mkdir -p $$case_dir; \
-	  cp -a $(ALLOC_SRC) $$case_dir/src; \
+	  rm -rf $$case_dir; mkdir -p $$case_dir/src; \
+	  cp -a rtl tb $$case_dir/src/; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $$case_dir/src \
 	    < $$patch_file || exit 1; \
-	  $(call alloc_source_list,$$case_dir/src) > $$case_dir/sources.f; \
+	  $(call case_source_list,$$case_dir/src) > $$case_dir/sources.f; \
 	  timeout $(SIM_TIMEOUT) $(POPPY) sim -f $$case_dir/sources.f --top solent_pb_tb --timescale 1ns/1ps \
 	    --threads $(SIM_THREADS) --cache $$case_dir/cache +test=voq_tokens +period_ns=$(SIM_PERIOD_NS) \
 	    > $$case_dir/voq_tokens.log 2>&1; \
 	  grep -m 3 '^ERROR' $$case_dir/voq_tokens.log; \
-	  [ "$$($(call alloc_verdict,$$case_dir/voq_tokens.log))" = 'BENCH FAIL' ] || \
+	  [ "$$($(call sim_verdict,$$case_dir/voq_tokens.log))" = 'BENCH FAIL' ] || \
 	    { echo "$$patch_file: the bench did not fail" >&2; exit 1; }; \
 	  echo "voq_tokens: the allocator bad case $$patch_file failed as expected"; \
 	done
 
 # Bad case of the fabric rule: a 513-cell packet in voq_tokens, which the
 # fabric monitor must reject
-sim-alloc-long-bad: $(ALLOC_SIM_SOURCES)
-	$(alloc_sim_command) tests/cases/alloc/long_packet.sv --top alloc_long_packet \
-	  +test=voq_tokens +period_ns=$(SIM_PERIOD_NS) > $(ALLOC_SIM_DIR)/long_packet_bad.log 2>&1 || true
-	grep -m 1 'announced a packet of more than 512 cells' $(ALLOC_SIM_DIR)/long_packet_bad.log
-	[ "$$($(call alloc_verdict,$(ALLOC_SIM_DIR)/long_packet_bad.log))" = 'BENCH FAIL' ]
+sim-long-packet-bad: $(SIM_SOURCES)
+	$(sim_command) tests/cases/alloc/long_packet.sv --top alloc_long_packet \
+	  +test=voq_tokens +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/long_packet_bad.log 2>&1 || true
+	grep -m 1 'announced a packet of more than 512 cells' $(SIM_DIR)/long_packet_bad.log
+	[ "$$($(call sim_verdict,$(SIM_DIR)/long_packet_bad.log))" = 'BENCH FAIL' ]
 	@echo "voq_tokens: the 513-cell bad case failed as expected"
 
-.PHONY: sim-alloc sims-alloc sim-alloc-bad sim-alloc-long-bad
+.PHONY: sim sims sim-reserve-bad sim-long-packet-bad
