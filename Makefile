@@ -13,8 +13,6 @@ include tools/flow.mk
 -include eco/kit.mk
 -include tools/eco.mk
 -include eco/count.mk
--include eco/alloc/alloc.mk
--include tools/alloc.mk
 
 all: flow-pb_port
 
@@ -30,9 +28,7 @@ ci:
 # on every build
 # The frozen builds come first. Make then derives the updated kit, runs the
 # partition's ECO, its views and the top's ECO, and signs off both ECO builds.
-# The allocator ECO then patches the routed kit-update top and is signed off
-# last.
-# The five sign-off runs go one after the other, each on all but one of the
+# The four sign-off runs go one after the other, each on all but one of the
 # machine's cores, the partition first, since the top's run reads the
 # partition's report. The top's design-rule check covers 875 windows of
 # 10 um, which took about two and a half hours at twelve cores.
@@ -49,24 +45,19 @@ signoff: flow-pb_port handoff-solent_pb
 	$(MAKE) kit kit-eco eco-views-solent_pb
 	signoff run signoff/pb_port_eco.toml -j $(SIGNOFF_CORES_PARTITION) $(SIGNOFF_FLAGS) --out build/signoff/pb_port_eco
 	signoff run signoff/solent_pb_eco.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_FLAGS) --out build/signoff/solent_pb_eco
-	$(MAKE) alloc
-	signoff run signoff/solent_pb_alloc.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_FLAGS) --out build/signoff/solent_pb_alloc
-	$(MAKE) -k checks checks-eco checks-alloc count-banned count-changed count-changed-alloc
+	$(MAKE) -k checks checks-eco count-banned count-changed
 
 .PHONY: signoff
 
-# Hand-off views of both levels, frozen and after the kit-update ECO, and of
-# the top after the allocator ECO (its partition is the kit-update one): GDS,
+# Hand-off views of both levels, frozen and after the kit-update ECO: GDS,
 # netlist, LEF, Liberty and SPEF for each corner, SDC for each mode and the
 # pin order
 HANDOFF_DIR ?= build/handoff
 handoff: flow-pb_port handoff-solent_pb
 	$(MAKE) kit kit-eco eco-views-solent_pb
-	$(MAKE) alloc-layout
-	for build in frozen eco alloc; do \
+	for build in frozen eco; do \
 	  for level in pb_port solent_pb; do \
-	    [ $$build = alloc ] && [ $$level = pb_port ] && continue; \
-	    source=build/$$level; [ $$build = eco ] && source=build/eco/$$level; [ $$build = alloc ] && source=build/alloc/$$level; \
+	    source=build/$$level; [ $$build = eco ] && source=build/eco/$$level; \
 	    out=$(HANDOFF_DIR)/$$build/$$level; \
 	    mkdir -p $$out; \
 	    cp $$source/6_final.gds $$out/$$level.gds; \

@@ -39,13 +39,6 @@ step function-pb_port signoff_step build/ci/function-pb_port.verdict \
 step function-solent_pb signoff_step build/ci/function-solent_pb.verdict \
     signoff/solent_pb.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/solent_pb
 
-# Function of release 1.2: the allocator patch applied to a copy of the RTL
-# and the bench, then the same function checks on the patched top, whose
-# corners read the updated kit
-step alloc-src make kit alloc-src
-step function-solent_pb_alloc signoff_step build/ci/function-solent_pb_alloc.verdict \
-    signoff/solent_pb_alloc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/solent_pb_alloc
-
 # Flow of the partition through placement, and its equivalence with the RTL
 step place-pb_port make place-pb_port
 step equivalence-pb_port make equivalence-pb_port
