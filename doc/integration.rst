@@ -12,12 +12,9 @@ Views
 -----
 
 Both levels are delivered twice: as the frozen build, and as the build after
-the kit-update ECO. Release 1.2 adds a third build of the top alone, after
-the allocator ECO, which uses the kit-update partition. ``make handoff``
-builds every view from a clean checkout and gathers them in
-``build/handoff/BUILD/LEVEL``, where BUILD is ``frozen``, ``eco`` or
-``alloc`` and LEVEL is ``pb_port`` or ``solent_pb`` (``alloc`` has only
-``solent_pb``).
+the kit-update ECO. ``make handoff`` builds every view from a clean
+checkout and gathers them in ``build/handoff/BUILD/LEVEL``, where BUILD is
+``frozen`` or ``eco`` and LEVEL is ``pb_port`` or ``solent_pb``.
 
 .. list-table::
    :header-rows: 1
@@ -53,12 +50,11 @@ LEF, pins, pin order and outlines are the same, file for file. From a
 clean checkout, ``make handoff`` gathered all four sets in under two minutes
 once the builds were made (record r028).
 
-The allocator ECO build of release 1.2 bounds every VOQ's wait (Solent-PB
-interface, section Fairness). It is the kit-update top with about 2,300
-cells of reservation logic and their repair added (record r031), and keeps
-the kit-update build's LEF, pins, pin order and outline, so you place it in
-the same spot with the same abstract. Use it with the kit-update partition
-and the updated kit.
+Both builds carry the allocator reservations that bound every VOQ's wait
+(Solent-PB interface, section Fairness). Release 1.2 gave them as a third
+build, an ECO on the kit-update top (tag ``v1.2``, record r031). From release
+1.3 they are part of the RTL of both builds, and that third build is no
+longer made.
 
 Clocks and their latency
 ------------------------

@@ -26,7 +26,7 @@ Name                          Value  Meaning
 ``NUM_CLASSES``               4      class queues in each port (4 to 8 accepted)
 ``RB_LATENCY``                2      cycles from ``rb_valid`` to ``rb_rvalid`` in a partition
 ``READY_DELAY``               16     cycles from the end of core reset to ``fab{i}_ready`` rising
-``AGE_LIMIT``                 282    release 1.2: passes that make a VOQ urgent (see `Fairness`_)
+``AGE_LIMIT``                 282    from release 1.2: passes that make a VOQ urgent (see `Fairness`_)
 ============================  =====  ==========================================
 
 ``AGE_LIMIT`` is set from ordinary traffic, as Solent-PB design plan,
@@ -235,7 +235,7 @@ port p may each be granted to any VOQ, so a new packet can follow without a
 gap. A packet's grants need not be consecutive when its cells are announced
 late. Cells of a VOQ are granted in the order announced. Allocation among
 competing VOQs is rotating, and maximal among the VOQs that hold a cell and
-are free (see `Fairness`_). In release 1.2 a VOQ of a marked link or port is
+are free (see `Fairness`_). From release 1.2 a VOQ of a marked link or port is
 not free, so that link or port can stay idle while one of its VOQs holds a
 cell. The order is not specified beyond the bounds in Fairness.
 
@@ -258,7 +258,7 @@ port p. A start grant is the grant of a cell that starts a packet.
 
 In releases 1.0 and 1.1, a VOQ (i, p) is free at edge k when, by the grants
 sampled up to edge k-1, link i is not locked to another port and port p is
-not locked to another link. In release 1.2 it is free at edge k when, in
+not locked to another link. From release 1.2 it is free at edge k when, in
 addition, it is reserved at edge k or neither link i nor port p is marked at
 edge k (see below). In every release, a VOQ that holds a cell and is free at six
 consecutive edges with a start-of-packet grant is granted at one of them.

@@ -114,13 +114,10 @@ The match of releases 1.0 and 1.1 is maximal, and a VOQ whose link and port
 are locked in turn by other packets is never free, so nothing bounds its wait.
 Release 1.2 bounds the wait of every VOQ that holds a cell. A VOQ that has
 been passed over too often reserves its link and its port, and the other VOQs
-of that link and port start no packet until it is granted. The change is a
-functional ECO on the allocator, in a unit of its own (``pbt_reserve``).
-
-The ECO is built on the routed top of the kit-update ECO, and its changed
-instances are counted against that build. Its limit is its own
-(``ALLOC_CHANGE_LIMIT`` in the ECO's settings, with its reason), and the 4%
-limit of the kit-update ECO does not apply to it.
+of that link and port start no packet until it is granted. The logic is a
+unit of its own (``pbt_reserve``) beside the allocator. Release 1.2 added it
+by a functional ECO on the routed kit-update top (section `Allocator ECO`_).
+From release 1.3 it is part of the RTL and is laid out by the top's flow.
 
 The unit adds the registers below.
 
@@ -189,8 +186,8 @@ and makes no reservation. Its pattern repeats, so a longer window gains
 nothing: over a trial window of 300,000 cycles the longest wait stayed at
 2,901 cycles from cycle 11,290 on. The phase therefore has a second part of
 20,000 cycles with equal 8-cell blockers on link 0 and port 0, the port's four
-cycles behind, which starve (0, 0) for good without reservations (the bad
-case ``make sim-starve-bad`` on release 1.0). With reservations, (0, 0) is
+cycles behind, which starve (0, 0) for good without reservations (as they did
+on the allocator of release 1.1). With reservations, (0, 0) is
 reserved once and then served in turn (489 packets in the phase), with a
 longest wait of 1,163 cycles in the second part and 2,901 in the first, both
 within W (``+test=voq_tokens`` of 2026-12-22). The phase fails unless (0, 0)
@@ -317,7 +314,7 @@ cells from a start-of-packet announcement to its end announcement, which the
 sideband's length field also allows, and the bound holds only under that
 rule. ``MAX_LENGTH`` does not shorten a lock, because a packet that a
 partition refuses is still granted whole. The allocator does not enforce the
-rule in this release, since the RTL is frozen to the reviewed patch. A longer
+rule. A longer
 packet holds its lock for its whole length, and a lost end-of-packet bit
 holds it until core reset.
 
@@ -335,8 +332,7 @@ pointer, once stopped at an urgent VOQ that this reservation marks, makes no
 reservation anywhere until the stall ends. Dropping a reservation that is
 still not granted L + 2 cycles after it was taken, with its age left at
 ``AGE_LIMIT``, would limit this, and it never fires without a stall (fact
-2). It is not part of this release, because the RTL is frozen to the
-reviewed patch.
+2). It is not implemented.
 
 Five facts follow from the rules of this section when there is no stall:
 
@@ -1286,71 +1282,17 @@ Each ECO build has its own sign-off configuration (``signoff/pb_port_eco.toml``,
 the updated Liberty and extraction rules, and a table of the frozen design
 that keeps ports, pins, pin order and outline. An RTL or test change that an
 ECO needs is kept as a patch that make applies to a copy. The kit-update ECO
-has needed none, and the allocator reservations of release 1.2 are such a
-patch (section `Allocator reservations (release 1.2)`_).
+has needed none.
 
 Allocator ECO
 -------------
 
-The reservation logic of release 1.2 enters the routed top of the
-kit-update build as a functional ECO (``make alloc``, into
-``build/alloc/solent_pb``). The partition and every other unit keep their
-layout. The patched RTL is synthesized whole under the updated kit, banned
-cells dont_use, as the reference of the sign-off's equivalence check. The
-logic that the ECO inserts comes from a second synthesis of ``pbt_reserve``
-alone inside a shell (``eco/alloc/pbt_reserve_eco.sv``) whose ports take the
-allocator's register outputs as they are in the layout. The allocator's
-registers are scan flops with QN alone, so the shell reads complements, and
-its one output is the wavefront's ``lock_ok`` term with the mask applied.
-Its registers keep the names that the whole synthesis gives them.
-
-The stages are those of the kit-update ECO, with the patch in place of the
-replacement of banned cells:
-
-1. The shell's cells are created in the database under ``u_alloc.u_reserve``,
-   flops as scan flops of the same drive, and joined to the allocator's
-   nets by the registers' hierarchical names. The wavefront's input from each
-   ``lock_ok`` register moves to the masked term, while the scan path to the
-   next flop stays on the register.
-2. The new cells are spread by global placement over the core at half
-   density, with every existing cell fixed, and legalized in free sites. Most
-   land in the free rows south of the allocator's column. The cells of the
-   allocation loop (the cone of the masked term back to its flops, and the
-   logic from this cycle's grants to the reservation flops) are then placed
-   at the middle of their neighbours beside the allocator.
-3. Each net of the loop that also reaches the rest of the new logic (the
-   request, nonzero and lock registers, and the loop's own cells) drives those
-   far loads through a buffer placed at its driver.
-4. The new flops hang on a subtree of their own under the head of the
-   allocator's clock group, with the group's buffer and depth (a root, then
-   branches of at most 6 leaves, then leaves of at most 40 flops split by
-   halving along the longer side), so that they join the group at its
-   arrival while its own tree keeps its load. All new flops are stitched into
-   the four chain segments that pass the allocator, ahead of one of its
-   registers, nearest first.
-5. The reset and scan enable nets, which now reach the new flops, are
-   repaired for slew and fanout, and the touched nets are routed.
-6. Setup is repaired at SS to a 10 ps margin and hold at FF to 5 ps on the
-   ECO's extraction, and the changed nets are routed again. A second round
-   repairs the rerouted layout, setup and hold at SS, then hold at FF, and
-   routes again. The spine's taps keep the kit-update ECO's tuning.
-
-The first attempts placed the new cells differently (record r031). Pulled to
-the middle of their nets, they piled up in the allocator's column and the
-global route overflowed by 34,813 tracks. Spread over the core without the
-loop placement and the buffers, the loop missed setup by 224 ps before
-repair, and repair changed 6.3% of the top's instances. Held to a fence
-around the allocator, they overflowed its routing again. The setup margin
-stays below the 14 ps of slack of the strip's long inverter chains from the
-gate status to the register core: at 20 ps the repair resized them, their
-nets were routed again a little longer at every stage, and the top ended 44
-to 50 ps short.
-
-The change is counted against the kit-update top (``make
-count-changed-alloc``), with its own limit of 5% in ``eco/alloc/config.mk``:
-the shell adds 2,287 cells to the top's 73,508 (3.1%), its placement about
-250 buffers, and the repair must stay within the rest. A first limit of 4%,
-set before any layout, was missed at 4.06% (record r031). The ECO build has its own
-sign-off configuration, ``signoff/solent_pb_alloc.toml``, with the updated
-kit's corners, the patched RTL and bench, and a table of the kit-update
-database that keeps ports, pins, pin order and outline.
+Release 1.2 entered the reservation logic into the routed top of the
+kit-update build as a functional ECO. The patch to the RTL and the bench
+(``eco/alloc``), the ECO's script and settings, its make file
+(``tools/alloc.mk``) and its sign-off configuration
+(``signoff/solent_pb_alloc.toml``) stay in the tree and run at tag ``v1.2``.
+The ECO changed 4.06% of the top's instances against its own limit of 5%
+and signed off (records r031 and r032). From release 1.3 the reservations are
+part of the RTL, both levels are laid out again, and the ECO is no longer
+built.
