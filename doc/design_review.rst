@@ -183,15 +183,17 @@ interface, or the row says that it is open.
        granted before the reset has arrived and been dropped.
      - ``+test=voq_tokens``, ``+test=core_reset``
    * - R2-2
-     - Port registers see the clock about 595 ps after the block's clock
+     - Port registers see the clock over 400 ps after the block's clock
        pin, but the port delays were counted from that pin. An output
        launched that late cannot meet a 400 ps output delay, and inputs would
-       be checked against an edge 595 ps later than the neighbour's.
+       be checked against an edge that much later than the neighbour's.
      - medium
      - Port delays count from the mean clock arrival at the port registers,
        as sign-off timing measures them. The neighbours must be clocked by
-       the chip's tree with the same latency, about 595 ps at SS, and inputs
-       have a minimum delay of 0 ps from that arrival.
+       the chip's tree with the same latency as the port registers of their
+       clock, which Solent-PB integration, section Clocks and their latency,
+       gives for each clock and corner, and inputs have a minimum delay of
+       0 ps from that arrival.
      - sign-off timing with port budgets, flat timing script,
        insertion-delay script
    * - R2-3

@@ -56,8 +56,9 @@ a testbench may treat a miss as an error.
        ``fab{i}_ready`` high (at least ``READY_DELAY``)
    * - pause
      - 24
-     - edges with ``mac{p}_ready`` high, from ``mac{p}_pause[c]`` first
-       sampled high to the last start cell of a paused queue
+     - edges with ``mac{p}_ready`` high, from the edge at which
+       ``mac{p}_pause[c]`` is first sampled high up to, and not including,
+       the edge of the last start cell of a paused queue
    * - telemetry
      - 8
      - age of ``tel_depth{p}`` against the port's queue depths
@@ -172,10 +173,11 @@ packet whose CE bit this block set.
 
 On the MAC side the length field is given on the start cell only and is zero
 on the other cells. The bytes field is 31 on every cell but the last, which
-carries the value of the packet's last cell at enqueue. Data bytes past the
-byte count of a last cell are sent as they arrived. Apart from the CE rewrite,
-every data byte leaves as it arrived. The minimum packet is two cells (64
-bytes). A one-cell packet is outside the protocol: the partition refuses a
+carries the value of the packet's last cell at enqueue. An abort cell of a
+link error is never the packet's last cell, so it carries 31. Data bytes past
+the byte count of a last cell are sent as they arrived. Apart from the CE
+rewrite, every data byte leaves as it arrived. The minimum packet is two cells
+(64 bytes). A one-cell packet is outside the protocol: the partition refuses a
 start cell that is also an end cell at admission and counts it in
 ``DROPPED{q}``. A start cell whose length field gives one cell but which is
 not an end cell is admitted, and its packet is discarded because its length
@@ -413,9 +415,11 @@ every cycle.
 ``mac{p}_pause[c]`` is high for any priority c that ``CLASS_MAP`` maps to q. A
 paused queue starts no new packet, and a packet that has already been picked is
 sent whole. Because picks run ahead of the pins, start cells of a paused queue
-can still appear after the pause is first sampled, for up to 24 edges with
-ready high or 15 edges plus the cells of the packet picked just before, if
-that is more. Other queues are not affected.
+can still appear after the pause is first sampled. Count the edges with ready
+high from the edge at which the pause is first sampled up to, and not
+including, the edge of the start cell. A start cell of a paused queue comes
+within 24 such edges, or within 15 plus the cells of the packet picked just
+before, if that is more. Other queues are not affected.
 
 The cells carry the frame's FCS, which the CE rewrite makes wrong, so the MAC
 must replace the FCS of every frame with ``mac{p}_side[22]`` set.
@@ -558,10 +562,11 @@ min(``MARK_SLOPE{q}`` x (s - ``MARK_MIN{q}``), 2^32 - 1). Note that the
 reset values give P = 0.75 just below ``MARK_MAX`` and a step to one above it.
 
 The decision uses a 32-bit LFSR x, which is 1 after reset. One step is
-x = (x >> 1) xor (0x80200003 if x[0] is 1, otherwise 0). For every packet that
-is picked, sent or discarded, the LFSR advances 32 steps, and the packet is
-marked when it is ECN-capable, ``PORT_CTRL[0]`` is set, and P > x (or s is above
-``MARK_MAX{q}``), where x is the value after those steps.
+x = (x >> 1) xor (0x80200003 if x[0] is 1, otherwise 0). The LFSR advances 32
+steps once for every packet that is picked, whether it is then sent or
+discarded, and the packet is marked when it is ECN-capable, ``PORT_CTRL[0]``
+is set, and P > x (or s is above ``MARK_MAX{q}``), where x is the value after
+those steps.
 
 A marked packet gets ECN = 11 in its start cell, and its IPv4 header checksum
 HC is updated incrementally as HC' = ~(~HC + ~m + m'), in 16-bit one's
@@ -573,9 +578,11 @@ with ECN = 11. Every cell of the packet has ``mac_side[22]`` set, and
 To check marking from the pins, let D be the cycles from the start cell at
 the top's ``fab`` pins to the same cell at the ``mac`` pins, and R the edges in
 that time at which ``mac{p}_ready`` is low. The sojourn in nanoseconds (16 s)
-then lies between D - R - 48 and D + 16. Treat a packet whose range contains a
-threshold or a histogram bin boundary as undetermined, and check the mark rate
-of the packets between the thresholds against P with a statistical bound.
+then lies between D - R - 48 - C and D + 16, where C is the cells of the
+packet picked just before it at that port, a discarded one included. Treat a
+packet whose range contains a threshold or a histogram bin boundary as
+undetermined, and check the mark rate of the packets between the thresholds
+against P with a statistical bound.
 
 Link errors
 -----------
@@ -613,7 +620,9 @@ cycles, the same for every port. It is zero while the port holds no packet and
 never exceeds 1024.
 
 ``EGRESS_PKTS`` counts packets whose start cell is sent, aborted ones
-included.
+included. It counts a packet at the edge at which its start cell is sent.
+``MARKED{q}`` counts it one edge earlier, and ``HIST`` three edges after its
+pick.
 
 Root clock gates
 ----------------
@@ -797,12 +806,13 @@ Port timing
 -----------
 
 Port delays are counted from the mean clock arrival at the block's port
-registers, which is how sign-off timing measures them. The neighbours (the
-fabric VOQs, the MACs, ingress admission and the register master) must be
-clocked from the chip's clock tree with the same latency as these registers,
-about 595 ps at SS. Inputs have a minimum delay of 0 ps from that arrival, so a
-neighbour's output must not change before the clock reaches the block's port
-registers. Outputs change no earlier than that arrival plus the registers'
+registers, which is how sign-off timing measures them. The neighbours must be
+clocked from the chip's clock tree with the same latency as the port
+registers of their clock: the fabric VOQs, the MACs and ingress admission on
+``core_clk``, and the register master on ``reg_clk``. Solent-PB integration,
+section Clocks and their latency, gives both latencies at each corner. Inputs
+have a minimum delay of 0 ps from that arrival, so a neighbour's output must
+not change before the clock reaches the block's port registers. Outputs change no earlier than that arrival plus the registers'
 clock-to-output delay.
 
 ==================================  ========  ==============================================
@@ -873,7 +883,9 @@ the same delay. ``tel_depth`` is updated every cycle. ``tel_busy`` is high
 while the partition holds a packet, assembles one, has a cell in its egress
 pipeline, a link write pending, a descriptor write held, a register access in
 progress or a bitmap reload due, and in the cycle after ``mac_valid`` last
-fell. When it is low, the partition's clock can stop without loss.
+fell. The partition's clock can stop after an edge at which ``tel_busy`` is
+low and ``enq_valid`` and ``rb_valid`` are low, and input may come from the
+first edge after it runs again.
 
 Scan
 ----

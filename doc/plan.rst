@@ -487,28 +487,34 @@ Scheduler and dequeue
    * - Stage
      - Work
    * - D0
-     - pick of an eligible class by deficit round robin, descriptor read
-       address
+     - pick of an eligible class by deficit round robin
    * - D1
-     - descriptor read
+     - descriptor read address from the class head, descriptor read
    * - D2
-     - class head and next read address, head cell address, length charged
-       to the deficit, sojourn from the stored timestamp
+     - class head and next read address, length fed back to the deficit,
+       sojourn from the stored timestamp
    * - D3
-     - head cell read, link read, mark threshold compare and first product
-       stage
+     - mark threshold compare, excess over ``MARK_MIN``, sojourn bin
    * - D4
-     - read multiplexer, second product stage and LFSR compare
+     - partial products of the excess and the slope
    * - D5
-     - first rewrite cycle (ECN bits, checksum sum)
+     - product sum and LFSR compare
    * - D6
-     - second rewrite cycle (checksum fold and insert)
+     - packet written to the prefetch queue of four packets
    * - D7
+     - head cell read and link read, stalled by ``mac_ready``
+   * - D8
+     - read multiplexer
+   * - D9
+     - first rewrite cycle (ECN bits, checksum sum)
+   * - D10
+     - second rewrite cycle (checksum fold and insert)
+   * - D11
      - output register to the ``mac_`` pins
 
-Pick to first cell at the pins takes about 7 cycles against a limit of 12, and
-the mark decision is ready for the first rewrite cycle. Its stages are fixed in
-the RTL from the start. The scheduler issues at most one descriptor read every
+Pick to first cell at the pins takes 11 cycles (D1 to D11) at an idle port
+against a limit of 12, and the mark decision is ready for the first rewrite
+cycle. Its stages are fixed in the RTL from the start. The scheduler issues at most one descriptor read every
 second cycle, which the descriptor loop allows, and holds at most one picked
 packet ahead of the one being read. This bounds the pause latency and the age
 of the sojourn, as Solent-PB interface states them. Because a packet's length
@@ -562,10 +568,10 @@ Loops and latencies
        register above the partition
    * - pick to first cell at ``mac_``
      - at most 12
-     - D0 to D7 above, about 7
+     - D1 to D11 above, 11 at an idle port
    * - CE and checksum rewrite
      - at most 2
-     - D5 and D6
+     - D9 and D10
 
 Telemetry
 ~~~~~~~~~
