@@ -34,9 +34,12 @@ module pb_reg_driver (
 
   // One four-phase access, driven and sampled at the falling edge so that
   // the rising edge sees settled values. It gives up, with done clear, when
-  // reg_rst_n falls, and reports a time-out only at the default limit.
+  // reg_rst_n falls, and reports a time-out only at the default limit. A
+  // non-zero hold keeps reg_req high for that many reg_clk cycles after the
+  // acknowledge is seen.
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit done, input int timeout = TIMEOUT);
+                        output logic [31:0] rdata, output bit done, input int timeout = TIMEOUT,
+                        input int hold = 0);
     int waited;
     int counted;
     done = 0;
@@ -77,6 +80,9 @@ module pb_reg_driver (
     if (counted > ACK_BOUND) begin
       report_error($sformatf("register access to 0x%04h acknowledged after %0d reg_clk cycles", address, counted));
     end
+
+    // keep the request up as long as asked
+    repeat (hold) @(negedge reg_clk);
 
     // lower it and wait for the acknowledge to fall
     reg_req = 1'b0;

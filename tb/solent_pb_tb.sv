@@ -498,11 +498,8 @@ module solent_pb_tb;
     $display("cycle %0d: core reset released, fab_ready high", cycle);
   endtask
 
-  // Assert core reset between edges and hold it; the entry bounds are
-  // checked at every edge
-  task automatic hold_core_reset(int hold);
-    @(posedge core_clk);
-    #(period_ns * 0.37);
+  // Lower core_rst_n now and let the models expect aborted frames
+  task automatic assert_core_reset();
     core_rst_n = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       macs[p].reset_epoch();
@@ -510,6 +507,14 @@ module solent_pb_tb;
       ports[p].may_abort = 1;
     end
     $display("cycle %0d: core reset asserted", cycle);
+  endtask
+
+  // Assert core reset between edges and hold it; the entry bounds are
+  // checked at every edge
+  task automatic hold_core_reset(int hold);
+    @(posedge core_clk);
+    #(period_ns * 0.37);
+    assert_core_reset();
     for (int edge_count = 0; edge_count < hold; edge_count++) begin
       @(negedge core_clk);
       for (int i = 0; i < NUM_LINKS; i++) begin
@@ -596,6 +601,8 @@ module solent_pb_tb;
       limit_cycles = 80000;
     end else if (test_name == "admission") begin
       limit_cycles = 40000;
+    end else if (test_name == "core_reset") begin
+      limit_cycles = 200000;
     end else if (test_name == "voq_tokens") begin
       limit_cycles = 80000 + starve_window + starve_equal_window;
     end
@@ -1874,6 +1881,159 @@ module solent_pb_tb;
     drain(4000);
     for (int p = 0; p < NUM_PORTS; p++) begin
       check_port_counts(p, 1);
+    end
+
+    register_reset_sweeps();
+  endtask
+
+  // Register accesses across a core reset
+
+  localparam int SWEEP_RESET_CYCLES = 20;
+  localparam int SWEEP_HOLD = 30;
+
+  // Watch reg_ack and the read data during one access of a sweep
+  bit ack_watch = 1'b0;
+  int ack_rises = 0;
+  realtime ack_rise_time = 0;
+  logic [31:0] ack_expected = '0;
+  logic [31:0] ack_wrong_data = '0;
+  bit ack_data_wrong = 1'b0;
+
+  always @(posedge reg_ack) begin
+    if (ack_watch) begin
+      ack_rises++;
+      ack_rise_time = $realtime;
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (ack_watch && reg_ack === 1'b1 && reg_rdata !== ack_expected && !ack_data_wrong) begin
+      ack_data_wrong = 1'b1;
+      ack_wrong_data = reg_rdata;
+    end
+  end
+
+  int sweep_before;
+  int sweep_entry;
+  int sweep_after;
+
+  // One access with core_rst_n lowered delay_ns after reg_req or reg_ack
+  // rose, for SWEEP_RESET_CYCLES edges. An acknowledge that rises after the
+  // fall either left the core_clk side before the reset took effect, and so
+  // comes within 5 core_clk and 4 reg_clk cycles, or follows the release.
+  // Only in the second case may a write's value survive the reset.
+  task automatic access_across_reset(string name, bit write, logic [15:0] address, logic [31:0] value,
+                                     logic [31:0] expected, bit from_ack, int delay_ns, int hold);
+    logic [31:0] data;
+    bit done;
+    realtime asserted;
+    realtime released;
+    realtime window;
+    bit performed_after;
+    string trial;
+
+    trial = $sformatf("%s, reset %0d ns after %s rose, request held %0d cycles after the acknowledge", name,
+                      delay_ns, from_ack ? "reg_ack" : "reg_req", hold);
+    window = 5 * period_ns + 4 * REG_PERIOD_NS;
+    ack_rises = 0;
+    ack_rise_time = 0;
+    ack_expected = expected;
+    ack_data_wrong = 1'b0;
+    ack_watch = 1'b1;
+    fork
+      u_regs.access(write, address, value, data, done, u_regs.TIMEOUT, hold);
+      begin
+        if (from_ack) begin
+          @(posedge reg_ack);
+        end else begin
+          @(posedge reg_req);
+        end
+        #(delay_ns * 1.0);
+        asserted = $realtime;
+        assert_core_reset();
+        repeat (SWEEP_RESET_CYCLES - 1) @(posedge core_clk);
+        fork
+          release_core();
+          begin
+            wait (core_rst_n === 1'b1);
+            released = $realtime;
+          end
+        join
+      end
+    join
+    ack_watch = 1'b0;
+
+    // one acknowledge, with the right data while it is high
+    if (!done) begin
+      report_error($sformatf("%s: the access did not complete", trial));
+    end
+    if (ack_rises != 1) begin
+      report_error($sformatf("%s: reg_ack rose %0d times", trial, ack_rises));
+    end
+    if (ack_data_wrong) begin
+      report_error($sformatf("%s: reg_rdata %h while reg_ack was high, expected %h", trial, ack_wrong_data,
+                             expected));
+    end
+
+    // sort the acknowledge against the reset
+    if (ack_rise_time < asserted) begin
+      performed_after = 1'b0;
+      sweep_before++;
+    end else if (ack_rise_time < asserted + window) begin
+      performed_after = 1'b0;
+      sweep_entry++;
+    end else if (ack_rise_time > released) begin
+      performed_after = 1'b1;
+      sweep_after++;
+    end else begin
+      performed_after = 1'b0;
+      report_error($sformatf("%s: reg_ack rose %0.1f ns after core_rst_n fell, while it was low", trial,
+                             ack_rise_time - asserted));
+    end
+
+    // a write acknowledged before the reset is not performed again
+    if (write) begin
+      top_read('h014, data);
+      check_equal($sformatf("%s: SCRATCH after the reset", trial), longint'(data),
+                  performed_after ? longint'(value) : 0);
+    end
+  endtask
+
+  // Sweep the reset's assertion against one access type and master
+  task automatic sweep_access(string name, bit write, logic [15:0] address, logic [31:0] expected, bit from_ack,
+                              int first_ns, int last_ns, int step_ns, int hold);
+    int errors_before;
+    logic [31:0] value;
+    errors_before = error_count;
+    sweep_before = 0;
+    sweep_entry = 0;
+    sweep_after = 0;
+    for (int delay = first_ns; delay <= last_ns; delay += step_ns) begin
+      value = write ? 32'h5C00_0000 + 32'(delay << 8) + 32'(hold) : '0;
+      access_across_reset(name, write, address, value, expected, from_ack, delay, hold);
+    end
+    $display("core_reset: %s, reset %0d to %0d ns after %s, request held %0d cycles: acknowledged %0d %s, %0d %s, %0d %s; %0d errors",
+             name, first_ns, last_ns, from_ack ? "reg_ack" : "reg_req", hold, sweep_before, "before the reset",
+             sweep_entry, "as it took effect", sweep_after, "after it", error_count - errors_before);
+  endtask
+
+  task automatic register_reset_sweeps();
+    int holds [2] = '{0, SWEEP_HOLD};
+    $display("core_reset: register accesses across a core reset of %0d cycles", SWEEP_RESET_CYCLES);
+
+    // read ID, reset timed from the request
+    foreach (holds[k]) begin
+      sweep_access("ID read", 0, 16'h0000, 32'h5042_0001, 0, 0, 60, 1, holds[k]);
+    end
+
+    // write SCRATCH, reset timed from the request
+    foreach (holds[k]) begin
+      sweep_access("SCRATCH write", 1, 16'h0014, 32'h0, 0, 0, 60, 1, holds[k]);
+    end
+
+    // write SCRATCH, reset after the acknowledge
+    foreach (holds[k]) begin
+      sweep_access("SCRATCH write", 1, 16'h0014, 32'h0, 1, 2, 94, 4, holds[k]);
     end
   endtask
 
