@@ -92,10 +92,10 @@ A reset of one domain alone has the following effect.
    while ``fab{i}_ready`` is low is dropped and not counted. A port that is in
    the middle of a frame at its ``mac`` pins sends one cell with end of packet
    and abort set, then holds ``mac{p}_valid`` low. ``tel_depth{p}`` reads zero.
-   A register request that is open meanwhile is not acknowledged until the
-   ``core_clk`` logic is out of reset, and it is then performed on the reset
-   state. ``fab{i}_ready`` rises ``READY_DELAY`` cycles after the core reset
-   ends inside the block.
+   A register access that is open meanwhile is performed at most once, on the
+   reset state if it is performed after the reset (see `Handshake`_).
+   ``fab{i}_ready`` rises ``READY_DELAY`` cycles after the core reset ends
+   inside the block.
 
 ``reg_rst_n`` alone
    The register front end returns to idle and ``reg_ack`` is driven low.
@@ -658,8 +658,12 @@ that is high at that point, including one raised in the first cycle after
 the reset ends, is taken as a new access.
 
 A register access that is open when ``core_rst_n`` is asserted either was
-acknowledged before or is performed after the core reset ends, on the reset
-state. Its acknowledge comes only after that.
+acknowledged by the ``core_clk`` side before the reset took effect or is
+performed after the core reset ends, on the reset state, and acknowledged
+only after that. In the first case ``reg_ack`` can still rise while
+``core_rst_n`` is low, at most 5 ``core_clk`` and 4 ``reg_clk`` cycles after
+it falls, with the access's read data. The access is not performed again,
+however long you hold ``reg_req`` high.
 
 Addresses and types
 ~~~~~~~~~~~~~~~~~~~
@@ -768,8 +772,9 @@ follows.
    * - write of ``ERR_INJECT`` and the use of an armed error in one cycle
      - the armed error is used and the written value is armed next
    * - ``core_rst_n`` during a register access
-     - performed after the reset on the reset state, unless already
-       acknowledged
+     - performed once after the reset on the reset state, unless the
+       ``core_clk`` side acknowledged it before the reset took effect. Such
+       an access returns its data and is not performed again
    * - ``reg_rst_n`` during a register access
      - an access already handed to ``core_clk`` completes there, whole, and
        its data is lost. A read of an RC register still clears it

@@ -47,6 +47,7 @@ module pbt_reg_core #(
   localparam logic [31:0] BLOCK_ID = 32'h5042_0001;
 
   logic        request_sync;
+  logic        handshake_reset;
   logic [2:0]  state;
   logic        access_write;
   logic [15:2] access_addr;
@@ -87,9 +88,14 @@ module pbt_reg_core #(
     end
   end
 
+  // Keep an acknowledge that the front end has not taken yet, with its read
+  // data, through a core reset. The access was already performed, and the
+  // front end withdraws the request a few reg_clk cycles after taking it.
+  assign handshake_reset = reset & ~(ack & request_sync);
+
   // handshake and access sequence
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (handshake_reset) begin
       state <= IDLE;
       ack <= 1'b0;
       busy <= 1'b0;

@@ -23,7 +23,6 @@ module pbt_reg_front (
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] REQUEST = 2'd1;
   localparam logic [1:0] ACKED = 2'd2;
-  localparam logic [1:0] RELEASE = 2'd3;
 
   logic        req_pin;
   logic        write_pin;
@@ -76,7 +75,9 @@ module pbt_reg_front (
     end
   end
 
-  // four-phase handshake
+  // Four-phase handshake. Lower the request to core_clk as soon as the
+  // acknowledge is taken, not when reg_req falls, so that a core reset cannot
+  // find an acknowledged access still requested and perform it again.
   always_ff @(posedge reg_clk) begin
     if (reset) begin
       state <= IDLE;
@@ -93,19 +94,14 @@ module pbt_reg_front (
         end
         REQUEST: begin
           if (ack_sync) begin
+            request <= 1'b0;
             reg_ack <= 1'b1;
             reg_rdata <= core_rdata;
             state <= ACKED;
           end
         end
-        ACKED: begin
-          if (!req_pin) begin
-            request <= 1'b0;
-            state <= RELEASE;
-          end
-        end
         default: begin
-          if (!ack_sync) begin
+          if (!req_pin && !ack_sync) begin
             reg_ack <= 1'b0;
             state <= IDLE;
           end
