@@ -27,10 +27,11 @@ sim_command = timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(SIM_SOURCES) --top solent
 	--threads $(SIM_THREADS) --cache $(SIM_DIR)/cache
 
 # One run: make sim TEST=name [SEED=n]
+# The verdict is the last BENCH line, since poppy may print a warning after it.
 sim: $(SIM_SOURCES)
 	set -o pipefail; $(sim_command) +test=$(TEST) $(if $(sim_seed),+seed=$(sim_seed)) \
 	  +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$(TEST).log
-	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
+	grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/$(TEST).log | tail -n 1 | grep -qx 'BENCH PASS'
 
 # All twelve runs, with a summary line each
 sims: $(SIM_SOURCES)
