@@ -291,6 +291,57 @@ module solent_pb_tb;
     end
   end
 
+  // Watch tel_busy of each partition against its egress. A cell on mac_valid
+  // needs tel_busy high from three cycles before it, the cycle after its read,
+  // through the cycle after it. Pins are sampled between edges, and only with
+  // the partition out of reset over the whole window.
+  logic partition_busy [NUM_PORTS];
+  logic partition_reset [NUM_PORTS];
+  bit busy_watch = 1'b0;
+  int busy_checked = 0;
+  logic [4:0] busy_history [NUM_PORTS];
+  logic [1:0] valid_history [NUM_PORTS];
+  logic [5:0] reset_history [NUM_PORTS];
+
+  assign partition_busy[0] = dut.u_port0.tel_busy;
+  assign partition_busy[1] = dut.u_port1.tel_busy;
+  assign partition_busy[2] = dut.u_port2.tel_busy;
+  assign partition_busy[3] = dut.u_port3.tel_busy;
+  assign partition_busy[4] = dut.u_port4.tel_busy;
+  assign partition_busy[5] = dut.u_port5.tel_busy;
+  assign partition_reset[0] = dut.u_port0.core_rst_n;
+  assign partition_reset[1] = dut.u_port1.core_rst_n;
+  assign partition_reset[2] = dut.u_port2.core_rst_n;
+  assign partition_reset[3] = dut.u_port3.core_rst_n;
+  assign partition_reset[4] = dut.u_port4.core_rst_n;
+  assign partition_reset[5] = dut.u_port5.core_rst_n;
+
+  task automatic start_busy_watch();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reset_history[p] = '0;
+      busy_history[p] = '0;
+      valid_history[p] = '0;
+    end
+    busy_watch = 1'b1;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (busy_watch) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        busy_history[p] = {busy_history[p][3:0], partition_busy[p]};
+        valid_history[p] = {valid_history[p][0], mac_valid[p]};
+        reset_history[p] = {reset_history[p][4:0], partition_reset[p] === 1'b1};
+        if (valid_history[p][1] === 1'b1 && reset_history[p] == '1) begin
+          busy_checked++;
+          if (busy_history[p] !== 5'b11111) begin
+            report_error($sformatf("port %0d: cell on mac_valid at cycle %0d with tel_busy %b from 3 cycles before to 1 after",
+                                   p, cycle - 1, busy_history[p]));
+          end
+        end
+      end
+    end
+  end
+
   // Helpers
 
   task automatic cycles(int count);
@@ -1642,6 +1693,49 @@ module solent_pb_tb;
     end
   endtask
 
+  // A cell alone in the egress pipeline keeps tel_busy high until the cycle
+  // after it leaves. An abort on the start cell leaves nothing read behind it,
+  // and a frame stalled near its end leaves its last cells alone.
+  task automatic busy_tail();
+    int lengths [6] = '{2, 3, 5, 9, 14, 20};
+    int frames [9][3] = '{'{14, 1, 1}, '{14, 5, 9}, '{14, 12, 37}, '{23, 1, 9}, '{23, 5, 37}, '{23, 12, 1},
+                          '{40, 1, 37}, '{40, 5, 1}, '{40, 12, 9}};
+
+    // Abort the start cell of a lone packet
+    start_busy_watch();
+    $display("link_errors: tel_busy on port 2 with an aborted start cell, packets of 2 to 20 cells");
+    ports[2].may_abort = 1;
+    foreach (lengths[n]) begin
+      port_write(2, 'h020, 32'h2);
+      void'(send(n % NUM_LINKS, 2, n, lengths[n], HEADER_NONE, 0));
+      drain(500);
+    end
+    check_equal("aborted frames on port 2", ports[2].aborted, 6);
+    check_equal("cells left behind the aborted start cells", ports[2].orphaned, 2 + 3 + 5 + 9 + 14 + 20 - 6);
+    expect_port("LINK_FATAL", 2, 'h028, 6);
+    expect_port("ORPHANED", 2, 'h02C, ports[2].orphaned);
+    check_port_counts(2, 1);
+    ports[2].may_abort = 0;
+
+    // Drop mac_ready a few cells before the end of a frame, for 1 to 37 cycles
+    $display("link_errors: tel_busy on port 2 with mac_ready low near the end of a frame");
+    foreach (frames[n]) begin
+      void'(send(n % NUM_LINKS, 2, n % NUM_PRIORITIES, frames[n][0]));
+      while (!(macs[2].open && macs[2].frame_data.size() >= frames[n][0] - frames[n][1]) && cycle < limit_cycles) begin
+        @(posedge core_clk);
+      end
+      macs[2].ready_mode = pb_mac_port::READY_PERIODIC;
+      macs[2].period_high = 0;
+      macs[2].period_low = 1;
+      cycles(frames[n][2]);
+      macs[2].ready_mode = pb_mac_port::READY_ALWAYS;
+      drain(500);
+    end
+    check_port_counts(2, 1);
+    $display("link_errors: %0d egress cells checked against tel_busy", busy_checked);
+    check_range("egress cells checked against tel_busy", busy_checked, 6 + 3 * (14 + 23 + 40), 100000);
+  endtask
+
   // Wait until a link has granted a number of cells of its head packet
   task automatic wait_granted(int link, int port, int count);
     int waited;
@@ -1654,6 +1748,8 @@ module solent_pb_tb;
 
   task automatic test_link_errors();
     logic [31:0] data;
+
+    busy_tail();
 
     // single-bit error
     $display("link_errors: single-bit error in a 200-cell packet");
@@ -2162,6 +2258,7 @@ module solent_pb_tb;
   task automatic test_mac_throttle();
     int priority_bit;
 
+    start_busy_watch();
     $display("mac_throttle: ready patterns on every port, pause on ports 0 and 4");
     macs[0].ready_mode = pb_mac_port::READY_RANDOM;
     macs[0].ready_percent = 50;
@@ -2206,6 +2303,7 @@ module solent_pb_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       $display("mac_throttle: port %0d, at most %0d cells while ready was low", p, macs[p].worst_skid);
     end
+    $display("mac_throttle: %0d egress cells checked against tel_busy", busy_checked);
     check_all_ports(1);
   endtask
 

@@ -62,6 +62,7 @@ module pb_out #(
   logic [23:0]  rewrite_side;
   logic         marked_valid;
   logic [2:0]   marked_queue;
+  logic         rewrite_busy;
 
   pb_rewrite u_rewrite (
     .core_clk     (core_clk),
@@ -75,7 +76,8 @@ module pb_out #(
     .out_data     (rewrite_data),
     .out_side     (rewrite_side),
     .marked_valid (marked_valid),
-    .marked_queue (marked_queue)
+    .marked_queue (marked_queue),
+    .busy         (rewrite_busy)
   );
 
   always_comb begin
@@ -106,6 +108,6 @@ module pb_out #(
 
   assign count_egress = mac_valid && mac_side[6];
   assign count_aborted = mac_valid && mac_side[7] && mac_side[23];
-  assign busy = mux_valid || rewrite_valid || mac_valid;
+  assign busy = mux_valid || rewrite_busy || mac_valid;
 
 endmodule

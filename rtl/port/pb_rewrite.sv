@@ -15,7 +15,8 @@ module pb_rewrite (
   output logic [23:0]  out_side,
 
   output logic         marked_valid,
-  output logic [2:0]   marked_queue
+  output logic [2:0]   marked_queue,
+  output logic         busy
 );
 
   // Locate the IPv4 header words
@@ -136,5 +137,7 @@ module pb_rewrite (
   always_ff @(posedge core_clk) begin
     out_data <= checksum_data;
   end
+
+  assign busy = first_valid || out_valid;
 
 endmodule
