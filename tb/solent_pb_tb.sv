@@ -2253,6 +2253,74 @@ module solent_pb_tb;
     check_range("queue 1 cells among the first 120", macs[5].queue_cells[1] - queue_start[0], 14, 46);
     drain(2000);
     check_port_counts(5, 1);
+
+    refused_neighbour();
+  endtask
+
+  // A refused packet writes no cell, so the start cell that follows its end
+  // cell in the next cycle sees every free slot. Queue 3 refuses everything
+  // with a cap of 0. Both cases sit at the exact bound: the reserve of drop
+  // precedence 2, then the dynamic threshold of queue 0 at a = 2.
+  task automatic refused_neighbour();
+    int gap;
+
+    $display("admission: start cells right behind a refused packet on paused port 1");
+    macs[1].pause = 8'hFF;
+    ports[1].may_drop[3] = 1;
+    port_write(1, 'h110 + 'h40 * 3, 32'h0000_000F);
+    port_write(1, 'h110, 32'h07FF_000F);
+    void'(send(3, 1, 0, 96));
+    while (!links_idle() && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(40);
+    expect_port("FREE_CELLS with 96 cells held", 1, 'h034, CELL_SLOTS - 96);
+
+    // 20 <= 928 - 908
+    port_write(1, 'h018, 908);
+    void'(send(3, 1, 3, 3));
+    void'(send(3, 1, 0, 20, -1, -1, 2));
+    neighbour_gap(19, gap);
+    check_equal("cycles from the refused end cell to the next start cell (reserve)", gap, 1);
+    cycles(40);
+    expect_port("DEPTH0 after the reserve bound", 1, 'h114, 116);
+    port_write(1, 'h018, 64);
+
+    // 116 + 111 <= (908 << 2) >> 4
+    port_write(1, 'h110, 32'h07FF_0002);
+    void'(send(3, 1, 3, 3));
+    void'(send(3, 1, 0, 111));
+    neighbour_gap(110, gap);
+    check_equal("cycles from the refused end cell to the next start cell (threshold)", gap, 1);
+    cycles(40);
+    expect_port("DEPTH0 after the threshold bound", 1, 'h114, 227);
+    macs[1].pause = '0;
+    drain(3000);
+    check_equal("queue 3 packets refused on port 1", ports[1].refused[3], 2);
+    check_port_counts(1, 1);
+    port_write(1, 'h110 + 'h40 * 3, 32'h0400_0004);
+    port_write(1, 'h110, 32'h0400_0004);
+    ports[1].may_drop[3] = 0;
+  endtask
+
+  // Cycles between the last end cell and the start cell with a given length
+  // field at the enqueue pins of partition 1
+  task automatic neighbour_gap(int length_field, output int gap);
+    longint end_cycle;
+    logic valid;
+    logic [23:0] side;
+    end_cycle = -1;
+    gap = -1;
+    while (gap < 0 && cycle < limit_cycles) begin
+      @(negedge core_clk);
+      valid = dut.u_port1.enq_valid;
+      side = dut.u_port1.enq_side;
+      if (valid === 1'b1 && side[6] && int'(side[21:13]) == length_field) begin
+        gap = int'(cycle - end_cycle);
+      end else if (valid === 1'b1 && side[7]) begin
+        end_cycle = cycle;
+      end
+    end
   endtask
 
   task automatic test_mac_throttle();

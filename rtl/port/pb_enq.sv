@@ -118,12 +118,13 @@ module pb_enq #(
   assign free_cells = free_total;
 
   logic        stage_valid;
+  logic        stage_write;
   logic        write_last;
   logic [1:0]  in_flight;
   logic [10:0] free_seen;
   logic [10:0] outside_seen;
 
-  assign in_flight = 2'(write_last) + 2'(write_valid) + 2'(stage_valid);
+  assign in_flight = 2'(write_last) + 2'(write_valid) + 2'(stage_write);
   assign free_seen = (free_total > 11'(in_flight)) ? (free_total - 11'(in_flight)) : 11'd0;
   assign outside_seen = (free_outside > 11'(in_flight)) ? (free_outside - 11'(in_flight)) : 11'd0;
 
@@ -234,8 +235,12 @@ module pb_enq #(
   logic [9:0]  written_next;
   logic        discard_next;
 
+  // Count a stage cell in flight only when it is written. The admitted start
+  // cell is left out, because a start cell behind it would make it a one-cell
+  // packet, which is refused.
   assign cell_fits = (packet_written < packet_cells);
-  assign cell_write = admit || (stage_valid && !stage_start && packet_open && cell_fits);
+  assign stage_write = stage_valid && !stage_start && packet_open && cell_fits;
+  assign cell_write = admit || stage_write;
   assign cell_close = stage_end && !stage_start && packet_open;
   assign written_next = packet_written + 10'(cell_write);
   assign discard_next = packet_discard || stage_error || !cell_fits || (stage_end && written_next != packet_cells);
