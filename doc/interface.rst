@@ -440,9 +440,10 @@ Admission
 
 A packet is admitted or refused whole when its start cell reaches the
 partition. Let L be the length field plus one, q the queue that ``CLASS_MAP``
-gives for its class, d its drop precedence, ``free`` the free cell slots of the
-port (``FREE_CELLS`` with every cell of an earlier admitted packet counted as
-taken), and ``depth(q)`` the cells held by q. The packet is admitted only if all
+gives for its class, d its drop precedence, ``depth(q)`` the depth of q (see
+`Depth and visibility`_), and ``free`` the lesser of ``FREE_CELLS`` and 1024
+less the sum of ``depth`` over the port's queues, each with every cell of an
+earlier admitted packet counted as taken. The packet is admitted only if all
 of the following hold:
 
 .. list-table::
@@ -475,21 +476,23 @@ discard bit set. It is then read and freed without being sent, and counted in
 ``DISCARDED``. Cells after the L-th are not written.
 
 The bank term is not visible at the pins. It always passes when
-L <= ``free`` - 256 and always fails when L > ``free`` - ``free``/4 (rounded
-up). Between the two, a testbench should accept either outcome. Dequeue is not
-synchronized with admission, so ``free`` and ``depth(q)`` at the decision may
-count up to 16 cells that have been read but not yet sent at the pins. Treat a
-decision as undetermined when counting those cells either way would change it.
+L <= ``free`` - 256 and always fails when L > ``FREE_CELLS`` - ``FREE_CELLS``/4
+(rounded up). Between the two, a testbench should accept either outcome.
+Dequeue is not synchronized with admission, so ``free`` and ``depth(q)`` at the
+decision may count up to 16 cells that have been read but not yet sent at the
+pins. Treat a decision as undetermined when counting those cells either way
+would change it.
 
 Depth and visibility
 ~~~~~~~~~~~~~~~~~~~~
 
-``depth(q)`` grows by L when a packet is admitted and falls by one for every
-cell read. When a packet's reading ends early (discard with fewer cells
-written, or an abort), the rest of its L cells is taken off at once, so the
-depth returns to zero when the queue is empty. ``FREE_CELLS`` counts the slots
-free in the cell bitmaps, so it stays low by the orphaned cells until they
-are returned.
+``depth(q)`` grows by L when a packet is admitted, however few cells it
+writes, and falls by one for every cell read, so admission keeps the sum over
+the port's queues within 1024. When a packet's reading ends early (discard with
+fewer cells written, or an abort), the rest of its L cells is taken off at
+once, so the depth returns to zero when the queue is empty. ``FREE_CELLS``
+counts the slots free in the cell bitmaps, so it stays low by the orphaned
+cells until they are returned.
 
 A packet is visible to the scheduler only after all its cells and its
 descriptor have been written, so its first cell never leaves before its last
@@ -609,8 +612,8 @@ histogram counts every packet whose start cell is sent, by its sojourn.
 
 ``tel_depth{p}`` is the sum of ``depth(q)`` over the queues of port p. It is
 updated every cycle and reaches the west pins after a fixed delay of at most 8
-cycles, the same for every port. It is zero while the port holds no packet and
-never exceeds 1024.
+cycles, the same for every port. It is zero while the port holds no packet,
+and admission keeps it within 1024 through ``free``.
 
 ``EGRESS_PKTS`` counts packets whose start cell is sent, aborted ones
 included.

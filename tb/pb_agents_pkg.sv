@@ -187,6 +187,7 @@ package pb_agents_pkg;
             FAULT_END: side[7] = !side[7];
             FAULT_WITHHOLD: valid = 0;
             FAULT_LENGTH: side[21:13] = 9'd0;
+            FAULT_LONG_LENGTH: side[21:13] = 9'd255;
             default: ;
           endcase
         end

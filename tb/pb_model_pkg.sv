@@ -35,6 +35,10 @@ package pb_model_pkg;
   // A start cell whose length field gives one cell, on a longer packet, is
   // admitted with one cell and then discarded
   localparam int FAULT_LENGTH = 5;
+  // A start cell whose length field gives 256 cells, on a shorter packet, is
+  // admitted for 256 cells and then discarded, or refused. The run counts
+  // its outcome.
+  localparam int FAULT_LONG_LENGTH = 6;
 
   // register types
   localparam int REG_NONE = 0;
@@ -572,6 +576,8 @@ package pb_model_pkg;
       end
       if (packet.fault_kind == FAULT_LENGTH) begin
         damaged_later++;
+        lfsr_known = 0;
+      end else if (packet.fault_kind == FAULT_LONG_LENGTH) begin
         lfsr_known = 0;
       end else if (packet.fault_kind != FAULT_NONE) begin
         framing_cells++;

@@ -2255,6 +2255,125 @@ module solent_pb_tb;
     check_port_counts(5, 1);
 
     refused_neighbour();
+    long_discards();
+  endtask
+
+  // Expected admission of a packet of L cells to queue q on a paused port
+  // with RESERVE0 at zero, a at 4 and no cap. Free is the lesser of the free
+  // slots and 1024 less the sum of the depths. The bank term passes while the
+  // slots stay above L + 256.
+  function automatic bit admits_held(ref int depth [NUM_CLASSES], ref int slots, input int queue, int cells,
+                                     int written);
+    int sum;
+    int free;
+    sum = 0;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      sum += depth[q];
+    end
+    free = (CELL_SLOTS - slots < CELL_SLOTS - sum) ? CELL_SLOTS - slots : CELL_SLOTS - sum;
+    if (CELL_SLOTS - slots < cells + 256) begin
+      report_error($sformatf("admission of %0d cells with %0d slots taken is undetermined", cells, slots));
+    end
+    if (depth[queue] + cells > free) return 0;
+    depth[queue] += cells;
+    slots += written;
+    return 1;
+  endfunction
+
+  // Two-cell packets whose length field says 256 cells are kept as discards
+  // that count 256 cells each in their depth until read. Their admission is
+  // bounded by the depths, so the port's sum stays within 1024 and no bitmap
+  // reload frees the cells of a held packet.
+  task automatic long_discards();
+    int depth [NUM_CLASSES] = '{default: 0};
+    int slots;
+    int sum;
+    int refused_long [NUM_CLASSES] = '{default: 0};
+    int admitted_long;
+    int admitted_short;
+    int classes [8] = '{0, 0, 0, 1, 1, 1, 2, 2};
+    int busy_low;
+
+    $display("admission: eight 2-cell packets with a length field of 256 cells on paused port 0");
+    slots = 0;
+    admitted_long = 0;
+    macs[0].pause = 8'hFF;
+    ports[0].may_drop[3] = 1;
+    foreach (classes[n]) begin
+      faulty(1, 0, classes[n], 2, 0, FAULT_LONG_LENGTH);
+      if (admits_held(depth, slots, classes[n], 256, 2)) begin
+        admitted_long++;
+      end else begin
+        refused_long[classes[n]]++;
+      end
+    end
+    while (!links_idle() && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(60);
+    sum = 0;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      expect_port($sformatf("DEPTH%0d with the long discards held", q), 0, 'h114 + 'h40 * q, depth[q]);
+      sum += depth[q];
+    end
+    $display("admission: %0d of 8 admitted, depths %0d, %0d, %0d and %0d, sum %0d", admitted_long, depth[0], depth[1],
+             depth[2], depth[3], sum);
+    check_equal("tel_depth0 with the long discards held", longint'(tel_depth[0]), sum);
+    check_range("tel_depth0 with the long discards held", longint'(tel_depth[0]), 1, CELL_SLOTS);
+    expect_port("FREE_CELLS with the long discards held", 0, 'h034, CELL_SLOTS - slots);
+    busy_low = 0;
+    repeat (60) begin
+      @(negedge core_clk);
+      busy_low += (partition_busy[0] !== 1'b1);
+    end
+    check_equal("cycles of tel_busy low on port 0 with packets held", busy_low, 0);
+
+    // Read the discards of queues 0 and 1 (priorities 0, 1, 4 and 5). Those of
+    // queue 2 still hold their cells.
+    $display("admission: queues 0 and 1 read, queue 2 still held");
+    macs[0].pause = 8'hCC;
+    cycles(300);
+    for (int q = 0; q < 2; q++) begin
+      slots -= 2 * (depth[q] / 256);
+      depth[q] = 0;
+    end
+    expect_port("DEPTH2 after queues 0 and 1 are read", 0, 'h114 + 'h40 * 2, depth[2]);
+    expect_port("FREE_CELLS after queues 0 and 1 are read", 0, 'h034, CELL_SLOTS - slots);
+    check_equal("tel_depth0 after queues 0 and 1 are read", longint'(tel_depth[0]), depth[2]);
+    busy_low = 0;
+    repeat (60) begin
+      @(negedge core_clk);
+      busy_low += (partition_busy[0] !== 1'b1);
+    end
+    check_equal("cycles of tel_busy low on port 0 with queue 2 held", busy_low, 0);
+
+    // Fill queue 3 up to its threshold with 30-cell packets beside the held
+    // discard. They must leave whole and in order.
+    $display("admission: twenty 30-cell packets on queue 3 beside the held discard");
+    macs[0].pause = 8'hFF;
+    admitted_short = 0;
+    for (int n = 0; n < 20; n++) begin
+      void'(send(2, 0, 3, 30));
+      admitted_short += admits_held(depth, slots, 3, 30, 30);
+    end
+    while (!links_idle() && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(60);
+    $display("admission: %0d of 20 admitted to queue 3", admitted_short);
+    expect_port("DEPTH3 beside the held discard", 0, 'h114 + 'h40 * 3, depth[3]);
+    expect_port("FREE_CELLS beside the held discard", 0, 'h034, CELL_SLOTS - slots);
+    check_equal("tel_depth0 beside the held discard", longint'(tel_depth[0]), depth[2] + depth[3]);
+    macs[0].pause = '0;
+    drain(3000);
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      ports[0].refused[q] += refused_long[q];
+    end
+    ports[0].damaged_later += admitted_long;
+    check_equal("queue 3 packets sent on port 0", ports[0].sent[3], admitted_short);
+    check_equal("queue 3 packets refused on port 0", ports[0].refused[3], 20 - admitted_short);
+    check_port_counts(0, 1);
+    ports[0].may_drop[3] = 0;
   endtask
 
   // A refused packet writes no cell, so the start cell that follows its end

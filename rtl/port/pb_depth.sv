@@ -66,4 +66,11 @@ module pb_depth #(
     end
   end
 
+  // Admission keeps the sum within 1024, so 11 bits never wrap
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (total <= 11'd1024);
+    end
+  end
+
 endmodule

@@ -117,15 +117,41 @@ module pb_enq #(
 
   assign free_cells = free_total;
 
+  // Room left by the depths, which count every cell admitted and not yet read,
+  // written or not. Free is the lesser of the room and the free slots, so the
+  // depths of the port never sum past 1024. The sum takes in the admission of
+  // two cycles ago, which the depths do not show yet.
+  logic        admit_pending;
+  logic [9:0]  admit_pending_cells;
+  logic [13:0] held_now;
+  logic [10:0] room_total;
+
+  always_comb begin
+    held_now = admit_pending ? 14'(admit_pending_cells) : 14'd0;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      held_now = held_now + 14'(depth[q]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    room_total <= (held_now < 14'd1024) ? 11'(14'd1024 - held_now) : 11'd0;
+  end
+
   logic        stage_valid;
   logic        stage_write;
   logic        write_last;
   logic [1:0]  in_flight;
+  logic [10:0] bitmap_seen;
+  logic [10:0] admit_bypass;
+  logic [10:0] room_seen;
   logic [10:0] free_seen;
   logic [10:0] outside_seen;
 
   assign in_flight = 2'(write_last) + 2'(write_valid) + 2'(stage_write);
-  assign free_seen = (free_total > 11'(in_flight)) ? (free_total - 11'(in_flight)) : 11'd0;
+  assign bitmap_seen = (free_total > 11'(in_flight)) ? (free_total - 11'(in_flight)) : 11'd0;
+  assign admit_bypass = admit_pending ? 11'(admit_pending_cells) : 11'd0;
+  assign room_seen = (room_total > admit_bypass) ? (room_total - admit_bypass) : 11'd0;
+  assign free_seen = (room_seen < bitmap_seen) ? room_seen : bitmap_seen;
   assign outside_seen = (free_outside > 11'(in_flight)) ? (free_outside - 11'(in_flight)) : 11'd0;
 
   // Operands of the admission compares
@@ -137,9 +163,7 @@ module pb_enq #(
   logic [21:0] in_threshold;
   logic [11:0] in_reserve_need;
   logic        in_length_ok;
-  logic        admit_pending;
   logic [2:0]  admit_pending_queue;
-  logic [9:0]  admit_pending_cells;
 
   assign in_cells = 10'(in_side[21:13]) + 10'd1;
   assign in_depth = depth[in_queue];

@@ -496,7 +496,7 @@ module pb_port #(
   );
 
   // Return every slot, orphans included, once the port holds nothing
-  assign reload = (tel_depth == 11'd0) && enq_idle && !link_pending;
+  assign reload = (tel_depth == 11'd0) && (free_desc == 10'(512 - NUM_CLASSES)) && enq_idle && !link_pending;
 
   // Telemetry
   pb_telem #(
@@ -529,7 +529,7 @@ module pb_port #(
       tel_busy <= 1'b0;
     end else begin
       register_access <= rb_valid;
-      tel_busy <= enq_valid || rb_valid || register_access || enq_busy || desc_busy || deq_busy || out_busy || link_pending || (tel_depth != 11'd0);
+      tel_busy <= enq_valid || rb_valid || register_access || enq_busy || desc_busy || deq_busy || out_busy || link_pending || (tel_depth != 11'd0) || (free_desc != 10'(512 - NUM_CLASSES));
     end
   end
 
