@@ -291,6 +291,57 @@ module solent_pb_tb;
     end
   end
 
+  // Watch tel_busy of each partition against its egress. A cell on mac_valid
+  // needs tel_busy high from three cycles before it, the cycle after its read,
+  // through the cycle after it. Pins are sampled between edges, and only with
+  // the partition out of reset over the whole window.
+  logic partition_busy [NUM_PORTS];
+  logic partition_reset [NUM_PORTS];
+  bit busy_watch = 1'b0;
+  int busy_checked = 0;
+  logic [4:0] busy_history [NUM_PORTS];
+  logic [1:0] valid_history [NUM_PORTS];
+  logic [5:0] reset_history [NUM_PORTS];
+
+  assign partition_busy[0] = dut.u_port0.tel_busy;
+  assign partition_busy[1] = dut.u_port1.tel_busy;
+  assign partition_busy[2] = dut.u_port2.tel_busy;
+  assign partition_busy[3] = dut.u_port3.tel_busy;
+  assign partition_busy[4] = dut.u_port4.tel_busy;
+  assign partition_busy[5] = dut.u_port5.tel_busy;
+  assign partition_reset[0] = dut.u_port0.core_rst_n;
+  assign partition_reset[1] = dut.u_port1.core_rst_n;
+  assign partition_reset[2] = dut.u_port2.core_rst_n;
+  assign partition_reset[3] = dut.u_port3.core_rst_n;
+  assign partition_reset[4] = dut.u_port4.core_rst_n;
+  assign partition_reset[5] = dut.u_port5.core_rst_n;
+
+  task automatic start_busy_watch();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reset_history[p] = '0;
+      busy_history[p] = '0;
+      valid_history[p] = '0;
+    end
+    busy_watch = 1'b1;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (busy_watch) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        busy_history[p] = {busy_history[p][3:0], partition_busy[p]};
+        valid_history[p] = {valid_history[p][0], mac_valid[p]};
+        reset_history[p] = {reset_history[p][4:0], partition_reset[p] === 1'b1};
+        if (valid_history[p][1] === 1'b1 && reset_history[p] == '1) begin
+          busy_checked++;
+          if (busy_history[p] !== 5'b11111) begin
+            report_error($sformatf("port %0d: cell on mac_valid at cycle %0d with tel_busy %b from 3 cycles before to 1 after",
+                                   p, cycle - 1, busy_history[p]));
+          end
+        end
+      end
+    end
+  end
+
   // Helpers
 
   task automatic cycles(int count);
@@ -1649,6 +1700,49 @@ module solent_pb_tb;
     end
   endtask
 
+  // A cell alone in the egress pipeline keeps tel_busy high until the cycle
+  // after it leaves. An abort on the start cell leaves nothing read behind it,
+  // and a frame stalled near its end leaves its last cells alone.
+  task automatic busy_tail();
+    int lengths [6] = '{2, 3, 5, 9, 14, 20};
+    int frames [9][3] = '{'{14, 1, 1}, '{14, 5, 9}, '{14, 12, 37}, '{23, 1, 9}, '{23, 5, 37}, '{23, 12, 1},
+                          '{40, 1, 37}, '{40, 5, 1}, '{40, 12, 9}};
+
+    // Abort the start cell of a lone packet
+    start_busy_watch();
+    $display("link_errors: tel_busy on port 2 with an aborted start cell, packets of 2 to 20 cells");
+    ports[2].may_abort = 1;
+    foreach (lengths[n]) begin
+      port_write(2, 'h020, 32'h2);
+      void'(send(n % NUM_LINKS, 2, n, lengths[n], HEADER_NONE, 0));
+      drain(500);
+    end
+    check_equal("aborted frames on port 2", ports[2].aborted, 6);
+    check_equal("cells left behind the aborted start cells", ports[2].orphaned, 2 + 3 + 5 + 9 + 14 + 20 - 6);
+    expect_port("LINK_FATAL", 2, 'h028, 6);
+    expect_port("ORPHANED", 2, 'h02C, ports[2].orphaned);
+    check_port_counts(2, 1);
+    ports[2].may_abort = 0;
+
+    // Drop mac_ready a few cells before the end of a frame, for 1 to 37 cycles
+    $display("link_errors: tel_busy on port 2 with mac_ready low near the end of a frame");
+    foreach (frames[n]) begin
+      void'(send(n % NUM_LINKS, 2, n % NUM_PRIORITIES, frames[n][0]));
+      while (!(macs[2].open && macs[2].frame_data.size() >= frames[n][0] - frames[n][1]) && cycle < limit_cycles) begin
+        @(posedge core_clk);
+      end
+      macs[2].ready_mode = pb_mac_port::READY_PERIODIC;
+      macs[2].period_high = 0;
+      macs[2].period_low = 1;
+      cycles(frames[n][2]);
+      macs[2].ready_mode = pb_mac_port::READY_ALWAYS;
+      drain(500);
+    end
+    check_port_counts(2, 1);
+    $display("link_errors: %0d egress cells checked against tel_busy", busy_checked);
+    check_range("egress cells checked against tel_busy", busy_checked, 6 + 3 * (14 + 23 + 40), 100000);
+  endtask
+
   // Wait until a link has granted a number of cells of its head packet
   task automatic wait_granted(int link, int port, int count);
     int waited;
@@ -1661,6 +1755,8 @@ module solent_pb_tb;
 
   task automatic test_link_errors();
     logic [31:0] data;
+
+    busy_tail();
 
     // single-bit error
     $display("link_errors: single-bit error in a 200-cell packet");
@@ -2317,11 +2413,199 @@ module solent_pb_tb;
     check_range("queue 1 cells among the first 120", macs[5].queue_cells[1] - queue_start[0], 14, 46);
     drain(2000);
     check_port_counts(5, 1);
+
+    refused_neighbour();
+    long_discards();
+  endtask
+
+  // Expected admission of a packet of L cells to queue q on a paused port
+  // with RESERVE0 at zero, a at 4 and no cap. Free is the lesser of the free
+  // slots and 1024 less the sum of the depths. The bank term passes while the
+  // slots stay above L + 256.
+  function automatic bit admits_held(ref int depth [NUM_CLASSES], ref int slots, input int queue, int cells,
+                                     int written);
+    int sum;
+    int free;
+    sum = 0;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      sum += depth[q];
+    end
+    free = (CELL_SLOTS - slots < CELL_SLOTS - sum) ? CELL_SLOTS - slots : CELL_SLOTS - sum;
+    if (CELL_SLOTS - slots < cells + 256) begin
+      report_error($sformatf("admission of %0d cells with %0d slots taken is undetermined", cells, slots));
+    end
+    if (depth[queue] + cells > free) return 0;
+    depth[queue] += cells;
+    slots += written;
+    return 1;
+  endfunction
+
+  // Two-cell packets whose length field says 256 cells are kept as discards
+  // that count 256 cells each in their depth until read. Their admission is
+  // bounded by the depths, so the port's sum stays within 1024 and no bitmap
+  // reload frees the cells of a held packet.
+  task automatic long_discards();
+    int depth [NUM_CLASSES] = '{default: 0};
+    int slots;
+    int sum;
+    int refused_long [NUM_CLASSES] = '{default: 0};
+    int admitted_long;
+    int admitted_short;
+    int classes [8] = '{0, 0, 0, 1, 1, 1, 2, 2};
+    int busy_low;
+
+    $display("admission: eight 2-cell packets with a length field of 256 cells on paused port 0");
+    slots = 0;
+    admitted_long = 0;
+    macs[0].pause = 8'hFF;
+    ports[0].may_drop[3] = 1;
+    foreach (classes[n]) begin
+      faulty(1, 0, classes[n], 2, 0, FAULT_LONG_LENGTH);
+      if (admits_held(depth, slots, classes[n], 256, 2)) begin
+        admitted_long++;
+      end else begin
+        refused_long[classes[n]]++;
+      end
+    end
+    while (!links_idle() && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(60);
+    sum = 0;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      expect_port($sformatf("DEPTH%0d with the long discards held", q), 0, 'h114 + 'h40 * q, depth[q]);
+      sum += depth[q];
+    end
+    $display("admission: %0d of 8 admitted, depths %0d, %0d, %0d and %0d, sum %0d", admitted_long, depth[0], depth[1],
+             depth[2], depth[3], sum);
+    check_equal("tel_depth0 with the long discards held", longint'(tel_depth[0]), sum);
+    check_range("tel_depth0 with the long discards held", longint'(tel_depth[0]), 1, CELL_SLOTS);
+    expect_port("FREE_CELLS with the long discards held", 0, 'h034, CELL_SLOTS - slots);
+    busy_low = 0;
+    repeat (60) begin
+      @(negedge core_clk);
+      busy_low += (partition_busy[0] !== 1'b1);
+    end
+    check_equal("cycles of tel_busy low on port 0 with packets held", busy_low, 0);
+
+    // Read the discards of queues 0 and 1 (priorities 0, 1, 4 and 5). Those of
+    // queue 2 still hold their cells.
+    $display("admission: queues 0 and 1 read, queue 2 still held");
+    macs[0].pause = 8'hCC;
+    cycles(300);
+    for (int q = 0; q < 2; q++) begin
+      slots -= 2 * (depth[q] / 256);
+      depth[q] = 0;
+    end
+    expect_port("DEPTH2 after queues 0 and 1 are read", 0, 'h114 + 'h40 * 2, depth[2]);
+    expect_port("FREE_CELLS after queues 0 and 1 are read", 0, 'h034, CELL_SLOTS - slots);
+    check_equal("tel_depth0 after queues 0 and 1 are read", longint'(tel_depth[0]), depth[2]);
+    busy_low = 0;
+    repeat (60) begin
+      @(negedge core_clk);
+      busy_low += (partition_busy[0] !== 1'b1);
+    end
+    check_equal("cycles of tel_busy low on port 0 with queue 2 held", busy_low, 0);
+
+    // Fill queue 3 up to its threshold with 30-cell packets beside the held
+    // discard. They must leave whole and in order.
+    $display("admission: twenty 30-cell packets on queue 3 beside the held discard");
+    macs[0].pause = 8'hFF;
+    admitted_short = 0;
+    for (int n = 0; n < 20; n++) begin
+      void'(send(2, 0, 3, 30));
+      admitted_short += admits_held(depth, slots, 3, 30, 30);
+    end
+    while (!links_idle() && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(60);
+    $display("admission: %0d of 20 admitted to queue 3", admitted_short);
+    expect_port("DEPTH3 beside the held discard", 0, 'h114 + 'h40 * 3, depth[3]);
+    expect_port("FREE_CELLS beside the held discard", 0, 'h034, CELL_SLOTS - slots);
+    check_equal("tel_depth0 beside the held discard", longint'(tel_depth[0]), depth[2] + depth[3]);
+    macs[0].pause = '0;
+    drain(3000);
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      ports[0].refused[q] += refused_long[q];
+    end
+    ports[0].damaged_later += admitted_long;
+    check_equal("queue 3 packets sent on port 0", ports[0].sent[3], admitted_short);
+    check_equal("queue 3 packets refused on port 0", ports[0].refused[3], 20 - admitted_short);
+    check_port_counts(0, 1);
+    ports[0].may_drop[3] = 0;
+  endtask
+
+  // A refused packet writes no cell, so the start cell that follows its end
+  // cell in the next cycle sees every free slot. Queue 3 refuses everything
+  // with a cap of 0. Both cases sit at the exact bound: the reserve of drop
+  // precedence 2, then the dynamic threshold of queue 0 at a = 2.
+  task automatic refused_neighbour();
+    int gap;
+
+    $display("admission: start cells right behind a refused packet on paused port 1");
+    macs[1].pause = 8'hFF;
+    ports[1].may_drop[3] = 1;
+    port_write(1, 'h110 + 'h40 * 3, 32'h0000_000F);
+    port_write(1, 'h110, 32'h07FF_000F);
+    void'(send(3, 1, 0, 96));
+    while (!links_idle() && cycle < limit_cycles) begin
+      cycles(10);
+    end
+    cycles(40);
+    expect_port("FREE_CELLS with 96 cells held", 1, 'h034, CELL_SLOTS - 96);
+
+    // 20 <= 928 - 908
+    port_write(1, 'h018, 908);
+    void'(send(3, 1, 3, 3));
+    void'(send(3, 1, 0, 20, -1, -1, 2));
+    neighbour_gap(19, gap);
+    check_equal("cycles from the refused end cell to the next start cell (reserve)", gap, 1);
+    cycles(40);
+    expect_port("DEPTH0 after the reserve bound", 1, 'h114, 116);
+    port_write(1, 'h018, 64);
+
+    // 116 + 111 <= (908 << 2) >> 4
+    port_write(1, 'h110, 32'h07FF_0002);
+    void'(send(3, 1, 3, 3));
+    void'(send(3, 1, 0, 111));
+    neighbour_gap(110, gap);
+    check_equal("cycles from the refused end cell to the next start cell (threshold)", gap, 1);
+    cycles(40);
+    expect_port("DEPTH0 after the threshold bound", 1, 'h114, 227);
+    macs[1].pause = '0;
+    drain(3000);
+    check_equal("queue 3 packets refused on port 1", ports[1].refused[3], 2);
+    check_port_counts(1, 1);
+    port_write(1, 'h110 + 'h40 * 3, 32'h0400_0004);
+    port_write(1, 'h110, 32'h0400_0004);
+    ports[1].may_drop[3] = 0;
+  endtask
+
+  // Cycles between the last end cell and the start cell with a given length
+  // field at the enqueue pins of partition 1
+  task automatic neighbour_gap(int length_field, output int gap);
+    longint end_cycle;
+    logic valid;
+    logic [23:0] side;
+    end_cycle = -1;
+    gap = -1;
+    while (gap < 0 && cycle < limit_cycles) begin
+      @(negedge core_clk);
+      valid = dut.u_port1.enq_valid;
+      side = dut.u_port1.enq_side;
+      if (valid === 1'b1 && side[6] && int'(side[21:13]) == length_field) begin
+        gap = int'(cycle - end_cycle);
+      end else if (valid === 1'b1 && side[7]) begin
+        end_cycle = cycle;
+      end
+    end
   endtask
 
   task automatic test_mac_throttle();
     int priority_bit;
 
+    start_busy_watch();
     $display("mac_throttle: ready patterns on every port, pause on ports 0 and 4");
     macs[0].ready_mode = pb_mac_port::READY_RANDOM;
     macs[0].ready_percent = 50;
@@ -2366,6 +2650,7 @@ module solent_pb_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       $display("mac_throttle: port %0d, at most %0d cells while ready was low", p, macs[p].worst_skid);
     end
+    $display("mac_throttle: %0d egress cells checked against tel_busy", busy_checked);
     check_all_ports(1);
   endtask
 
