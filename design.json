@@ -92,6 +92,7 @@
       "+test=admission",
       "+test=mac_throttle",
       "+test=marking",
+      "+test=scheduling",
       "+test=registers",
       "+test=random +seed=7"
     ]

@@ -594,7 +594,7 @@ module solent_pb_tb;
     // allow the long runs more time
     if (test_name == "registers") begin
       limit_cycles = 80000;
-    end else if (test_name == "admission") begin
+    end else if (test_name == "admission" || test_name == "scheduling") begin
       limit_cycles = 40000;
     end else if (test_name == "voq_tokens") begin
       limit_cycles = 80000 + starve_window + starve_equal_window;
@@ -612,6 +612,7 @@ module solent_pb_tb;
       "admission": test_admission();
       "mac_throttle": test_mac_throttle();
       "marking": test_marking();
+      "scheduling": test_scheduling();
       "registers": test_registers();
       "random": test_random();
       default: report_error($sformatf("no run named %s", test_name));
@@ -2207,6 +2208,169 @@ module solent_pb_tb;
       $display("mac_throttle: port %0d, at most %0d cells while ready was low", p, macs[p].worst_skid);
     end
     check_all_ports(1);
+  endtask
+
+  // Queue of every start cell on port 0, while recorded
+  bit recording_starts = 1'b0;
+  int start_queues [$];
+
+  always @(posedge core_clk) begin
+    if (recording_starts && mac_valid[0] === 1'b1 && mac_side[0][6]) begin
+      start_queues.push_back(int'(mac_side[0][5:3]));
+    end
+  end
+
+  // Start order of deficit round robin over the queued lengths, from the
+  // turn of queue first, with every deficit at zero
+  function automatic void drr_reference(int lengths [NUM_CLASSES][$], int quanta [NUM_CLASSES], int first,
+                                        ref int order [$]);
+    int deficit [NUM_CLASSES];
+    int turn;
+    int left;
+    left = 0;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      deficit[q] = 0;
+      left += lengths[q].size();
+    end
+    turn = first;
+    for (int step = 0; left > 0 && step < 100000; step++) begin
+      if (lengths[turn].size() != 0) begin
+        if (deficit[turn] <= 0) begin
+          deficit[turn] += quanta[turn];
+        end
+        while (deficit[turn] > 0 && lengths[turn].size() != 0) begin
+          order.push_back(turn);
+          deficit[turn] -= lengths[turn].pop_front();
+          left--;
+        end
+        if (lengths[turn].size() == 0 && deficit[turn] > 0) begin
+          deficit[turn] = 0;
+        end
+      end
+      turn = (turn + 1) % NUM_CLASSES;
+    end
+  endfunction
+
+  // Hold port 0 paused until the given cells are queued
+  task automatic fill_paused(int cells);
+    int waited;
+    waited = 0;
+    while (tel_depth[0] != 11'(cells) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check_equal("cells queued on port 0 while paused", tel_depth[0], cells);
+    cycles(20);
+  endtask
+
+  // Three 20-cell packets on queue 0 and six 3-cell packets on queue 1,
+  // both released at one edge
+  task automatic drr_order();
+    int lengths [NUM_CLASSES][$];
+    int quanta [NUM_CLASSES];
+    int expected [$];
+    string seen_text;
+    string expected_text;
+
+    $display("scheduling: DRR order at QUANTUM0 3 and QUANTUM1 2");
+    macs[0].pause = 8'hFF;
+    port_write(0, 'h100, 3);
+    port_write(0, 'h140, 2);
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      quanta[q] = (q == 0) ? 3 : ((q == 1) ? 2 : 8);
+    end
+    for (int n = 0; n < 3; n++) begin
+      void'(send(n, 0, 0, 20));
+      lengths[0].push_back(20);
+    end
+    for (int n = 0; n < 6; n++) begin
+      void'(send(3 + n % 3, 0, 1, 3));
+      lengths[1].push_back(3);
+    end
+    fill_paused(78);
+
+    start_queues.delete();
+    recording_starts = 1'b1;
+    macs[0].pause = '0;
+    drain(2000);
+    recording_starts = 1'b0;
+
+    check_equal("start cells after the release", start_queues.size(), 9);
+    if (start_queues.size() != 0) begin
+      drr_reference(lengths, quanta, start_queues[0], expected);
+    end
+    seen_text = "";
+    expected_text = "";
+    foreach (start_queues[n]) begin
+      seen_text = {seen_text, $sformatf(" %0d", start_queues[n])};
+    end
+    foreach (expected[n]) begin
+      expected_text = {expected_text, $sformatf(" %0d", expected[n])};
+    end
+    $display("scheduling: start cells by queue%s, reference%s", seen_text, expected_text);
+    for (int n = 0; n < start_queues.size() && n < expected.size(); n++) begin
+      if (start_queues[n] != expected[n]) begin
+        report_error($sformatf("start cell %0d came from queue %0d, DRR gives queue %0d", n, start_queues[n],
+                               expected[n]));
+        break;
+      end
+    end
+    port_write(0, 'h100, 8);
+    port_write(0, 'h140, 8);
+    check_port_counts(0);
+  endtask
+
+  // Share of cycles with mac0_valid high while a paused backlog drains, on
+  // the given queues with every QUANTUM equal
+  task automatic busy_share(int queues, int quantum, int length);
+    int packets;
+    int busy;
+    int waited;
+    localparam int WINDOW = 300;
+
+    packets = 400 / length;
+    $display("scheduling: %0d queues, QUANTUM %0d, %0d packets of %0d cells", queues, quantum, packets, length);
+    macs[0].pause = 8'hFF;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      port_write(0, 'h100 + 'h40 * q, quantum);
+    end
+    for (int n = 0; n < packets; n++) begin
+      void'(send(n % NUM_LINKS, 0, n % queues, length));
+    end
+    fill_paused(packets * length);
+
+    macs[0].pause = '0;
+    waited = 0;
+    while (mac_valid[0] !== 1'b1 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(16);
+    busy = 0;
+    for (int t = 0; t < WINDOW; t++) begin
+      @(posedge core_clk);
+      busy += (mac_valid[0] === 1'b1);
+    end
+    $display("scheduling: mac0_valid high in %0d of %0d cycles (%0.1f%%)", busy, WINDOW, 100.0 * busy / WINDOW);
+    check_equal($sformatf("cycles with mac0_valid high of %0d, %0d queues, QUANTUM %0d, %0d-cell packets", WINDOW,
+                          queues, quantum, length), busy, WINDOW);
+    drain(2000);
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      port_write(0, 'h100 + 'h40 * q, 8);
+    end
+    check_port_counts(0);
+  endtask
+
+  task automatic test_scheduling();
+    drr_order();
+    for (int queues = 1; queues <= NUM_CLASSES; queues += NUM_CLASSES - 1) begin
+      for (int quantum = 1; quantum <= 2; quantum++) begin
+        for (int length = 2; length <= 3; length++) begin
+          busy_share(queues, quantum, length);
+        end
+      end
+    end
+    busy_share(1, 1, 5);
   endtask
 
   task automatic check_histogram(int port);
