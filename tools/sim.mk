@@ -10,7 +10,7 @@ TEST ?= workload
 SEED ?=
 
 SIM_TESTS := workload voq_tokens framing link_errors gating core_reset reg_reset admission \
-             mac_throttle marking registers random
+             mac_throttle marking scheduling registers random
 SIM_SEED_random := 7
 
 SIM_SOURCES := $(SIM_DIR)/sources.f
@@ -32,7 +32,7 @@ sim: $(SIM_SOURCES)
 	  +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$(TEST).log
 	tail -n 1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
 
-# All twelve runs, with a summary line each
+# All thirteen runs, with a summary line each
 sims: $(SIM_SOURCES)
 	@failed=0; \
 	for test in $(SIM_TESTS); do \
@@ -82,7 +82,7 @@ sim-alloc: $(ALLOC_SIM_SOURCES)
 	  +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $(ALLOC_SIM_DIR)/$(TEST).log
 	$(call alloc_verdict,$(ALLOC_SIM_DIR)/$(TEST).log) | grep -qx 'BENCH PASS'
 
-# All twelve runs, with a summary line and the run time each
+# All thirteen runs, with a summary line and the run time each
 sims-alloc: $(ALLOC_SIM_SOURCES)
 	@failed=0; \
 	for test in $(SIM_TESTS); do \
