@@ -25,6 +25,7 @@ module pb_desc #(
 
   output logic [NUM_CLASSES-1:0] queue_ready,
   output logic [NUM_CLASSES-1:0] queue_waiting,
+  output logic [NUM_CLASSES-1:0][8:0] queue_length,
   input  logic                   pick_valid,
   input  logic [2:0]             pick_queue,
 
@@ -50,9 +51,19 @@ module pb_desc #(
 
   assign write_word = {2'b00, write_discard, write_precedence, write_tagged, write_ecn_capable, write_timestamp, write_bytes, write_length, write_head, write_next};
 
+  // Front descriptor of each queue, read from the RAM ahead of its pick
+  logic [NUM_CLASSES-1:0]        front_valid;
+  logic [NUM_CLASSES-1:0][8:0]   front_index;
+  logic [NUM_CLASSES-1:0][61:9]  front_word;
+  logic [NUM_CLASSES-1:0]        take;
+  logic [NUM_CLASSES-1:0]        refill;
+  logic [NUM_CLASSES-1:0]        bypass;
+  logic [NUM_CLASSES-1:0]        loading;
+
   // Read and write ports of the two RAMs, selected by descriptor bit 0
   logic [8:0]  read_addr;
   logic [8:0]  write_addr;
+  logic        load;
   logic        hold_valid;
   logic [8:0]  hold_addr;
   logic [63:0] hold_word;
@@ -68,10 +79,11 @@ module pb_desc #(
 
   assign read_addr = head[pick_queue];
   assign write_addr = tail[write_queue];
+  assign load = |refill;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      ram_read[r] = pick_valid && (read_addr[0] == 1'(r));
+      ram_read[r] = load && (read_addr[0] == 1'(r));
       ram_write_hold[r] = hold_valid && (hold_addr[0] == 1'(r));
       ram_write_new[r] = write_valid && (write_addr[0] == 1'(r)) && !ram_read[r];
       ram_write[r] = ram_write_hold[r] || ram_write_new[r];
@@ -113,21 +125,97 @@ module pb_desc #(
     end
   end
 
-  // A queue counts a packet from its descriptor write, so its first read comes
-  // at least two cycles later, when the holding register has drained. Picks
-  // are two cycles apart, so the holding register never waits twice and needs
-  // no read bypass.
+  // A queue counts a packet from its descriptor write, and the RAM is read
+  // only in a pick cycle. Picks are two cycles apart, so a write held in one
+  // pick cycle drains in the next cycle, before any read can need it, and the
+  // holding register never waits twice.
   always_ff @(posedge core_clk) begin
     if (core_rst_n && hold_valid) begin
-      assert (!(pick_valid && read_addr[0] == hold_addr[0]));
+      assert (!(load && read_addr[0] == hold_addr[0]));
       assert (!write_valid);
     end
   end
 
-  // Read result
-  logic        read_ram;
+  // Load result
+  logic        load_valid;
+  logic [2:0]  load_queue;
+  logic [8:0]  load_index;
+  logic [63:0] load_word;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= load;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    load_queue <= pick_queue;
+    load_index <= read_addr;
+  end
+
+  assign load_word = ram_rdata[load_index[0]];
+
+  // Front of each queue. A pick takes the front and refills it from the RAM
+  // when more descriptors wait there. A descriptor written to a queue whose
+  // front is free and whose RAM list is empty goes to the front at once.
+  always_comb begin
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      take[q] = pick_valid && (pick_queue == 3'(q));
+      loading[q] = load_valid && (load_queue == 3'(q));
+      refill[q] = take[q] && (packets[q] > 10'd1);
+      if (front_valid[q]) begin
+        bypass[q] = write_valid && (write_queue == 3'(q)) && take[q] && (packets[q] == 10'd1);
+      end else begin
+        bypass[q] = write_valid && (write_queue == 3'(q)) && !loading[q] && (packets[q] == 10'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      if (!core_rst_n) begin
+        front_valid[q] <= 1'b0;
+      end else if (loading[q] || bypass[q]) begin
+        front_valid[q] <= 1'b1;
+      end else if (take[q]) begin
+        front_valid[q] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      if (loading[q]) begin
+        front_index[q] <= load_index;
+        front_word[q] <= load_word[61:9];
+      end else if (bypass[q]) begin
+        front_index[q] <= write_addr;
+        front_word[q] <= write_word[61:9];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      queue_length[q] = front_word[q][27:19];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      if (core_rst_n) begin
+        assert (!(take[q] && !front_valid[q]));
+        assert (!(front_valid[q] && loading[q]));
+        assert (front_valid[q] || loading[q] || packets[q] == 10'd0);
+      end
+    end
+  end
+
+  // Picked descriptor
   logic [8:0]  read_index;
-  logic [63:0] read_word;
+  logic [61:9] read_word;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -139,11 +227,10 @@ module pb_desc #(
 
   always_ff @(posedge core_clk) begin
     read_queue <= pick_queue;
-    read_index <= read_addr;
+    read_index <= front_index[pick_queue];
+    read_word <= front_word[pick_queue];
   end
 
-  assign read_ram = read_index[0];
-  assign read_word = ram_rdata[read_ram];
   assign read_head = read_word[18:9];
   assign read_length = read_word[27:19];
   assign read_bytes = read_word[32:28];
@@ -152,7 +239,8 @@ module pb_desc #(
   assign read_tagged = read_word[58];
   assign read_discard = read_word[61];
 
-  // Class heads, tails and packet counts
+  // Class heads, tails and packet counts. The head is the RAM address of the
+  // descriptor after the front.
   always_ff @(posedge core_clk) begin
     for (int q = 0; q < NUM_CLASSES; q++) begin
       if (!core_rst_n) begin
@@ -160,8 +248,10 @@ module pb_desc #(
         tail[q] <= 9'(q);
         packets[q] <= '0;
       end else begin
-        if (read_valid && read_queue == 3'(q)) begin
-          head[q] <= read_word[8:0];
+        if (loading[q]) begin
+          head[q] <= load_word[8:0];
+        end else if (bypass[q]) begin
+          head[q] <= write_next;
         end
         if (write_valid && write_queue == 3'(q)) begin
           tail[q] <= write_next;
@@ -177,9 +267,9 @@ module pb_desc #(
     end
   end
 
-  // A queue whose last packet was picked in the previous cycle still counts
-  // it until the read. Leave it out of the waiting set so that the turn
-  // passes in that cycle and the next pick slot is not lost.
+  // A queue whose last packet is being taken still counts it in this cycle.
+  // Leave it out of the waiting set so that the turn passes in that cycle and
+  // the next pick slot is not lost.
   always_comb begin
     for (int q = 0; q < NUM_CLASSES; q++) begin
       queue_waiting[q] = queue_ready[q] && !(pick_valid && pick_queue == 3'(q) && packets[q] == 10'd1);

@@ -198,6 +198,7 @@ module pb_port #(
   // Descriptors and class queues
   logic [NUM_CLASSES-1:0] queue_ready;
   logic [NUM_CLASSES-1:0] queue_waiting;
+  logic [NUM_CLASSES-1:0][8:0] queue_length;
   logic                   pick_valid;
   logic [2:0]             pick_queue;
   logic                   desc_valid;
@@ -233,6 +234,7 @@ module pb_port #(
     .write_discard     (desc_write_discard),
     .queue_ready       (queue_ready),
     .queue_waiting     (queue_waiting),
+    .queue_length      (queue_length),
     .pick_valid        (pick_valid),
     .pick_queue        (pick_queue),
     .read_valid        (desc_valid),
@@ -276,25 +278,8 @@ module pb_port #(
     end
   end
 
-  // Scheduler. Its length feedback is registered to keep the descriptor RAM
-  // output off the deficit update.
-  logic       pick_enable;
-  logic       feedback_valid;
-  logic [2:0] feedback_queue;
-  logic [8:0] feedback_length;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      feedback_valid <= 1'b0;
-    end else begin
-      feedback_valid <= desc_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    feedback_queue <= desc_queue;
-    feedback_length <= desc_length;
-  end
+  // Scheduler, charged from the front length of each queue
+  logic pick_enable;
 
   pb_sched #(
     .NUM_CLASSES (NUM_CLASSES)
@@ -304,13 +289,11 @@ module pb_port #(
     .queue_backlog   (queue_waiting),
     .queue_ready     (queue_ready),
     .queue_paused    (queue_paused),
+    .queue_length    (queue_length),
     .quantum         (quantum),
     .pick_enable     (pick_enable),
     .pick_valid      (pick_valid),
-    .pick_queue      (pick_queue),
-    .feedback_valid  (feedback_valid),
-    .feedback_queue  (feedback_queue),
-    .feedback_length (feedback_length)
+    .pick_queue      (pick_queue)
   );
 
   // Mark decision
