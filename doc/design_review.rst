@@ -126,9 +126,11 @@ interface, or the row says that it is open.
      - Classic deficit round robin needs a packet's length before its
        descriptor has been read.
      - low
-     - The deficit may go negative, as specified.
-     - ``+test=random +seed=7`` and ``+test=workload`` against the reference
-       model
+     - Each class holds its head descriptor in a front register, so a pick's
+       full length is charged in the next cycle, before the class's next
+       decision. The deficit may go negative, as specified.
+     - ``+test=scheduling``, and ``+test=random +seed=7`` and
+       ``+test=workload`` against the reference model
    * - DR-12
      - A 32-bit LFSR stepped once a cycle makes decisions two cycles apart
        correlated.

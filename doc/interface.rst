@@ -507,9 +507,12 @@ Queues are served by deficit round robin in the order 0, 1, ...,
 packet and is not paused. At the start of its turn an eligible queue whose
 deficit is not positive adds ``QUANTUM{q}`` to it, and a queue that still has
 credit from an earlier turn keeps it without adding. The queue then starts
-packets while its deficit is positive and it stays eligible. Because a packet's length is known only from
-its descriptor, the length is subtracted after the packet has been picked, and
-the deficit may go negative. The turn then passes to the next eligible queue.
+packets while its deficit is positive and it stays eligible. Each packet's
+length in cells is subtracted after its pick and before the queue's next pick
+or the end of its turn is decided, so the deficit may go negative. The turn
+then passes to the next eligible queue. Turns that end without a pick, because
+the deficit is still not positive after the quantum, take no egress cycle, so
+a backlogged port sends one cell every cycle at any ``QUANTUM`` value.
 The scheduler passes over queues that are not eligible, and they keep their
 deficit, except that a queue found empty has a positive deficit set to zero.
 A quantum of zero stops the queue once its deficit is spent. Discarded packets

@@ -487,34 +487,48 @@ Scheduler and dequeue
    * - Stage
      - Work
    * - D0
-     - pick of an eligible class by deficit round robin, descriptor read
-       address
+     - pick of an eligible class by deficit round robin
    * - D1
-     - descriptor read
+     - front descriptor of the picked class to the read register, length
+       charged to the deficit, read of the class's next descriptor
    * - D2
-     - class head and next read address, head cell address, length charged
-       to the deficit, sojourn from the stored timestamp
-   * - D3
-     - head cell read, link read, mark threshold compare and first product
-       stage
-   * - D4
-     - read multiplexer, second product stage and LFSR compare
-   * - D5
-     - first rewrite cycle (ECN bits, checksum sum)
-   * - D6
-     - second rewrite cycle (checksum fold and insert)
+     - descriptor to the dequeue and the mark, sojourn from the stored
+       timestamp
+   * - D3 to D6
+     - mark threshold compare, product stages and LFSR compare, with the
+       descriptor carried alongside
    * - D7
+     - prefetch entry, head cell read and link read
+   * - D8
+     - read multiplexer
+   * - D9
+     - first rewrite cycle (ECN bits, checksum sum)
+   * - D10
+     - second rewrite cycle (checksum fold and insert)
+   * - D11
      - output register to the ``mac_`` pins
 
-Pick to first cell at the pins takes about 7 cycles against a limit of 12, and
-the mark decision is ready for the first rewrite cycle. Its stages are fixed in
-the RTL from the start. The scheduler issues at most one descriptor read every
-second cycle, which the descriptor loop allows, and holds at most one picked
-packet ahead of the one being read. This bounds the pause latency and the age
-of the sojourn, as Solent-PB interface states them. Because a packet's length
-is known only after its descriptor read, a class may start a packet while its
-deficit is positive, and the length is then subtracted, so the deficit can go
-negative.
+Pick to first cell at the pins takes 12 cycles at an idle port, the limit,
+and the mark decision is ready for the first rewrite cycle. Its stages are
+fixed in the RTL from the start. The scheduler picks at most every second
+cycle, which the descriptor loop allows, and runs at most four picks and ten
+cells ahead of the cell reads. This bounds the pause latency and the age of
+the sojourn, as Solent-PB interface states them.
+
+Each class keeps the descriptor of its head packet in a front register. The
+descriptor is read from the RAM when the packet before it is picked, or is
+written straight to the front register when it arrives at a class whose front
+and RAM list are empty. A pick therefore takes its descriptor without a RAM
+read, and the packet's full length is charged to the deficit in the next
+cycle, before the class can be picked again or its turn can end. The deficit
+can go negative.
+
+When the class in turn cannot go on, the scheduler runs the following turns
+in one cycle, up to the first eligible class that can start a packet once its
+quantum is added, and every class passed on the way adds its quantum. When no
+class can start, every eligible class adds its quantum and the search is
+repeated in the next cycle. Turns without a pick therefore cost no pick slot,
+and a backlogged port keeps its one cell per cycle at any ``QUANTUM``.
 
 Cells after the head follow the links, one per cycle. ``mac_ready`` is
 registered at the pin and stalls the read stage. Up to about 8 cells are past
@@ -562,10 +576,10 @@ Loops and latencies
        register above the partition
    * - pick to first cell at ``mac_``
      - at most 12
-     - D0 to D7 above, about 7
+     - D0 to D11 above, 12 at an idle port
    * - CE and checksum rewrite
      - at most 2
-     - D5 and D6
+     - D9 and D10
 
 Telemetry
 ~~~~~~~~~
@@ -1033,6 +1047,13 @@ exercised. This is a weakness of the bench.
      - ECN marking at a fixed probability with the mark rate within bounds,
        CE and checksum rewrite with and without an 802.1Q tag, non-IPv4 and
        non-ECT packets untouched, and the sojourn histogram
+   * - ``+test=scheduling``
+     - the order of start cells against a deficit round robin reference
+       (``QUANTUM0`` 3 and ``QUANTUM1`` 2, three 20-cell packets on queue 0
+       and six 3-cell packets on queue 1, released at one edge), and
+       ``mac0_valid`` high in every one of 300 cycles while a paused backlog
+       drains, on one and on four queues at ``QUANTUM`` 1 and 2 with 2- and
+       3-cell packets, and on one queue at ``QUANTUM`` 1 with 5-cell packets
    * - ``+test=registers``
      - reset values, read and write, clear-on-read counters and watermark, a
        read colliding with an increment, unmapped addresses, and a packet held

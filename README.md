@@ -112,7 +112,7 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make ci` | the checks of every landing (the test command that `.ci/run` calls) |
 | `make flow-pb_port` | the partition from RTL to GDS and its hand-off views |
 | `make handoff-solent_pb` | the top level from RTL to GDS and its hand-off views |
-| `make sims`, `make sim TEST=name` | the twelve testbench runs in the simulator |
+| `make sims`, `make sim TEST=name` | the thirteen testbench runs in the simulator |
 | `make checks`, `make checks-bad` | the project's own checks, and each check failing on its bad case |
 | `make checks-eco` | the same checks on the ECO build, timed with the updated kit |
 | `make kit` | the updated kit of the kit-update ECO, derived from the installed kit into `build/kit` |
@@ -121,7 +121,7 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make handoff` | the hand-off views of both levels and both builds, with the pin order, in `build/handoff` |
 | `make model` | the three protocol models, and `make model-reserve-bad` the reservation model's bad pointer (outside CI; needs the `rumur` package) |
 | `make alloc-src` | the allocator patch of release 1.2 applied to a copy of the RTL and the bench in `build/alloc/src` |
-| `make sims-alloc`, `make sim-alloc TEST=name`, `make sim-alloc-bad` | the twelve runs on the patched copy, and the bench failing on two broken allocators |
+| `make sims-alloc`, `make sim-alloc TEST=name`, `make sim-alloc-bad` | the thirteen runs on the patched copy, and the bench failing on two broken allocators |
 | `make alloc`, `make alloc-eqcheck` | the allocator ECO on the routed kit-update top into `build/alloc/solent_pb`, and the equivalence of its netlist with the patched RTL |
 | `make checks-alloc`, `make count-changed-alloc` | the project's checks on the allocator ECO build, and its share of the top's instances changed |
 | `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the allocator ECO of release 1.2 and its sign-off run (about 70 minutes more, record r032), then the project's checks on every build and the ECOs' counts, 2 hours 53 minutes in record r028 and 3 hours 10 minutes in r030 with other work beside it (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
