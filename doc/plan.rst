@@ -504,8 +504,8 @@ Scheduler and dequeue
    * - D11
      - output register to the ``mac_`` pins
 
-Pick to first cell at the pins takes 12 cycles at an idle port, the limit,
-and the mark decision is ready for the first rewrite cycle. Its stages are
+Pick to first cell at the pins takes 11 cycles (D1 to D11) at an idle port
+against a limit of 12, and the mark decision is ready for the first rewrite cycle. Its stages are
 fixed in the RTL from the start. The scheduler picks at most every second
 cycle, which the descriptor loop allows, and runs at most four picks and ten
 cells ahead of the cell reads. This bounds the pause latency and the age of
@@ -572,7 +572,7 @@ Loops and latencies
        register above the partition
    * - pick to first cell at ``mac_``
      - at most 12
-     - D0 to D11 above, 12 at an idle port
+     - D1 to D11 above, 11 at an idle port
    * - CE and checksum rewrite
      - at most 2
      - D9 and D10
