@@ -37,8 +37,17 @@ proc changed_cells {before} {
 # only new and resized cells move.
 proc place_new_cells {cells} {
     set moving {}
+    set fixed {}
     foreach inst $cells {
         dict set moving [$inst getName] [$inst getLocation]
+        if {[$inst getPlacementStatus] in {FIRM FIXED}} {
+            dict set fixed $inst [$inst getPlacementStatus]
+        }
+    }
+
+    # Free resized clock cells for legalization, since a larger tap can overlap its neighbour
+    dict for {inst status} $fixed {
+        $inst setPlacementStatus PLACED
     }
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -50,6 +59,9 @@ proc place_new_cells {cells} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    dict for {inst status} $fixed {
+        $inst setPlacementStatus $status
     }
     set largest 0
     foreach inst $cells {
