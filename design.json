@@ -92,7 +92,6 @@
       "+test=admission",
       "+test=mac_throttle",
       "+test=marking",
-      "+test=scheduling",
       "+test=registers",
       "+test=random +seed=7"
     ]

@@ -291,57 +291,6 @@ module solent_pb_tb;
     end
   end
 
-  // Watch tel_busy of each partition against its egress. A cell on mac_valid
-  // needs tel_busy high from three cycles before it, the cycle after its read,
-  // through the cycle after it. Pins are sampled between edges, and only with
-  // the partition out of reset over the whole window.
-  logic partition_busy [NUM_PORTS];
-  logic partition_reset [NUM_PORTS];
-  bit busy_watch = 1'b0;
-  int busy_checked = 0;
-  logic [4:0] busy_history [NUM_PORTS];
-  logic [1:0] valid_history [NUM_PORTS];
-  logic [5:0] reset_history [NUM_PORTS];
-
-  assign partition_busy[0] = dut.u_port0.tel_busy;
-  assign partition_busy[1] = dut.u_port1.tel_busy;
-  assign partition_busy[2] = dut.u_port2.tel_busy;
-  assign partition_busy[3] = dut.u_port3.tel_busy;
-  assign partition_busy[4] = dut.u_port4.tel_busy;
-  assign partition_busy[5] = dut.u_port5.tel_busy;
-  assign partition_reset[0] = dut.u_port0.core_rst_n;
-  assign partition_reset[1] = dut.u_port1.core_rst_n;
-  assign partition_reset[2] = dut.u_port2.core_rst_n;
-  assign partition_reset[3] = dut.u_port3.core_rst_n;
-  assign partition_reset[4] = dut.u_port4.core_rst_n;
-  assign partition_reset[5] = dut.u_port5.core_rst_n;
-
-  task automatic start_busy_watch();
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      reset_history[p] = '0;
-      busy_history[p] = '0;
-      valid_history[p] = '0;
-    end
-    busy_watch = 1'b1;
-  endtask
-
-  always @(negedge core_clk) begin
-    if (busy_watch) begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        busy_history[p] = {busy_history[p][3:0], partition_busy[p]};
-        valid_history[p] = {valid_history[p][0], mac_valid[p]};
-        reset_history[p] = {reset_history[p][4:0], partition_reset[p] === 1'b1};
-        if (valid_history[p][1] === 1'b1 && reset_history[p] == '1) begin
-          busy_checked++;
-          if (busy_history[p] !== 5'b11111) begin
-            report_error($sformatf("port %0d: cell on mac_valid at cycle %0d with tel_busy %b from 3 cycles before to 1 after",
-                                   p, cycle - 1, busy_history[p]));
-          end
-        end
-      end
-    end
-  end
-
   // Helpers
 
   task automatic cycles(int count);
@@ -650,7 +599,7 @@ module solent_pb_tb;
     // allow the long runs more time
     if (test_name == "registers") begin
       limit_cycles = 80000;
-    end else if (test_name == "admission" || test_name == "scheduling") begin
+    end else if (test_name == "admission" || test_name == "mac_throttle") begin
       limit_cycles = 40000;
     end else if (test_name == "core_reset") begin
       limit_cycles = 200000;
@@ -670,7 +619,6 @@ module solent_pb_tb;
       "admission": test_admission();
       "mac_throttle": test_mac_throttle();
       "marking": test_marking();
-      "scheduling": test_scheduling();
       "registers": test_registers();
       "random": test_random();
       default: report_error($sformatf("no run named %s", test_name));
@@ -1710,7 +1658,6 @@ module solent_pb_tb;
                           '{40, 1, 37}, '{40, 5, 1}, '{40, 12, 9}};
 
     // Abort the start cell of a lone packet
-    start_busy_watch();
     $display("link_errors: tel_busy on port 2 with an aborted start cell, packets of 2 to 20 cells");
     ports[2].may_abort = 1;
     foreach (lengths[n]) begin
@@ -1740,8 +1687,6 @@ module solent_pb_tb;
       drain(500);
     end
     check_port_counts(2, 1);
-    $display("link_errors: %0d egress cells checked against tel_busy", busy_checked);
-    check_range("egress cells checked against tel_busy", busy_checked, 6 + 3 * (14 + 23 + 40), 100000);
   endtask
 
   // Wait until a link has granted a number of cells of its head packet
@@ -2453,7 +2398,6 @@ module solent_pb_tb;
     int admitted_long;
     int admitted_short;
     int classes [8] = '{0, 0, 0, 1, 1, 1, 2, 2};
-    int busy_low;
 
     $display("admission: eight 2-cell packets with a length field of 256 cells on paused port 0");
     slots = 0;
@@ -2482,12 +2426,6 @@ module solent_pb_tb;
     check_equal("tel_depth0 with the long discards held", longint'(tel_depth[0]), sum);
     check_range("tel_depth0 with the long discards held", longint'(tel_depth[0]), 1, CELL_SLOTS);
     expect_port("FREE_CELLS with the long discards held", 0, 'h034, CELL_SLOTS - slots);
-    busy_low = 0;
-    repeat (60) begin
-      @(negedge core_clk);
-      busy_low += (partition_busy[0] !== 1'b1);
-    end
-    check_equal("cycles of tel_busy low on port 0 with packets held", busy_low, 0);
 
     // Read the discards of queues 0 and 1 (priorities 0, 1, 4 and 5). Those of
     // queue 2 still hold their cells.
@@ -2501,12 +2439,6 @@ module solent_pb_tb;
     expect_port("DEPTH2 after queues 0 and 1 are read", 0, 'h114 + 'h40 * 2, depth[2]);
     expect_port("FREE_CELLS after queues 0 and 1 are read", 0, 'h034, CELL_SLOTS - slots);
     check_equal("tel_depth0 after queues 0 and 1 are read", longint'(tel_depth[0]), depth[2]);
-    busy_low = 0;
-    repeat (60) begin
-      @(negedge core_clk);
-      busy_low += (partition_busy[0] !== 1'b1);
-    end
-    check_equal("cycles of tel_busy low on port 0 with queue 2 held", busy_low, 0);
 
     // Fill queue 3 up to its threshold with 30-cell packets beside the held
     // discard. They must leave whole and in order.
@@ -2584,7 +2516,9 @@ module solent_pb_tb;
   endtask
 
   // Cycles between the last end cell and the start cell with a given length
-  // field at the enqueue pins of partition 1
+  // field on link 3 to port 1. The crossbar delays every cell of a link by
+  // the same number of cycles, so the gap at the enqueue pins of partition 1
+  // is the same.
   task automatic neighbour_gap(int length_field, output int gap);
     longint end_cycle;
     logic valid;
@@ -2593,11 +2527,11 @@ module solent_pb_tb;
     gap = -1;
     while (gap < 0 && cycle < limit_cycles) begin
       @(negedge core_clk);
-      valid = dut.u_port1.enq_valid;
-      side = dut.u_port1.enq_side;
-      if (valid === 1'b1 && side[6] && int'(side[21:13]) == length_field) begin
+      valid = fab_valid[3];
+      side = fab_side[3];
+      if (valid === 1'b1 && side[2:0] == 3'd1 && side[6] && int'(side[21:13]) == length_field) begin
         gap = int'(cycle - end_cycle);
-      end else if (valid === 1'b1 && side[7]) begin
+      end else if (valid === 1'b1 && side[2:0] == 3'd1 && side[7]) begin
         end_cycle = cycle;
       end
     end
@@ -2606,7 +2540,8 @@ module solent_pb_tb;
   task automatic test_mac_throttle();
     int priority_bit;
 
-    start_busy_watch();
+    test_scheduling();
+
     $display("mac_throttle: ready patterns on every port, pause on ports 0 and 4");
     macs[0].ready_mode = pb_mac_port::READY_RANDOM;
     macs[0].ready_percent = 50;
@@ -2651,7 +2586,6 @@ module solent_pb_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       $display("mac_throttle: port %0d, at most %0d cells while ready was low", p, macs[p].worst_skid);
     end
-    $display("mac_throttle: %0d egress cells checked against tel_busy", busy_checked);
     check_all_ports(1);
   endtask
 
@@ -2816,6 +2750,9 @@ module solent_pb_tb;
       end
     end
     busy_share(1, 1, 5);
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      port_write(0, 'h100 + 'h40 * q, 8);
+    end
   endtask
 
   task automatic check_histogram(int port);

@@ -519,4 +519,10 @@ module pb_port #(
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
+  // busy from three cycles before an egress cell through the cycle after it
+  a_busy_before_cell : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    mac_valid |-> (tel_busy && $past(tel_busy, 1) && $past(tel_busy, 2) && $past(tel_busy, 3)));
+  a_busy_after_cell : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    mac_valid |=> tel_busy);
+
 endmodule

@@ -112,7 +112,7 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make ci` | the checks of every landing (the test command that `.ci/run` calls) |
 | `make flow-pb_port` | the partition from RTL to GDS and its hand-off views |
 | `make handoff-solent_pb` | the top level from RTL to GDS and its hand-off views |
-| `make sims`, `make sim TEST=name` | the thirteen testbench runs in the simulator |
+| `make sims`, `make sim TEST=name` | the twelve testbench runs in the simulator |
 | `make checks`, `make checks-bad` | the project's own checks, and each check failing on its bad case |
 | `make checks-eco` | the same checks on the ECO build, timed with the updated kit |
 | `make kit` | the updated kit of the kit-update ECO, derived from the installed kit into `build/kit` |
