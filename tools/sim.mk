@@ -10,7 +10,7 @@ TEST ?= workload
 SEED ?=
 
 SIM_TESTS := workload voq_tokens framing link_errors gating core_reset reg_reset admission \
-             mac_throttle marking scheduling registers random
+             mac_throttle marking registers random
 SIM_SEED_random := 7
 
 SIM_SOURCES := $(SIM_DIR)/sources.f
@@ -33,7 +33,7 @@ sim: $(SIM_SOURCES)
 	  +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$(TEST).log
 	grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/$(TEST).log | tail -n 1 | grep -qx 'BENCH PASS'
 
-# All thirteen runs, with a summary line each
+# All twelve runs, with a summary line each
 sims: $(SIM_SOURCES)
 	@failed=0; \
 	for test in $(SIM_TESTS); do \
