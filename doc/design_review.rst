@@ -15,8 +15,11 @@ released scripts and run records. Rows R4-4 to R4-8 come from a review of the
 plan's section on allocator reservations for release 1.2, and rows R5-1 to
 R5-11 from a second review of that section, by a reviewer given only the
 requirements, the specification and Solent-PB interface, who worked concrete
-cases through them. Every fix is now part of the plan or of Solent-PB
-interface, or the row says that it is open.
+cases through them. Rows R6-1 to R6-6 come from a review of the scheduler's
+front descriptors, the admission term ``free`` and the register port across a
+core reset. Up to R5-11, every fix is part of the plan or of Solent-PB
+interface, or the row says that it is open. The R6 fixes are still to be
+made.
 
 .. list-table::
    :header-rows: 1
@@ -774,3 +777,113 @@ exercise.
        ``blocked``, the copy of the marks for each VOQ, so the unit adds
        414 flops.
      - the allocator ECO's changed-instance count
+
+Scheduler, admission and register reset review
+----------------------------------------------
+
+Rows R6-1 to R6-6 come from a review of three changes: the scheduler's front
+descriptors and one-cycle run of turns, the admission term ``free`` with the
+depths that feed it, and the register port across a core reset. The reviewer
+was given only the requirements, the plan and Solent-PB interface, worked
+cases through them cycle by cycle, and named the covering runs only after the
+rows were written. The fixes are proposals and are not yet part of the plan.
+No fault was found in the bounds that were recomputed: pick to first cell at
+the pins, one cell a cycle at a ``QUANTUM`` of 1 with 2- to 5-cell packets,
+and the sum of the depths within 1024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-1
+     - Queue 0 holds one packet P1, in its front register, and P1 is picked
+       at edge n. The descriptor of the next packet P2 is written in cycle
+       n + 1, to the slot that the D1 read of P1's successor reads in that
+       cycle. The write waits in the holding register, so the read returns
+       the slot's old contents, and P2 did not go straight to the front
+       because the front was still full when it arrived. Queue 0 then takes
+       a stale descriptor, or keeps P2 in its RAM list behind an empty front
+       and is never picked again.
+     - serious
+     - The successor read loads the front only for a visible successor. A
+       queue whose front is empty and whose RAM list is not reads its head
+       in the next free descriptor-read cycle. The plan states the cycle
+       from which an arriving descriptor goes straight to the front.
+     - open. No directed case times an arrival against its predecessor's
+       pick, and random traffic meets it only by chance
+   * - R6-2
+     - ``QUANTUM0`` is 0 and queue 0 alone is backlogged. Solent-PB
+       interface, section Scheduling, says both that a backlogged port sends
+       one cell every cycle at any ``QUANTUM`` and that a quantum of zero
+       stops the queue. The port sends nothing, and while queue 0 holds its
+       packets ``tel_busy`` keeps the root gate open and orphaned cells are
+       never returned.
+     - lesser
+     - The throughput sentence is limited to a ``QUANTUM`` of 1 or more, and
+       the interface says that a queue at 0 keeps its packets until its
+       quantum is written.
+     - open. No run writes a ``QUANTUM`` of 0
+   * - R6-3
+     - Queue 0 is paused with 507 packets of 2 cells (``ADMIT0`` exponent
+       15), so ``FREE_DESC`` is 1. Packet A ends and packet B starts in the
+       next cycle. B is admitted at E1 a cycle before A's descriptor write
+       at E3 takes the last free descriptor, so B finds none for its new
+       tail at its own end.
+     - serious
+     - Admission counts the descriptor of an earlier admitted packet as
+       taken, as it counts that packet's cells, and Solent-PB interface,
+       section Admission, says so in the descriptor rule.
+     - the descriptor phase of ``+test=framing``, whose 509th packet on a
+       VOQ follows the 508th without a gap and must be refused
+   * - R6-4
+     - A packet with a length field of 19 (L = 20) ends at cell 5 and is
+       kept with its discard bit. The descriptor has one 9-bit length. If it
+       holds 20, the read follows the link word of cell 5, which is never
+       written, and frees a live slot. If it holds 5, the depth keeps 15
+       cells that are never taken off, ``tel_depth`` is never zero again and
+       the bitmaps are never reloaded. The deficit charge also depends on
+       which length is kept.
+     - serious
+     - The descriptor keeps the written count beside L, for example in the
+       timestamp field, which a discarded packet does not use. The
+       interface states that L is charged.
+     - the long discards of ``+test=admission`` (2 cells written of 256),
+       and ``+test=framing``
+   * - R6-5
+     - Queue 0 holds one 288-cell packet, which is picked at edge n. From
+       n + 2 no class holds a packet, none is assembled and no link write is
+       pending, so the reload condition of the plan holds before the
+       packet's head cell is read. Its 288 slots are marked free, the next
+       admitted packet is written into them, and the read of the old packet
+       sends the new one's cells and follows its links.
+     - serious
+     - The bitmaps are reloaded only when the sum of the depths is zero and
+       the read stage is idle, which is what Solent-PB interface, section
+       Link errors, means by a port that holds no packet.
+     - open. No directed case, and ``+test=random +seed=7`` meets it only by
+       chance
+   * - R6-6
+     - The plan does not say whether core reset clears the ``core_clk``
+       side's request, acknowledge, busy and read-data flops, and both
+       choices fail. If cleared, a write of ``SCRATCH`` acknowledged one
+       cycle before the reset takes effect raises ``reg_ack`` during the
+       reset. After the minimum 8 cycles of reset the core side still sees
+       the request high, because the master lowers ``reg_req`` only after
+       ``reg_ack`` and the fall takes two synchronizers to return, so it
+       writes ``SCRATCH`` again on the reset state. If held, a port read
+       launched on ``rb_`` in the cycle before the reset gets its
+       ``rb_rvalid`` during the reset, the core side waits for it with busy
+       high for good, and not even ``reg_rst_n`` frees the port.
+     - serious
+     - Core reset ends the access in progress but not the acknowledge, busy
+       and read-data flops, which are reset only while both resets are
+       asserted. An access not yet acknowledged is then captured again
+       after the reset, and one already acknowledged is not.
+     - the register sweeps of ``+test=core_reset`` for the cleared case
+       (top registers, request held 30 cycles past the acknowledge). A port
+       access in flight on ``rb_`` is not covered (open)
