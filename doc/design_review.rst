@@ -18,8 +18,8 @@ requirements, the specification and Solent-PB interface, who worked concrete
 cases through them. Rows R6-1 to R6-6 come from a review of the scheduler's
 front descriptors, the admission term ``free`` and the register port across a
 core reset. Up to R5-11, every fix is part of the plan or of Solent-PB
-interface, or the row says that it is open. The R6 fixes are still to be
-made.
+interface, or the row says that it is open. The R6 fixes are proposals, and
+each row says what the RTL does today and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -814,8 +814,11 @@ and the sum of the depths within 1024.
        queue whose front is empty and whose RAM list is not reads its head
        in the next free descriptor-read cycle. The plan states the cycle
        from which an arriving descriptor goes straight to the front.
-     - open. No directed case times an arrival against its predecessor's
-       pick, and random traffic meets it only by chance
+     - open for a directed case, which no run times. The RTL takes an
+       arriving descriptor straight to the front whenever the front is free
+       or being taken and the RAM list is empty, and ``pb_desc``'s
+       assertions (a pick finds its front full, a held write never meets a
+       read of its RAM) run in every bench run
    * - R6-2
      - ``QUANTUM0`` is 0 and queue 0 alone is backlogged. Solent-PB
        interface, section Scheduling, says both that a backlogged port sends
@@ -865,8 +868,9 @@ and the sum of the depths within 1024.
      - The bitmaps are reloaded only when the sum of the depths is zero and
        the read stage is idle, which is what Solent-PB interface, section
        Link errors, means by a port that holds no packet.
-     - open. No directed case, and ``+test=random +seed=7`` meets it only by
-       chance
+     - open for a directed case. The RTL reloads only when the sum of the
+       depths is zero, which counts a picked packet's cells until they are
+       read, and every descriptor is free
    * - R6-6
      - The plan does not say whether core reset clears the ``core_clk``
        side's request, acknowledge, busy and read-data flops, and both
