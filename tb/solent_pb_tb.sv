@@ -2642,31 +2642,43 @@ module solent_pb_tb;
     cycles(20);
   endtask
 
-  // Three 20-cell packets on queue 0 and six 3-cell packets on queue 1,
-  // both released at one edge
-  task automatic drr_order();
-    int lengths [NUM_CLASSES][$];
-    int quanta [NUM_CLASSES];
+  // Start order on port 0 of the given queued lengths, all released at one
+  // edge, against deficit round robin at the given quanta
+  task automatic drr_order(int quanta [NUM_CLASSES], int lengths [NUM_CLASSES][$]);
+    int queued [NUM_CLASSES][$];
     int expected [$];
+    int cells;
+    int packets;
+    string setting;
     string seen_text;
     string expected_text;
 
-    $display("scheduling: DRR order at QUANTUM0 3 and QUANTUM1 2");
-    macs[0].pause = 8'hFF;
-    port_write(0, 'h100, 3);
-    port_write(0, 'h140, 2);
+    setting = "";
     for (int q = 0; q < NUM_CLASSES; q++) begin
-      quanta[q] = (q == 0) ? 3 : ((q == 1) ? 2 : 8);
+      if (lengths[q].size() != 0) begin
+        setting = {setting, $sformatf(" QUANTUM%0d %0d", q, quanta[q])};
+      end
     end
-    for (int n = 0; n < 3; n++) begin
-      void'(send(n, 0, 0, 20));
-      lengths[0].push_back(20);
+    $display("scheduling: DRR order at%s", setting);
+
+    // queue the packets behind a pause
+    macs[0].pause = 8'hFF;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      port_write(0, 'h100 + 'h40 * q, quanta[q]);
     end
-    for (int n = 0; n < 6; n++) begin
-      void'(send(3 + n % 3, 0, 1, 3));
-      lengths[1].push_back(3);
+    // Each queue's packets go on one link, so that they are queued in the
+    // order of the list.
+    cells = 0;
+    packets = 0;
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      foreach (lengths[q][n]) begin
+        void'(send(q % NUM_LINKS, 0, q, lengths[q][n]));
+        queued[q].push_back(lengths[q][n]);
+        cells += lengths[q][n];
+        packets++;
+      end
     end
-    fill_paused(78);
+    fill_paused(cells);
 
     start_queues.delete();
     recording_starts = 1'b1;
@@ -2674,9 +2686,10 @@ module solent_pb_tb;
     drain(2000);
     recording_starts = 1'b0;
 
-    check_equal("start cells after the release", start_queues.size(), 9);
+    // compare with the reference from the first queue started
+    check_equal("start cells after the release", start_queues.size(), packets);
     if (start_queues.size() != 0) begin
-      drr_reference(lengths, quanta, start_queues[0], expected);
+      drr_reference(queued, quanta, start_queues[0], expected);
     end
     seen_text = "";
     expected_text = "";
@@ -2694,8 +2707,9 @@ module solent_pb_tb;
         break;
       end
     end
-    port_write(0, 'h100, 8);
-    port_write(0, 'h140, 8);
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      port_write(0, 'h100 + 'h40 * q, 8);
+    end
     check_port_counts(0);
   endtask
 
@@ -2741,7 +2755,41 @@ module solent_pb_tb;
   endtask
 
   task automatic test_scheduling();
-    drr_order();
+    int quanta [NUM_CLASSES];
+    int lengths [NUM_CLASSES][$];
+
+    // three 20-cell packets on queue 0 and six 3-cell packets on queue 1
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      quanta[q] = 8;
+    end
+    quanta[0] = 3;
+    quanta[1] = 2;
+    for (int n = 0; n < 3; n++) begin
+      lengths[0].push_back(20);
+    end
+    for (int n = 0; n < 6; n++) begin
+      lengths[1].push_back(3);
+    end
+    drr_order(quanta, lengths);
+
+    // The last queue ends its turns in debt with the queue below it ready to
+    // start, and then waits out its debt while the turns run past it. A
+    // quantum added to it when it hands over the turn, or one left out when
+    // the turns pass it, changes the order. Queues 0 and 1 may still owe
+    // from the case above, and the reference starts every deficit at zero,
+    // so this case uses the two queues left.
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      quanta[q] = 8;
+      lengths[q].delete();
+    end
+    quanta[NUM_CLASSES - 2] = 2;
+    quanta[NUM_CLASSES - 1] = 2;
+    for (int n = 0; n < 8; n++) begin
+      lengths[NUM_CLASSES - 2].push_back(2);
+      lengths[NUM_CLASSES - 1].push_back(n % 2 ? 5 : 3);
+    end
+    drr_order(quanta, lengths);
+
     for (int queues = 1; queues <= NUM_CLASSES; queues += NUM_CLASSES - 1) begin
       for (int quantum = 1; quantum <= 2; quantum++) begin
         for (int length = 2; length <= 3; length++) begin
