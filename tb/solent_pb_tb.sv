@@ -2757,6 +2757,7 @@ module solent_pb_tb;
   task automatic test_scheduling();
     int quanta [NUM_CLASSES];
     int lengths [NUM_CLASSES][$];
+    bit [31:0] saved_state;
 
     // three 20-cell packets on queue 0 and six 3-cell packets on queue 1
     for (int q = 0; q < NUM_CLASSES; q++) begin
@@ -2788,7 +2789,11 @@ module solent_pb_tb;
       lengths[NUM_CLASSES - 2].push_back(2);
       lengths[NUM_CLASSES - 1].push_back(n % 2 ? 5 : 3);
     end
+    // Restore the stimulus state after this case, so that the traffic of
+    // the later phases does not depend on it.
+    saved_state = stimulus.state;
     drr_order(quanta, lengths);
+    stimulus.state = saved_state;
 
     for (int queues = 1; queues <= NUM_CLASSES; queues += NUM_CLASSES - 1) begin
       for (int quantum = 1; quantum <= 2; quantum++) begin
