@@ -1193,6 +1193,14 @@ all and 90% of control mutants, top 90% and 85%):
   the ``registers`` run, which streams 65,600 one-cell packets to port 5,
   each refused and counted, and reads ``DROPPED3`` once at the end.
 
+The draw of the changed scheduler (review rows R6) left one more partition
+survivor, bit 3 of the scheduler's passed set inverted where the turns wrap
+(``pb_sched``). It fails the second DRR case of the ``mac_throttle`` run,
+which queues 2-cell packets on queue 2 and 3- and 5-cell packets on queue 3,
+both at ``QUANTUM`` 2. The mutant adds a quantum to queue 3 when queue 3
+hands its turn to queue 2 in debt, and start cell 7 then comes from queue 2
+where DRR gives queue 3.
+
 The other eight cannot be shown by a run of the bench's length, for the
 reasons below, and stay survivors that the draws' bars allow for:
 
@@ -1205,7 +1213,9 @@ reasons below, and stay survivors that the draws' bars allow for:
   still returns the old word, since the RAM returns its old contents on a
   read and write in one cycle, and the word overwritten belongs to a cell
   that is read once and then freed. The parked write follows as before. The
-  mutant fires 5,967 times in the twelve runs, and every run passes. With a
+  mutant fires 11,489 times in the twelve runs, and every run passes. A
+  scratch copy of the link RAMs kept beside the mutant matched the RAM word
+  at each of the 134,337 link reads that the ports followed. With a
   scratch RAM model that returns the written word instead, the bench fails
   at once, so the survivor rests on the RAM's read-during-write behaviour.
 * Two mutants stop a top counter from saturating (``pbt_rc_counter`` of
@@ -1227,7 +1237,11 @@ reasons below, and stay survivors that the draws' bars allow for:
   (``pbt_rb_fanout``) changes the partition's ``rb_`` pins only while it is
   in reset and on the first edge after it, and then only the write data
   beside a low valid bit. A stale valid bit would need a reset of at most
-  five cycles, against the eight that the interface requires.
+  five cycles, against the eight that the interface requires. A scratch
+  sweep of port 0 writes across a core reset, each withdrawn by a register
+  reset, over 205 timings at each reset length, saw the mutant perform the
+  write after resets of 2, 4 and 5 cycles and never after resets of 6 to 9
+  or 13 cycles.
 * A link decoder whose syndrome bit 2 is stuck at 1 in its "known column"
   test (``pb_link_dec``) differs only for syndrome 11, a single flipped bit
   in stored bit 6. The stored words are always the encoder's output, with at
