@@ -46,6 +46,18 @@ if {[info exists ::env(FLOORPLAN_LIMITS_TCL)]} {
         set height $least_core_height
     }
 }
+
+# Keep a frozen outline where the level sets one
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+    set frozen_height [expr {$::env(CORE_ROWS) * $row_height}]
+    if {[info exists least_core_height] && $frozen_height < $least_core_height} {
+        puts [format "floorplan: FAIL, %d rows are lower than the %.2f um that the macros need" $::env(CORE_ROWS) $least_core_height]
+        exit 1
+    }
+    puts [format "floorplan: core held at %d rows, %.1f%% utilization" $::env(CORE_ROWS) \
+        [expr {100.0 * ($cell_area + $macro_area) / ($width * $frozen_height)}]]
+    set height $frozen_height
+}
 set sites [expr {int(ceil($width / $site_width))}]
 set rows [expr {int(ceil($height / $row_height))}]
 set core_width [expr {$sites * $site_width}]

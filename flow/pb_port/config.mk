@@ -17,6 +17,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
 # Floorplan
 CORE_UTILIZATION = 53
+# The outline of the frozen partition (194.7 x 190.6 um), which the top and
+# integration place and the specification's die area holds. The scheduler of
+# release 1.3 fits in it at about 54% utilization.
+CORE_ROWS = 690
 CORE_MARGIN = 2.16
 FLOORPLAN_LIMITS_TCL = flow/pb_port/macro_row.tcl
 MACRO_PLACEMENT_TCL = flow/pb_port/macros.tcl
