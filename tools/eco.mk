@@ -76,6 +76,11 @@ export NET_LAYERS_TCL = tools/hooks/solent_pb_net_layers.tcl
 export SPINE_LAYERS
 export PARTITION_LATENCY = $(PARTITION_ECO)/timing.tcl
 export TAP_TOLERANCE = 2
+# The hold repair's reroute took back 18 ps of the top's setup repair on the
+# register read data from the partitions (-7.8 ps at SS), so a second round
+# repairs the rerouted layout (+9.2 ps). The partition keeps one round, since
+# a second one ended 7.6 ps lower on its link loop.
+ECO_ROUNDS = 2
 LEVEL_INPUTS = $(MACRO_LEFS) $(foreach corner,SS FF,$(call level_libs,$(corner))) $(PARTITION_LATENCY)
 endif
 
