@@ -250,8 +250,8 @@ layout runs after the review. Each names the run or test that showed it.
        Release 1.2 removes it with allocator reservations (rows R4-4 to R4-8
        and R5-1 to R5-11): every VOQ that holds a cell is start-granted
        within 1,023 x ``AGE_LIMIT`` + 19,050 cycles for packets of up to 512
-       cells, 307,536 cycles at an ``AGE_LIMIT`` of 282. It closes with
-       release 1.2, whose whole ``make signoff`` is still to be run.
+       cells, 307,536 cycles at an ``AGE_LIMIT`` of 282. From release 1.3 the
+       reservations are part of the RTL of both builds.
      - ``+test=workload``, ``+test=voq_tokens``. The starvation phase of
        ``+test=voq_tokens`` measured a longest wait of 2,901 cycles with the
        link and port of a VOQ locked in turn by other packets. On release
@@ -259,7 +259,8 @@ layout runs after the review. Each names the run or test that showed it.
        second part, with equal blockers that starve the VOQ for good on
        release 1.0, ends in one reservation, a longest wait of 1,163 cycles
        and 489 packets served; the model of the reservations keeps its bound
-       at 4x1 and 2x2 (record r032).
+       at 4x1 and 2x2 (record r032). The whole ``make signoff`` of release
+       1.3 gives the same figures on the merged RTL (record r033).
    * - I-3
      - Root gates at the clock entry put the launch and capture registers of
        every boundary path on branches that shared nothing below the entry.
