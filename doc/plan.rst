@@ -1039,6 +1039,9 @@ exercised. This is a weakness of the bench.
    * - ``+test=mac_throttle``
      - ``mac_ready`` throttled and pause mid-packet. No more than
        ``MAC_SKID`` cells after ready falls, and packets are sent whole.
+       Each priority is then paused alone under a shifted ``CLASS_MAP``
+       (priority c on queue c + 1 on even ports and c - 1 on odd ports), and
+       exactly the mapped queue must hold its cells while the others send.
    * - ``+test=marking``
      - ECN marking at a fixed probability with the mark rate within bounds,
        CE and checksum rewrite with and without an 802.1Q tag, non-IPv4 and

@@ -2586,7 +2586,110 @@ module solent_pb_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       $display("mac_throttle: port %0d, at most %0d cells while ready was low", p, macs[p].worst_skid);
     end
+    pause_through_class_map();
     check_all_ports(1);
+  endtask
+
+  // Pause of one priority at a time through a shifted CLASS_MAP. Even ports
+  // map priority c to queue c + 1 and odd ports to queue c - 1, modulo
+  // NUM_CLASSES, so the two maps place every priority on a queue of each
+  // pair {0, 1} and {2, 3}. Exactly the mapped queue must stop: it holds its
+  // cells while the other queues send all of theirs. Priority 4 of the odd
+  // ports has the field 7, which must select the last queue.
+  task automatic pause_through_class_map();
+    logic [31:0] map_value [NUM_PORTS];
+    int queue;
+    int paused_queue [NUM_PORTS];
+    longint sent_start [NUM_PORTS][NUM_CLASSES];
+    int expected [NUM_PORTS][NUM_CLASSES];
+    longint sent;
+    int held_cells;
+    bit flowing;
+    int waited;
+
+    $display("mac_throttle: one priority paused at a time on a shifted CLASS_MAP");
+
+    // program the shifted maps
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      map_value[p] = '0;
+      for (int c = 0; c < NUM_PRIORITIES; c++) begin
+        queue = (p % 2 == 0) ? (c + 1) % NUM_CLASSES : (c + NUM_CLASSES - 1) % NUM_CLASSES;
+        if (p % 2 == 1 && c == 4) begin
+          queue = 7;
+        end
+        map_value[p][3 * c +: 3] = 3'(queue);
+      end
+      port_write(p, 'h004, map_value[p]);
+    end
+
+    for (int c = 0; c < NUM_PRIORITIES; c++) begin
+      // pause priority c ahead of the traffic
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        macs[p].pause = 8'(1 << c);
+        paused_queue[p] = ports[p].class_map[c];
+      end
+      cycles(8);
+
+      // send one 3-cell packet on every priority of every port
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int q = 0; q < NUM_CLASSES; q++) begin
+          sent_start[p][q] = macs[p].queue_cells[q];
+          expected[p][q] = 0;
+        end
+        for (int k = 0; k < NUM_PRIORITIES; k++) begin
+          void'(send((p + k) % NUM_LINKS, p, k, 3));
+          if (ports[p].class_map[k] != paused_queue[p]) begin
+            expected[p][ports[p].class_map[k]] += 3;
+          end
+        end
+      end
+
+      // wait for the queues that flow
+      waited = 0;
+      flowing = 1;
+      while (flowing && waited < 1000) begin
+        @(posedge core_clk);
+        waited++;
+        flowing = 0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          for (int q = 0; q < NUM_CLASSES; q++) begin
+            if (q != paused_queue[p] && macs[p].queue_cells[q] - sent_start[p][q] < expected[p][q]) begin
+              flowing = 1;
+            end
+          end
+        end
+      end
+      cycles(40);
+
+      // check the cells sent by each queue and held by the paused one
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        held_cells = 3 * NUM_PRIORITIES;
+        for (int q = 0; q < NUM_CLASSES; q++) begin
+          sent = macs[p].queue_cells[q] - sent_start[p][q];
+          check_equal($sformatf("port %0d queue %0d cells sent with priority %0d paused (queue %0d)", p, q, c,
+                                paused_queue[p]), sent, expected[p][q]);
+          held_cells -= expected[p][q];
+        end
+        check_equal($sformatf("tel_depth%0d with priority %0d paused", p, c), longint'(tel_depth[p]), held_cells);
+      end
+      $display("mac_throttle: priority %0d paused, queue %0d held on even ports and queue %0d on odd ports", c,
+               paused_queue[0], paused_queue[1]);
+
+      // release the pause and drain
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        macs[p].pause = '0;
+      end
+      drain(1000);
+    end
+
+    // restore the reset map
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      map_value[p] = '0;
+      for (int c = 0; c < NUM_PRIORITIES; c++) begin
+        map_value[p][3 * c +: 3] = 3'(c % NUM_CLASSES);
+      end
+      port_write(p, 'h004, map_value[p]);
+    end
   endtask
 
   // Queue of every start cell on port 0, while recorded
