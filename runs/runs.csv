@@ -33,3 +33,7 @@ r029,2026-12-22,solent_pb,4bc10ad,register skew attempt 3 (halves split one stag
 r030,2026-12-22,both,ee3d5d1,make signoff whole from a clean checkout (release 1.1); four sign-off runs pass; checks pass but the clock tree,10.2,0.0,9.5,,0 beyond stock (875 windows),"layouts of release 1.0; ECO 0 banned left, 0.46% changed","435,706 die",r030_release_1_1.rst
 r031,2026-12-22,solent_pb,b916fd0,allocator ECO on the routed kit-update top (placement attempts; final layout),10.4,0.0,5.3,503,0,"2,287 shell cells; 4.06% of the top changed","435,706 die",r031_alloc_eco_layout.rst
 r032,2026-12-23,solent_pb,b916fd0,allocator ECO sign-off (whole run) and checks; clock tree 737.1 / 142.0 ps,10.4,0.0,9.5,,0 beyond stock,"76,399 placed","435,706 die",r032_alloc_eco_signoff.rst
+r033,2026-12-23,pb_port,d540c8a,release 1.3 frozen: mends and new layout in the frozen outline; SIGNOFF PASS (27),31.6,0.0,9.5,0,0,"38,336 placed; 31,969 synthesized","37,118 die, 54.9%",r033_release_1_3.rst
+r033,2026-12-23,solent_pb,d540c8a,release 1.3 frozen: new layout with the reservations; SIGNOFF FAIL on port skew 50.8 ps at TT (pending),6.1,0.0,9.6,,0 beyond stock (875 windows),"77,746 placed; 30,622 synthesized","435,710 die",r033_release_1_3.rst
+r033,2026-12-23,pb_port,9902d8a,release 1.3 kit-update ECO; SIGNOFF OPEN (slack -4.9 ps on the link loop),-4.9,-16.5,10.4,0,0,"38,821 placed; 0 of 479 banned left, 0.06% changed","37,118 die, 56.0%",r033_release_1_3.rst
+r033,2026-12-23,solent_pb,9902d8a,release 1.3 kit-update ECO with two repair rounds; SIGNOFF FAIL on the partition view's minimum period (pending); port skew open,10.3,0.0,7.0,,0 beyond stock (875 windows),"79,032 placed; 0 of 214 banned left, 2.98% changed","435,710 die",r033_release_1_3.rst

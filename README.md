@@ -11,7 +11,7 @@ per cycle. The block is built for ASAP7 at 1.0 GHz as one partition
 (`pb_port`, 14 SRAMs) placed six times under the top level (`solent_pb`), 84
 SRAMs in all.
 
-![The routed top level of commit 434c6b4: the strip's signal routing above the six partitions](runs/solent_pb_routed.png)
+![The routed top level of commit d540c8a (release 1.3, record r033): the strip's signal routing above the six partitions](runs/solent_pb_routed.png)
 
 The routed partition is in `runs/pb_port_routed.png`. Both pictures are drawn
 from the final DEF by `make picture_routed-pb_port` and
@@ -19,86 +19,102 @@ from the final DEF by `make picture_routed-pb_port` and
 
 ## Status
 
-**Not signed off: every sign-off run passes, but two of the plan's own
-clock targets are missed.** Release 1.1 adds the clock-tree check's split of
-the register skew by pair class and the records of the last clock attempts.
-Its flow and layouts are those of release 1.0.
+**Not signed off: two of the plan's own clock targets are missed, the
+partition misses setup by 4.9 ps after the kit-update ECO, and the top's
+port skew is up to 1.6 ps over its limit.** Release 1.3 mends
+six defects of the partition and the register port (a register access across
+a core reset, the port's sum of depths and the bitmap reload, a free slot
+after a refused packet, `tel_busy` ahead of a lone cell, and the deficit
+round robin's order and throughput at small quanta), takes the allocator
+reservations of release 1.2 into the RTL, and lays out both levels again,
+frozen and after the kit-update ECO (record r033).
 
-Release 1.2 is in progress. It bounds every VOQ's wait by allocator
-reservations (Solent-PB interface, section Fairness), added as a patch to the
-RTL and the bench and as a functional ECO on the routed kit-update top
-(records r031 and r032). The allocator ECO build passes a whole sign-off run
-(SIGNOFF PASS, 30 passed, record r032) and every project check but the clock
-tree, whose two targets stay open. The whole `make signoff` from a clean
-checkout that names its commit has not been run yet, so no commit is listed
-for it.
-
-![The routed allocator ECO top of record r031](runs/solent_pb_alloc_routed.png)
+The whole `make signoff` from a clean checkout of commit d540c8a gave SIGNOFF
+PASS for the frozen partition, FAIL for the frozen top on its port skew
+(0.8 ps over the limit at TT and FF), OPEN for the partition after the
+kit-update ECO (setup, listed) and FAIL for the top after the ECO, on the
+partition's minimum period that the partition's timing view carries, with
+its port skew (50.3 to 51.6 ps) and the partition's open level listed. The
+top's own paths after the ECO have setup +10.3 ps at SS and hold +7.0 ps at
+FF. The kit-update ECO and its runs took two later
+commits that the frozen builds do not read (record r033).
 
 | Release | Commit | What it holds |
 | --- | --- | --- |
 | 1.0 | 9a45dd5 (tag `v1.0`) | both levels and both builds at SIGNOFF PASS, `make signoff` whole from a clean checkout in 2 h 53 min (record r028) |
 | 1.1 | dc14963 | the same layouts and verdicts, the register skew split by pair class, and three skew attempts recorded; `make signoff` whole from a clean checkout of ee3d5d1, a commit with the same build inputs that did not land, in 3 h 10 min, four SIGNOFF PASS (records r029 and r030) |
+| 1.2 | 0072679 (tag `v1.2`) | allocator reservations that bound every VOQ's wait, as a patch to the RTL and the bench and a functional ECO on the routed kit-update top; the ECO build at SIGNOFF PASS (30 passed) beside the kit-update partition (30 passed), the frozen and kit-update builds those of release 1.1; no whole `make signoff` of this commit (records r031 and r032) |
+| 1.3 | tag `v1.3` (build inputs of d540c8a, with the top's ECO at 9902d8a) | the six mends and the reservations in the RTL, both levels laid out again; frozen partition SIGNOFF PASS; frozen top FAIL on port skew, 0.8 ps over; kit-update partition OPEN at -4.9 ps of setup; kit-update top FAIL on that partition's minimum period, with its port skew open; these misses now pending rows (record r033) |
 
-The two open targets, which the sign-off command does not measure, stand in
-`signoff/pending`, so the project's clock-tree check fails on both builds and
-no `signoff run --release` was made.
+The allocator ECO of release 1.2 (`eco/alloc`, `tools/alloc.mk`,
+`signoff/solent_pb_alloc.toml`, `designs/solent_pb_alloc.json`) stays in the
+tree and runs at tag `v1.2`. The build and CI no longer use it.
 
-* Insertion delay, 737.3 ps against 595 ps. The spine's six cells alone put
-  the partition pins at about 334 ps, and the partition takes 313 to 326 ps
-  against its 295 ps share, so the target needs both at once. Three attempts
-  are in record r022, and record r029 gives the arithmetic.
-* Register skew, 141.6 ps against 100 ps. A register pair across the spine's
-  two halves shares only the entry stage, so it carries 60 to 65 ps of
-  derate and 23 to 32 ps of early and late load difference before its
-  registers differ in arrival. Of three attempts, the groups balanced on
-  the routed layout before hold repair reached 113.6 ps on a whole build,
-  but the kit-update ECO on that layout missed setup by 16.4 ps or more
-  (7.4 ps in a trial with one pipeline stage placed anew), so the change was
-  taken back. A split of the halves one stage later reached
-  108.9 ps in a scratch build at 18.6 ps more insertion and was not merged
+The open items stand in `signoff/pending`. The two clock targets are the
+project's own rows, so its clock-tree check fails on both builds; the two
+sign-off misses stand under their sign-off keys. No `signoff run --release`
+was made.
+
+* Insertion delay, 744.9 ps against 595 ps (746.9 ps after the kit-update
+  ECO). The spine's six cells alone put the partition pins at about 334 ps,
+  and on the layout of releases 1.0 to 1.2 the partition took 313 to 326 ps
+  against its 295 ps share, so the target needs both at once. Three
+  attempts are in record r022, and record r029 gives the arithmetic.
+* Register skew, 143.6 ps against 100 ps (144.3 ps after the ECO). A
+  register pair across the spine's two halves shares only the entry stage,
+  so it carries 60 to 65 ps of derate before its registers differ in
+  arrival. The best of three attempts reached 108.9 ps in a scratch build
+  of an earlier layout at 18.6 ps more insertion and was not merged
   (records r027 and r029).
+* The partition after the kit-update ECO misses setup at SS by 4.9 ps on 7
+  ends of its link loop (`pb_port_eco:slack`). The loop between the link
+  RAMs of banks 0 and 3 sums to -3.3 ps over its two paths, so no clock skew
+  meets it, and four repairs on the routed database missed (record r033).
+* The top's port registers sit up to 50.8 ps from their mean clock arrival
+  against 50 ps (51.6 ps after the ECO), at the fabric input registers of
+  link 2 (`solent_pb*:clocks:port_skew`, record r033).
+* After the ECO the partition's timing view carries its miss as a minimum
+  period of 1.0047 ns, which fails the top's run at all six instances
+  (`solent_pb_eco:slack:min_period/func/SS`).
 
-Every other project check passes on both builds (record r030).
+The kit update is carried by ECO on both levels (record r033): no banned
+instance is left (479 at the partition and 214 at the top before), and 24 of
+the partition's 37,857 other instances (0.06%) and 2,311 of the top's 77,532
+(2.98%) changed. The top's ECO runs two repair rounds, since the reroute
+after its hold repair took back 18 ps of setup.
 
-The kit update is closed by ECO on both levels (records r025 and r028): no
-banned instance is left (525 at the partition and 203 at the top before),
-0.01% of the partition's other instances and 0.46% of the top's changed, and
-the ECO builds pass sign-off under the updated kit.
+CI passed its eleven steps in 1,139 s on commit 75a78e6 of release 1.2
+(record r032). Release 1.3 takes out the two steps of the patched top, and
+its nine steps were not run together in this session; the function checks
+of both levels passed on commit da1c5c0 and again on the final bench, and
+the partition's placement, floorplan check and early sign-off on commit
+d540c8a (record r033).
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed its nine steps in
-709 s (11.8 minutes) on commit c3e35f6, on this machine with nothing else
-running. The bench and mutant runs of both levels took 141 s and 380 s of it.
-With the patched top's function checks added, it passed its eleven steps in
-1,139 s on commit 75a78e6 (record r032), with a build of four threads beside
-it; those checks took 414 s.
-
-The RTL is frozen at commit 10dca23 (record r018). From there on it changes
-only by a patch in `eco/` that make applies to a copy. The first is release
-1.2's allocator reservations (`eco/alloc/rtl.patch` with its bench patch),
-and CI runs coverage at both levels and on the patched top.
+The RTL was frozen at commit 10dca23 (record r018) and changed next in
+release 1.3, whose mends and reservations are frozen again at commit
+d540c8a. The kit-update ECO keeps that RTL and its flow as they are, and
+changes the routed databases by script.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | frozen partition: setup +10.7 ps, hold +10.5 ps at FF; frozen top: setup +5.1 ps, hold +10.2 ps; ECO partition: +2.2 ps, +11.6 ps; ECO top: +10.2 ps, +9.5 ps (updated kit); allocator ECO top: +10.4 ps, +9.5 ps | r024, r023, r028, r032 |
-| Flat timing across the hierarchy | no negative slack | passes in both modes: frozen setup +5.3 ps at SS, hold +3.1 ps at FF; ECO +7.9 ps, +4.9 ps; allocator ECO +7.9 ps, +5.0 ps | `check-flat-timing`, r028, r032 |
-| Margin for the kit update | the update's measured cost on the paths it slows | partition keeps +9.7 ps under the update; the top misses by 9.4 ps on 3 ends and recovers in the ECO | r021, r025 |
-| Throughput | 1,000 egress cells per 1,000 cycles | 1,000 on the slowest port | bench `+test=workload` |
-| Partition cells | about 22,000, ceiling 44,000 | 36,314 placed, 30,702 synthesized (four classes) | r001, r018 |
-| Top cells | about 18,000 of logic, ceiling 36,000 synthesized | 28,284 synthesized; 73,066 placed: 28,115 logic, 36,478 repeaters and repair, 7,429 hold buffers, 1,044 clock cells | r022 |
-| SRAMs | 84 | 84 | r018, r023 |
-| Partition utilization | 53% | 55.2% placed and routed (54.3% placed) | r013, `check-utilization-pb_port` |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | frozen partition: setup +31.6 ps, hold +9.5 ps at FF; frozen top: setup +6.1 ps, hold +9.6 ps at FF, port skew 50.8 ps at TT against 50 ps (open); ECO partition: setup -4.9 ps at SS (7 of 15,490 ends, on its link loop; open), hold +10.4 ps; ECO top: setup +10.3 ps, hold +7.0 ps on its own paths, minimum period of the partition -4.7 ps (open) (updated kit) | r033 |
+| Flat timing across the hierarchy | no negative slack | frozen: setup +2.5 ps at SS, hold +4.6 ps at FF in both modes; ECO: setup +5.1 ps at SS, hold +4.0 ps at FF | `check-flat-timing`, r033 |
+| Margin for the kit update | the update's measured cost on the paths it slows | the partition's link loop costs 40 ps under the update against +31.2 ps of margin (open); the top recovers in the ECO | r033 |
+| Throughput | 1,000 egress cells per 1,000 cycles; one cell a cycle from a backlogged port | 1,000 on the slowest port; 300 of 300 cycles busy at `QUANTUM` 1 and 2 with 2- and 3-cell packets | bench `+test=workload`, `+test=mac_throttle` |
+| Partition cells | about 22,000, ceiling 44,000 | 31,969 synthesized (four classes) | r033 |
+| Top cells | about 18,000 of logic, ceiling 36,000 synthesized | 30,622 synthesized; 77,746 placed, 10,098 of them hold buffers | r033 |
+| SRAMs | 84 | 84 | r033 |
+| Partition utilization | 53% | 54.9% routed in the frozen outline (core held at 690 rows, 53.6% at the floorplan); ECO 56.0% | `check-utilization-pb_port`, r033 |
 | Channels between partitions | at most 12 um | 11.8 um | `check-channels-solent_pb` |
-| Insertion delay, pin to partition flops | 595 ps | frozen 737.3 ps, ECO 735.9 ps, allocator ECO 737.1 ps (open) | `check-clock-tree`, r022, r028, r029, r032 |
-| Register skew | 100 ps | top 141.6 ps across the halves, 131.5 ps in one half (ECO 141.9 ps, allocator ECO 142.0 ps), into partitions 72.1 to 96.6 ps, out of partitions 73.4 to 105.1 ps, partition 56.2 ps, between partitions 97.1 ps (open; best attempt 108.9 ps, not merged) | `check-clock-tree`, r027, r029 |
-| Static IR drop | 1% partition, 2% top | partition 0.53% (ECO 0.54%); top 1.14% on VDD and 1.89% on VSS (ECO 1.16% and 1.89%; allocator ECO 1.89% at worst) | r024, r023, r028, r032 |
+| Insertion delay, pin to partition flops | 595 ps | frozen 744.9 ps, ECO 746.9 ps (open) | `check-clock-tree`, r022, r029, r033 |
+| Register skew | 100 ps | top 143.6 ps across the halves (raw 80.6 ps, derate 63.1 ps), 138.2 ps in one half, ECO 144.3 ps (open; best attempt 108.9 ps on an earlier layout, not merged) | `check-clock-tree`, r027, r029, r033 |
+| Static IR drop | 1% partition, 2% top | frozen partition 0.45%, frozen top 1.95%; ECO partition 0.45%, ECO top 1.96% | r033 |
 | SLVT share | at most 35% | 0% at both levels | `check-slvt-*` |
-| Idle power | at most 15% of full load | frozen 5.3% (11.4 mW against 215.5 mW at TT); ECO 5.2% (11.4 mW against 219.8 mW); allocator ECO 5.5% (12.3 mW against 221.2 mW) | `check-idle-power`, r028, r032 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels and builds: no marker beyond the stock classes (875 windows at the top) | r024, r023, r028 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | pass at both levels and builds: partition 100% and 90%, top 90% and 85% caught; patched top 90% and 85%, 99.8% of lines and 99.4% of branches | r023, r024, r028, r032 |
-| Kit update | no banned instance; at most 4% of others changed | 0 left at both levels (525 and 203 before); 0.01% (3 resized) and 0.46% (96 resized, 239 hold buffers) | r028 |
-| Wait of a VOQ that holds a cell (release 1.2) | bounded; 1,023 x `AGE_LIMIT` + 19,050 cycles for packets of up to 512 cells | `AGE_LIMIT` 282 (twice the workload's 141 passes), bound 307,536 cycles; starvation phase: 2,901 cycles in its first part (no reservation), 1,163 in its second (one reservation, target served 489 packets); workload 0 reservations, 1,000 cells per kcycle; model at 4x1 and 2x2 passes | bench `+test=voq_tokens`, `make model`, r032 |
-| Allocator ECO | no banned instance; the ECO's own limit of 5% of the top changed | 0 banned; 4.06% (2,287 shell cells, 2,985 instances in all); netlist proved equal to the patched RTL | `count-changed-alloc`, `alloc-eqcheck`, r031 |
+| Idle power | at most 15% of full load | frozen 5.6% (11.9 mW against 213.1 mW at TT); ECO 5.5% (11.9 mW against 218.0 mW) | `check-idle-power`, r033 |
+| DRC and LVS | no class beyond a stock block's | no marker beyond the stock classes on the frozen builds (80 windows at the partition, 875 at the top); LVS passes; ECO partition no marker beyond the stock classes, ECO top no marker beyond the stock classes (875 windows) | r033 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | frozen partition 96.7% and 90% caught, top 90% and 85%; coverage passes at both levels; ECO partition 96.7% and 90% | r033 |
+| Kit update | no banned instance; at most 4% of others changed | 0 left at both levels (479 and 214 before); 0.06% of the partition's other instances and 2.98% of the top's changed | `count-changed`, r033 |
+| Wait of a VOQ that holds a cell | bounded; 1,023 x `AGE_LIMIT` + 19,050 cycles for packets of up to 512 cells | `AGE_LIMIT` 282 (twice the workload's 141 passes), bound 307,536 cycles; starvation phase: 2,901 cycles in its first part (no reservation), 1,163 in its second (one reservation, target served 489 packets); workload 0 reservations, 1,000 cells per kcycle; model at 4x1 and 2x2 passes | bench `+test=voq_tokens`, `make model`, r032, r033 |
 
 ## Using the repository
 
@@ -120,15 +136,11 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make count-banned`, `make count-changed` | banned instances of both frozen levels by cell; the ECO's banned instances left and share of other instances changed |
 | `make handoff` | the hand-off views of both levels and both builds, with the pin order, in `build/handoff` |
 | `make model` | the three protocol models, and `make model-reserve-bad` the reservation model's bad pointer (outside CI; needs the `rumur` package) |
-| `make alloc-src` | the allocator patch of release 1.2 applied to a copy of the RTL and the bench in `build/alloc/src` |
-| `make sims-alloc`, `make sim-alloc TEST=name`, `make sim-alloc-bad` | the thirteen runs on the patched copy, and the bench failing on two broken allocators |
-| `make alloc`, `make alloc-eqcheck` | the allocator ECO on the routed kit-update top into `build/alloc/solent_pb`, and the equivalence of its netlist with the patched RTL |
-| `make checks-alloc`, `make count-changed-alloc` | the project's checks on the allocator ECO build, and its share of the top's instances changed |
-| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the allocator ECO of release 1.2 and its sign-off run (about 70 minutes more, record r032), then the project's checks on every build and the ECOs' counts, 2 hours 53 minutes in record r028 and 3 hours 10 minutes in r030 with other work beside it (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make sim-reserve-bad`, `make sim-long-packet-bad` | the bench failing on two broken allocators and on a 513-cell packet (part of `make checks-bad`) |
+| `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the project's checks on both builds and the ECO's counts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
-run the sign-off of each level, and `signoff/solent_pb_alloc.toml` that of
-the allocator ECO build of release 1.2, after `signoff/pb_port_eco.toml`; run one at a time, the partition first and
+run the sign-off of each level; run one at a time, the partition first and
 in the same build folder, since the top's run reads the partition's report.
 The top's run takes about an hour at fourteen cores (record r028), most of it
 in the design-rule check of 875 windows of 10 um. `signoff/pb_port_eco.toml`
