@@ -46,7 +46,13 @@ vt_tag = $(patsubst %VT,%,$(1))
 corner_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
-SC_LEFS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+# Threshold voltages that the ECO may place, those of the frozen level by default
+ECO_ADDED_VT ?=
+ECO_VT_FLAVOURS = $(VT_FLAVOURS) $(ECO_ADDED_VT)
+SC_LEFS = $(foreach vt,$(ECO_VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+ECO_FILL_CELLS ?= $(FILL_CELLS)
+FILL_CELLS := $(ECO_FILL_CELLS)
+eco_kit_libs = $(foreach lib,$(call updated_kit_libs,$(1)),$(if $(filter $(ECO_VT_FLAVOURS),$(word 3,$(subst _, ,$(notdir $(lib))))),$(lib)))
 
 ifeq ($(ECO_LEVEL),pb_port)
 FROZEN = $(PARTITION_FROZEN)
@@ -57,10 +63,6 @@ ECO_CLOCK_TCL = eco/pb_port/clock_tree.tcl
 ECO_SDC_EXTRA =
 ECO_RAISE_LAYERS = M4-M6
 LEVEL_INPUTS =
-# With a 5 ps margin the partition's repair resized 24 cells and its reroute
-# ended at -1.0 ps on a free-list path; with none it resizes 7 and ends at
-# +1.6 ps (sign-off +2.2 ps), so the partition repairs its misses alone
-ECO_SETUP_MARGIN = 0
 else
 FROZEN = $(TOP_FROZEN)
 PARTITION_ECO ?= $(ECO_BUILD)/$(PARTITION)
@@ -102,16 +104,16 @@ export CLOCK_REFERENCE = $(B)/reference/clock.tcl
 export REPORTS = $(B)/reports
 
 # The ECO reads the updated kit, the reference the frozen one
-UPDATED_KIT = LIB_FILES_SS="$(UPDATED_LIB_FILES_SS) $(call level_libs,SS)" \
-	LIB_FILES_TT="$(UPDATED_LIB_FILES_TT) $(call level_libs,TT)" \
-	LIB_FILES_FF="$(UPDATED_LIB_FILES_FF) $(call level_libs,FF)" \
+UPDATED_KIT = LIB_FILES_SS="$(call eco_kit_libs,SS) $(call level_libs,SS)" \
+	LIB_FILES_TT="$(call eco_kit_libs,TT) $(call level_libs,TT)" \
+	LIB_FILES_FF="$(call eco_kit_libs,FF) $(call level_libs,FF)" \
 	LAYER_RC=$(UPDATED_LAYER_RC) EXTRACT_RULES=$(UPDATED_RCX_RULES)
 FROZEN_KIT ?= LIB_FILES_SS="$(call corner_libs,SS) $(call frozen_level_libs,SS)" \
 	LIB_FILES_FF="$(call corner_libs,FF) $(call frozen_level_libs,FF)" \
 	LAYER_RC=$(PLATFORM_DIR)/setRC.tcl EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 # Content stamps, as in the flow
-SETTINGS_TEXT = $(foreach name,DESIGN_NAME VT_FLAVOURS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+SETTINGS_TEXT = $(foreach name,DESIGN_NAME VT_FLAVOURS ECO_VT_FLAVOURS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	MIN_CLK_ROUTING_LAYER CTS_WIRE_LAYER HOLD_SLACK_MARGIN FILL_CELLS ECO_RAISE_LAYERS ECO_RAISE_LENGTH ECO_SETUP_MARGIN \
 	TAP_TOLERANCE PLATFORM_DIR,$(name)=$($(name)))
 COMMON_INPUTS = flow/$(ECO_LEVEL)/config.mk flow/common/read_libraries.tcl flow/common/tree_sdc.tcl \
@@ -158,7 +160,7 @@ ECO_EDIT_INPUTS ?=
 ECO_EDIT_SETTINGS ?=
 # The kit-update ECO retunes the spine's taps before its setup repair
 ECO_SETUP_STEPS ?= clock setup
-inputs_replace = $(ECO_EDIT_TCL) $(ECO_EDIT_INPUTS) $(CLOCK_REFERENCE) $(LEVEL_INPUTS) $(UPDATED_LIB_FILES_FF)
+inputs_replace = $(ECO_EDIT_TCL) $(ECO_EDIT_INPUTS) $(CLOCK_REFERENCE) $(LEVEL_INPUTS) $(call eco_kit_libs,FF)
 $(B)/eco_1_replace.odb: $(STAMPS)/replace.sig $(BANNED_CELLS)
 	$(call run_tool,$(LAYPNR),replace,$(ECO_EDIT_TCL),$(FROZEN)/6_final.odb,$@,$(UPDATED_KIT) CORNERS="SS FF" $(ECO_EDIT_SETTINGS) \
 		STAGE_SPEF=$(B)/reference/frozen_kit.spef)
@@ -251,7 +253,7 @@ view:
 		FLOW_SDC=$(B)/views/$(DESIGN_NAME).sdc VIEWS=$(B)/views STAGE_SPEF=$(B)/6_final.spef)
 
 # GDS, merged by KLayout with the kit's cell layouts and, at the top, the partition's ECO layout
-GDS_CELLS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
+GDS_CELLS = $(foreach vt,$(ECO_VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
 	$(if $(PARTITION_ECO),$(PARTITION_ECO)/6_final.gds)
 inputs_gds = flow/common/stream_gds.py $(B)/6_final.odb $(if $(PARTITION_ECO),$(PARTITION_ECO)/6_final.gds)
 $(B)/6_final.gds: $(STAMPS)/gds.sig
