@@ -4,7 +4,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 BUILD ?= build
 UPDATED_KIT_DIR ?= $(BUILD)/kit
 UPDATED_KIT_THREADS ?= 4
-UPDATED_KIT_VT_FLAVOURS ?= RVT LVT
+UPDATED_KIT_VT_FLAVOURS ?= RVT LVT SLVT
 UPDATED_KIT_CORNERS = SS TT FF
 BANNED_CELLS = $(UPDATED_KIT_DIR)/banned_cells.txt
 

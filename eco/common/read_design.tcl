@@ -4,6 +4,14 @@ source $::env(FLOW_COMMON)/read_libraries.tcl
 read_db $::env(STAGE_INPUT)
 set_thread_count $::env(THREADS)
 
+# Add the cell libraries that the ECO may place and the frozen layout lacks
+set present [lmap lib [[ord::get_db] getLibs] { $lib getName }]
+foreach lef $::env(SC_LEFS) {
+    if {[file rootname [file tail $lef]] ni $present} {
+        read_lef -library $lef
+    }
+}
+
 # Stop on a constraint that matches nothing
 with_output_to_variable sdc_messages {
     read_sdc $::env(FLOW_SDC)

@@ -58,6 +58,16 @@ CTS_WIRE_LAYER = M5
 # in the threshold flavour of the implant around the gap.
 FILL_CELLS = $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))
 
+# Kit-update ECO
+# The ECO may also place SLVT cells. Under the raised capacitance the link
+# loop between the link RAMs (read data of one bank to write data of another)
+# missed by 4.9 ps with RVT and LVT alone after sizing and buffering (run r033),
+# and its two halves between banks 0 and 3 sum to -3.3 ps, so clock skew
+# cannot close it. Setup is repaired to 5 ps, which the reroute may take back.
+ECO_ADDED_VT = SLVT
+ECO_SETUP_MARGIN = 5
+ECO_FILL_CELLS = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))
+
 # GDS
 # The kit ships no layout of its fakerams, so they stay empty cells.
 GDS_ALLOW_EMPTY = fakeram.*
