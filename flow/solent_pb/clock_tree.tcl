@@ -244,6 +244,26 @@ dict for {member nets} $top_nets {
   puts [format "clock: tap %d feeds %d registers of the top in %d groups" $member $count [llength $nets]]
 }
 
+# Move each local gate to the centre of its registers
+# Placement left the gates of fabric links 2 and 3 at one end of their 170 um rows of data
+# registers, and their trees came out 90 ps deeper than the other links' (run r033). Those links'
+# input registers were then clocked 50 ps after the mean of the top's port registers.
+foreach gate $local_gates {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [centre_of [[$term getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count > 0} {
+    place_at $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+
 # Feed each local gate from its tap
 set local_feeds {}
 foreach gate $local_gates {
