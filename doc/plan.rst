@@ -657,8 +657,11 @@ stages) hang below p's root gate through a buffer of their own, so they share
 the route down to the gate's output with the partition's flops. The gate's
 counter sits beside it in the partition's boundary band, clocked from the tap
 ahead of the gate. The other top registers hang in small groups on the nearest
-tap, and the local gates of the datapath on their own feeds from it. Every
-group is delayed to the partition's flops, about 280 ps after the pin.
+tap, and the local gates of the datapath on their own feeds from it. Each
+local gate is placed at the centre of its registers before its tree is built,
+since a fabric link's data registers spread over up to 170 um and a gate at
+one end gave a tree 90 ps deeper than the others (record r034). Every group
+is delayed to the partition's flops, about 280 ps after the pin.
 
 The root gates were first placed at the clock entry, with a separate route to
 each partition and a trunk of its own for the rest of the top (records r005 to
@@ -1297,12 +1300,16 @@ six instances share one database:
 3. Clock step: the tree buffers are resized so that insertion delay and skew
    hold.
 4. Setup, then hold, repaired on the paths that miss: setup on those under a
-   margin on the ECO's own extraction, 5 ps at the top (with none, the top's
-   ECO ended at -0.04 ps there and the flat timing check failed on it; with
-   5 ps it ends at +8.7 ps) and none at the partition (with 5 ps, its reroute
-   ended at -1.0 ps; with none, +1.6 ps); hold on those under its 10 ps
-   margin. Sizing and layer changes come first, added buffers last, with the
-   banned cells dont_use.
+   margin of 5 ps on the ECO's own extraction (with none, the top's ECO ended
+   at -0.04 ps there and the flat timing check failed on it), hold on those
+   under its 10 ps margin. Sizing, threshold-voltage swaps and layer changes
+   come first, added buffers last, with the banned cells dont_use. The
+   partition's ECO may also place SLVT cells, which its frozen layout does
+   not use. Under the update its link loop (link RAM read data of one bank to
+   write data of another) missed by 4.9 ps with RVT and LVT alone, and the
+   loop's two paths between banks 0 and 3 sum to -3.3 ps, so no clock skew
+   meets it (record r033). With SLVT it ends at +7.4 ps on a trial of the
+   same layout (record r034).
 5. The partition's views are written for each corner in a session of its
    own, with the new clock latency. The top then reads them, retunes its
    boundary taps to the partition's latency, and repeats steps 1 to 4.

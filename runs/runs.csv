@@ -37,3 +37,7 @@ r033,2026-12-23,pb_port,d540c8a,release 1.3 frozen: mends and new layout in the 
 r033,2026-12-23,solent_pb,d540c8a,release 1.3 frozen: new layout with the reservations; SIGNOFF FAIL on port skew 50.8 ps at TT (pending),6.1,0.0,9.6,,0 beyond stock (875 windows),"77,746 placed; 30,622 synthesized","435,710 die",r033_release_1_3.rst
 r033,2026-12-23,pb_port,9902d8a,release 1.3 kit-update ECO; SIGNOFF OPEN (slack -4.9 ps on the link loop),-4.9,-16.5,10.4,0,0,"38,821 placed; 0 of 479 banned left, 0.06% changed","37,118 die, 56.0%",r033_release_1_3.rst
 r033,2026-12-23,solent_pb,9902d8a,release 1.3 kit-update ECO with two repair rounds; SIGNOFF FAIL on the partition view's minimum period (pending); port skew open,10.3,0.0,7.0,,0 beyond stock (875 windows),"79,032 placed; 0 of 214 banned left, 2.98% changed","435,710 die",r033_release_1_3.rst
+r034,2026-12-24,pb_port,f2b8e47,release 1.4 frozen: unchanged flow; SIGNOFF PASS (27),31.6,0.0,9.5,0,0,"38,336 placed; 31,969 synthesized","37,118 die, 54.9%",r034_release_1_4.rst
+r034,2026-12-24,solent_pb,f2b8e47,release 1.4 frozen: local gates at their registers' centre; SIGNOFF PASS (28); port skew 24.4 ps,14.8,0.0,8.2,,0 beyond stock,"76,093 placed; 30,622 synthesized","435,706 die",r034_release_1_4.rst
+r034,2026-12-24,pb_port,f2b8e47,release 1.4 kit-update ECO with SLVT cells on the link loop; SIGNOFF PASS (28),7.5,0.0,10.5,0,0,"38,821 placed; 0 of 479 banned left, 0.03% changed","37,118 die, 56.0%",r034_release_1_4.rst
+r034,2026-12-24,solent_pb,f2b8e47,release 1.4 kit-update ECO; SIGNOFF PASS (29),9.0,0.0,8.7,,0 beyond stock,"76,306 placed; 0 of 213 banned left, 0.00% changed","435,706 die",r034_release_1_4.rst

@@ -11,7 +11,7 @@ per cycle. The block is built for ASAP7 at 1.0 GHz as one partition
 (`pb_port`, 14 SRAMs) placed six times under the top level (`solent_pb`), 84
 SRAMs in all.
 
-![The routed top level of commit d540c8a (release 1.3, record r033): the strip's signal routing above the six partitions](runs/solent_pb_routed.png)
+![The routed top level of commit f2b8e47 (release 1.4, record r034): the strip's signal routing above the six partitions](runs/solent_pb_routed.png)
 
 The routed partition is in `runs/pb_port_routed.png`. Both pictures are drawn
 from the final DEF by `make picture_routed-pb_port` and
@@ -19,25 +19,24 @@ from the final DEF by `make picture_routed-pb_port` and
 
 ## Status
 
-**Not signed off: two of the plan's own clock targets are missed, the
-partition misses setup by 4.9 ps after the kit-update ECO, and the top's
-port skew is up to 1.6 ps over its limit.** Release 1.3 mends
-six defects of the partition and the register port (a register access across
-a core reset, the port's sum of depths and the bitmap reload, a free slot
-after a refused packet, `tel_busy` ahead of a lone cell, and the deficit
-round robin's order and throughput at small quanta), takes the allocator
-reservations of release 1.2 into the RTL, and lays out both levels again,
-frozen and after the kit-update ECO (record r033).
+**Not signed off: two of the plan's own clock targets are missed.** The
+whole `make signoff` from a clean checkout of commit f2b8e47 gave SIGNOFF
+PASS for the partition and the top, frozen and after the kit-update ECO
+(record r034), but the project's clock-tree check fails on the insertion
+delay and the register skew of the top's tree, which stand in
+`signoff/pending`.
 
-The whole `make signoff` from a clean checkout of commit d540c8a gave SIGNOFF
-PASS for the frozen partition, FAIL for the frozen top on its port skew
-(0.8 ps over the limit at TT and FF), OPEN for the partition after the
-kit-update ECO (setup, listed) and FAIL for the top after the ECO, on the
-partition's minimum period that the partition's timing view carries, with
-its port skew (50.3 to 51.6 ps) and the partition's open level listed. The
-top's own paths after the ECO have setup +10.3 ps at SS and hold +7.0 ps at
-FF. The kit-update ECO and its runs took two later
-commits that the frozen builds do not read (record r033).
+Release 1.4 closes the two sign-off misses of release 1.3. The partition's
+kit-update ECO may place SLVT cells, which closes its link loop (setup
++7.5 ps at SS against -4.9 ps), and with it the minimum period that the top
+read from the partition's view. The top's local clock gates are placed at
+the centre of their registers, which brings the fabric inputs' port skew to
+24.4 ps against 50 ps (50.8 ps before). Release 1.3 had mended six defects
+of the partition and the register port (a register access across a core
+reset, the port's sum of depths and the bitmap reload, a free slot after a
+refused packet, `tel_busy` ahead of a lone cell, and the deficit round
+robin's order and throughput at small quanta) and taken the allocator
+reservations of release 1.2 into the RTL (record r033).
 
 | Release | Commit | What it holds |
 | --- | --- | --- |
@@ -45,50 +44,40 @@ commits that the frozen builds do not read (record r033).
 | 1.1 | dc14963 | the same layouts and verdicts, the register skew split by pair class, and three skew attempts recorded; `make signoff` whole from a clean checkout of ee3d5d1, a commit with the same build inputs that did not land, in 3 h 10 min, four SIGNOFF PASS (records r029 and r030) |
 | 1.2 | 0072679 (tag `v1.2`) | allocator reservations that bound every VOQ's wait, as a patch to the RTL and the bench and a functional ECO on the routed kit-update top; the ECO build at SIGNOFF PASS (30 passed) beside the kit-update partition (30 passed), the frozen and kit-update builds those of release 1.1; no whole `make signoff` of this commit (records r031 and r032) |
 | 1.3 | tag `v1.3` (build inputs of d540c8a, with the top's ECO at 9902d8a) | the six mends and the reservations in the RTL, both levels laid out again; frozen partition SIGNOFF PASS; frozen top FAIL on port skew, 0.8 ps over; kit-update partition OPEN at -4.9 ps of setup; kit-update top FAIL on that partition's minimum period, with its port skew open; these misses now pending rows (record r033) |
+| 1.4 | tag `v1.4` (build inputs of f2b8e47) | the kit-update partition with SLVT cells on its link loop and the top's local gates at their registers' centre; the whole `make signoff` from a clean checkout: four SIGNOFF PASS; the insertion-delay and register-skew targets of the project's own check still missed (record r034) |
 
 The allocator ECO of release 1.2 (`eco/alloc`, `tools/alloc.mk`,
 `signoff/solent_pb_alloc.toml`, `designs/solent_pb_alloc.json`) stays in the
 tree and runs at tag `v1.2`. The build and CI no longer use it.
 
-The open items stand in `signoff/pending`. The two clock targets are the
-project's own rows, so its clock-tree check fails on both builds; the two
-sign-off misses stand under their sign-off keys. No `signoff run --release`
-was made.
+The open items stand in `signoff/pending`. Both are the project's own rows,
+so its clock-tree check fails on both builds. No `signoff run --release` was
+made.
 
-* Insertion delay, 744.9 ps against 595 ps (746.9 ps after the kit-update
+* Insertion delay, 745.1 ps against 595 ps (747.2 ps after the kit-update
   ECO). The spine's six cells alone put the partition pins at about 334 ps,
   and on the layout of releases 1.0 to 1.2 the partition took 313 to 326 ps
   against its 295 ps share, so the target needs both at once. Three
   attempts are in record r022, and record r029 gives the arithmetic.
-* Register skew, 143.6 ps against 100 ps (144.3 ps after the ECO). A
+* Register skew, 138.3 ps against 100 ps (137.9 ps after the ECO). A
   register pair across the spine's two halves shares only the entry stage,
   so it carries 60 to 65 ps of derate before its registers differ in
-  arrival. The best of three attempts reached 108.9 ps in a scratch build
-  of an earlier layout at 18.6 ps more insertion and was not merged
+  arrival. The pair out of partition 2 (108.7 ps) and the pair between
+  partitions 2 and 3 (100.3 ps) are over the limit too, each with 63 to
+  64 ps of derate. The best of three attempts reached 108.9 ps in a scratch
+  build of an earlier layout at 18.6 ps more insertion and was not merged
   (records r027 and r029).
-* The partition after the kit-update ECO misses setup at SS by 4.9 ps on 7
-  ends of its link loop (`pb_port_eco:slack`). The loop between the link
-  RAMs of banks 0 and 3 sums to -3.3 ps over its two paths, so no clock skew
-  meets it, and four repairs on the routed database missed (record r033).
-* The top's port registers sit up to 50.8 ps from their mean clock arrival
-  against 50 ps (51.6 ps after the ECO), at the fabric input registers of
-  link 2 (`solent_pb*:clocks:port_skew`, record r033).
-* After the ECO the partition's timing view carries its miss as a minimum
-  period of 1.0047 ns, which fails the top's run at all six instances
-  (`solent_pb_eco:slack:min_period/func/SS`).
 
-The kit update is carried by ECO on both levels (record r033): no banned
-instance is left (479 at the partition and 214 at the top before), and 24 of
-the partition's 37,857 other instances (0.06%) and 2,311 of the top's 77,532
-(2.98%) changed. The top's ECO runs two repair rounds, since the reroute
-after its hold repair took back 18 ps of setup.
+The kit update is carried by ECO on both levels (record r034): no banned
+instance is left (479 at the partition and 213 at the top before), and
+11 of the partition's 37,857 other instances (0.03%) and 3 of the top's
+75,880 (0.00%) changed. The partition's ECO places 14 SLVT cells on its link loop.
+The top's ECO runs two repair rounds, since the reroute after its hold
+repair took back 18 ps of setup on an earlier layout (record r033).
 
-CI passed its eleven steps in 1,139 s on commit 75a78e6 of release 1.2
-(record r032). Release 1.3 takes out the two steps of the patched top, and
-its nine steps were not run together in this session; the function checks
-of both levels passed on commit da1c5c0 and again on the final bench, and
-the partition's placement, floorplan check and early sign-off on commit
-d540c8a (record r033).
+CI passed its nine steps in 878 s on commit 0b15295 of release 1.3, at
+landing. Release 1.4 changes no step of CI, and CI was not run on its final
+commit in this session.
 
 The RTL was frozen at commit 10dca23 (record r018) and changed next in
 release 1.3, whose mends and reservations are frozen again at commit
@@ -97,23 +86,23 @@ changes the routed databases by script.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | frozen partition: setup +31.6 ps, hold +9.5 ps at FF; frozen top: setup +6.1 ps, hold +9.6 ps at FF, port skew 50.8 ps at TT against 50 ps (open); ECO partition: setup -4.9 ps at SS (7 of 15,490 ends, on its link loop; open), hold +10.4 ps; ECO top: setup +10.3 ps, hold +7.0 ps on its own paths, minimum period of the partition -4.7 ps (open) (updated kit) | r033 |
-| Flat timing across the hierarchy | no negative slack | frozen: setup +2.5 ps at SS, hold +4.6 ps at FF in both modes; ECO: setup +5.1 ps at SS, hold +4.0 ps at FF | `check-flat-timing`, r033 |
-| Margin for the kit update | the update's measured cost on the paths it slows | the partition's link loop costs 40 ps under the update against +31.2 ps of margin (open); the top recovers in the ECO | r033 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | frozen partition: setup +31.6 ps, hold +9.5 ps at FF; frozen top: setup +14.8 ps, hold +8.2 ps at FF, port skew 24.4 ps at SS against 50 ps; ECO partition: setup +7.5 ps, hold +10.5 ps; ECO top: setup +9.0 ps, hold +8.7 ps, port skew 25.4 ps, partition minimum period +6.8 ps (updated kit) | r034 |
+| Flat timing across the hierarchy | no negative slack | frozen: setup +11.7 ps at SS, hold +6.0 ps at FF in both modes; ECO: setup +4.6 ps at SS, hold +7.9 ps at FF | `check-flat-timing`, r034 |
+| Margin for the kit update | the update's measured cost on the paths it slows | the partition's link loop costs 40 ps under the update against +31.2 ps of margin, and its ECO closes it with 14 SLVT cells; the top recovers in the ECO | r033, r034 |
 | Throughput | 1,000 egress cells per 1,000 cycles; one cell a cycle from a backlogged port | 1,000 on the slowest port; 300 of 300 cycles busy at `QUANTUM` 1 and 2 with 2- and 3-cell packets | bench `+test=workload`, `+test=mac_throttle` |
-| Partition cells | about 22,000, ceiling 44,000 | 31,969 synthesized (four classes) | r033 |
-| Top cells | about 18,000 of logic, ceiling 36,000 synthesized | 30,622 synthesized; 77,746 placed, 10,098 of them hold buffers | r033 |
-| SRAMs | 84 | 84 | r033 |
-| Partition utilization | 53% | 54.9% routed in the frozen outline (core held at 690 rows, 53.6% at the floorplan); ECO 56.0% | `check-utilization-pb_port`, r033 |
+| Partition cells | about 22,000, ceiling 44,000 | 31,969 synthesized (four classes) | r034 |
+| Top cells | about 18,000 of logic, ceiling 36,000 synthesized | 30,622 synthesized; 76,093 placed, 9,829 of them hold buffers | r034 |
+| SRAMs | 84 | 84 | r034 |
+| Partition utilization | 53% | 54.9% routed in the frozen outline (core held at 690 rows, 53.6% at the floorplan); ECO 56.0% | `check-utilization-pb_port`, r034 |
 | Channels between partitions | at most 12 um | 11.8 um | `check-channels-solent_pb` |
-| Insertion delay, pin to partition flops | 595 ps | frozen 744.9 ps, ECO 746.9 ps (open) | `check-clock-tree`, r022, r029, r033 |
-| Register skew | 100 ps | top 143.6 ps across the halves (raw 80.6 ps, derate 63.1 ps), 138.2 ps in one half, ECO 144.3 ps (open; best attempt 108.9 ps on an earlier layout, not merged) | `check-clock-tree`, r027, r029, r033 |
-| Static IR drop | 1% partition, 2% top | frozen partition 0.45%, frozen top 1.95%; ECO partition 0.45%, ECO top 1.96% | r033 |
-| SLVT share | at most 35% | 0% at both levels | `check-slvt-*` |
-| Idle power | at most 15% of full load | frozen 5.6% (11.9 mW against 213.1 mW at TT); ECO 5.5% (11.9 mW against 218.0 mW) | `check-idle-power`, r033 |
-| DRC and LVS | no class beyond a stock block's | no marker beyond the stock classes on the frozen builds (80 windows at the partition, 875 at the top); LVS passes; ECO partition no marker beyond the stock classes, ECO top no marker beyond the stock classes (875 windows) | r033 |
-| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | frozen partition 96.7% and 90% caught, top 90% and 85%; coverage passes at both levels; ECO partition 96.7% and 90% | r033 |
-| Kit update | no banned instance; at most 4% of others changed | 0 left at both levels (479 and 214 before); 0.06% of the partition's other instances and 2.98% of the top's changed | `count-changed`, r033 |
+| Insertion delay, pin to partition flops | 595 ps | frozen 745.1 ps, ECO 747.2 ps (open) | `check-clock-tree`, r022, r029, r034 |
+| Register skew | 100 ps | top 138.3 ps across the halves (raw 74.4 ps, derate 63.9 ps), 118.3 ps in one half, 108.7 ps out of partition 2, 100.3 ps between partitions; ECO 137.9 ps (open; best attempt 108.9 ps on an earlier layout, not merged) | `check-clock-tree`, r027, r029, r034 |
+| Static IR drop | 1% partition, 2% top | frozen partition 0.45%, frozen top 1.95%; ECO partition 0.45%, ECO top 1.96% | r034 |
+| SLVT share | at most 35% | 0% at both frozen levels; 14 of 38,821 cells (0.04%) in the ECO partition | `check-slvt-*`, r034 |
+| Idle power | at most 15% of full load | frozen 5.6% (12.0 mW against 214.0 mW at TT); ECO 5.5% (12.1 mW against 218.2 mW) | `check-idle-power`, r034 |
+| DRC and LVS | no class beyond a stock block's | no marker beyond the stock classes on both levels of both builds; LVS passes | r034 |
+| Mutants, coverage | 85% and 70% caught; 90% of lines and branches | partition 100% and 90% caught, top 90% and 85%, on both builds; coverage passes at both levels | r034 |
+| Kit update | no banned instance; at most 4% of others changed | 0 left at both levels (479 and 213 before); 0.03% of the partition's other instances and 0.00% (3) of the top's changed | `count-changed`, r034 |
 | Wait of a VOQ that holds a cell | bounded; 1,023 x `AGE_LIMIT` + 19,050 cycles for packets of up to 512 cells | `AGE_LIMIT` 282 (twice the workload's 141 passes), bound 307,536 cycles; starvation phase: 2,901 cycles in its first part (no reservation), 1,163 in its second (one reservation, target served 489 packets); workload 0 reservations, 1,000 cells per kcycle; model at 4x1 and 2x2 passes | bench `+test=voq_tokens`, `make model`, r032, r033 |
 
 ## Using the repository
