@@ -185,4 +185,9 @@ skew by class also shows the pair out of partition 2 at 108.7 ps and the
 pair between partitions 2 and 3 at 100.3 ps, each with 63 to 64 ps of
 derate, which the pending row now lists.
 
-Not run: CI on the final commit, and a ``signoff run --release``.
+CI's test command, ``make ci``, passed its nine steps in 843 s on commit
+d12534e from a clean clone with an empty HOME (function checks 179 s and
+466 s, placement, equivalence, floorplan and its bad case, early sign-off of
+both levels). The package installation of ``.ci/run`` was not repeated.
+
+Not run: a ``signoff run --release``.

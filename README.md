@@ -75,9 +75,9 @@ instance is left (479 at the partition and 213 at the top before), and
 The top's ECO runs two repair rounds, since the reroute after its hold
 repair took back 18 ps of setup on an earlier layout (record r033).
 
-CI passed its nine steps in 878 s on commit 0b15295 of release 1.3, at
-landing. Release 1.4 changes no step of CI, and CI was not run on its final
-commit in this session.
+CI's test command, `make ci`, passed its nine steps in 843 s on commit
+d12534e of release 1.4, from a clean clone with an empty HOME (the package
+installation of `.ci/run` was not repeated; record r034).
 
 The RTL was frozen at commit 10dca23 (record r018) and changed next in
 release 1.3, whose mends and reservations are frozen again at commit
