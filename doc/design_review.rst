@@ -18,8 +18,9 @@ requirements, the specification and Solent-PB interface, who worked concrete
 cases through them. Rows R6-1 to R6-6 come from a review of the scheduler's
 front descriptors, the admission term ``free`` and the register port across a
 core reset. Up to R5-11, every fix is part of the plan or of Solent-PB
-interface, or the row says that it is open. The R6 fixes are proposals, and
-each row says what the RTL does today and what covers it.
+interface, or the row says that it is open. The R6 fixes are proposals but
+R6-2's, which is part of Solent-PB interface, and each row says what the RTL
+does today and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -787,7 +788,8 @@ descriptors and one-cycle run of turns, the admission term ``free`` with the
 depths that feed it, and the register port across a core reset. The reviewer
 was given only the requirements, the plan and Solent-PB interface, worked
 cases through them cycle by cycle, and named the covering runs only after the
-rows were written. The fixes are proposals and are not yet part of the plan.
+rows were written. The fixes but R6-2's are proposals and are not yet part of
+the plan.
 No fault was found in the bounds that were recomputed: pick to first cell at
 the pins, one cell a cycle at a ``QUANTUM`` of 1 with 2- to 5-cell packets,
 and the sum of the depths within 1024.
@@ -831,7 +833,10 @@ and the sum of the depths within 1024.
      - The throughput sentence is limited to a ``QUANTUM`` of 1 or more, and
        the interface says that a queue at 0 keeps its packets until its
        quantum is written.
-     - open. No run writes a ``QUANTUM`` of 0
+     - closed in the documents: Solent-PB interface, sections Scheduling
+       and MAC egress, give one cell every cycle only while an eligible
+       queue with a nonzero ``QUANTUM`` is backlogged. No run writes a
+       ``QUANTUM`` of 0
    * - R6-3
      - Queue 0 is paused with 507 packets of 2 cells (``ADMIT0`` exponent
        15), so ``FREE_DESC`` is 1. Packet A ends and packet B starts in the

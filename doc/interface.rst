@@ -408,8 +408,8 @@ abort.
 edge at which ``mac{p}_ready`` is high and is incremented at every edge at which
 ready is low and ``mac{p}_valid`` is high. The count never exceeds
 ``MAC_SKID``. The MAC must therefore drop ready while it still has room for
-``MAC_SKID`` cells. With ready held high, a backlogged port sends one cell
-every cycle.
+``MAC_SKID`` cells. With ready held high, the port sends one cell every cycle
+while an eligible queue with a nonzero ``QUANTUM`` is backlogged.
 
 ``mac{p}_pause[c]`` pauses PFC priority c. Queue q is paused while
 ``mac{p}_pause[c]`` is high for any priority c that ``CLASS_MAP`` maps to q. A
@@ -519,7 +519,8 @@ length in cells is subtracted after its pick and before the queue's next pick
 or the end of its turn is decided, so the deficit may go negative. The turn
 then passes to the next eligible queue. Turns that end without a pick, because
 the deficit is still not positive after the quantum, take no egress cycle, so
-a backlogged port sends one cell every cycle at any ``QUANTUM`` value.
+the port sends one cell every cycle while an eligible queue with a nonzero
+``QUANTUM`` is backlogged.
 The scheduler passes over queues that are not eligible, and they keep their
 deficit, except that a queue found empty has a positive deficit set to zero.
 A quantum of zero stops the queue once its deficit is spent. Discarded packets
