@@ -149,11 +149,17 @@ foreach side {west east} members {{0 1 2} {3 4 5}} {
   }
 }
 
-# Spine rule on M6 and M7
-create_ndr -name spine_rule -width [list [string map {- :} $::env(SPINE_LAYERS)] $::env(SPINE_WIDTH)] \
-  -spacing [list [string map {- :} $::env(SPINE_LAYERS)] $::env(SPINE_SPACING)]
+# Spine rules on M6 and M7
+# The outer branch of each half, to partition 0 or 5, gets a rule of its own: its wire runs clear of
+# the half-run, which the inner branch runs beside, so at one spacing it picks up less coupling.
+set spine_layers [string map {- :} $::env(SPINE_LAYERS)]
+create_ndr -name spine_rule -width [list $spine_layers $::env(SPINE_WIDTH)] \
+  -spacing [list $spine_layers $::env(SPINE_SPACING)]
+create_ndr -name spine_outer_rule -width [list $spine_layers $::env(SPINE_WIDTH)] \
+  -spacing [list $spine_layers $::env(SPINE_OUTER_SPACING)]
 foreach net $spine_nets {
-  assign_ndr -ndr spine_rule -net [$net getName]
+  set rule [expr {[regexp {^clock_spine_tap[05]_\d+_out$} [$net getName]] ? "spine_outer_rule" : "spine_rule"}]
+  assign_ndr -ndr $rule -net [$net getName]
 }
 
 # Put each root gate on its tap, just above its partition's pin

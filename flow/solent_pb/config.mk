@@ -87,9 +87,16 @@ SPINE_LAYERS = M6-M7
 # width at 32 nm. At 160 nm it draws the rule, but sign-off's extraction gives the wide wire the
 # resistance of the least width (12.6 ohm/um), while the tree's own estimate took the width and read
 # the spine up to 120 ps early, so that the groups were padded for a spine faster than the routed
-# one (run r022). The rule keeps the least width and doubles the spacing.
+# one (run r022). The rule keeps the least width.
+# Coupling sets the spine's delay. At twice the least spacing, the branch to partition 2, which runs
+# beside the half-run, carried 16.3 fF of coupling against 10.1 fF on the branch to partition 0, and
+# put partition 2's pin 22 ps after partition 0's (run r034). The half-runs and the inner branches
+# keep four times the spacing. The outer branches, which run clear of the half-runs, keep twice the
+# spacing: at four times, partition 5's pin came 28 ps before the others and the top's register
+# skew grew, while at twice the pins lie within 10 ps (run r035).
 SPINE_WIDTH = 0.032
-SPINE_SPACING = 0.064
+SPINE_SPACING = 0.128
+SPINE_OUTER_SPACING = 0.064
 CTS_BUF_CELL = BUFx12_ASAP7_75t_R
 CTS_MAX_SKEW = 30
 # Aim leaves at 50 ps at SS, which stays under sign-off's 60 ps at typical. The builder's own aim of
