@@ -119,8 +119,11 @@ CLOCK_WIRE_CAPACITANCE = 1.40E-01
 CTS_WIRE_LAYER = M5
 
 # Timing repair
+# The placed and globally routed stages repair setup to 15 ps. At no margin the wider spine rule
+# reached detailed routing at -0.2 ps, and the routed repair left the top at +7.7 ps in flat timing
+# against +11.7 ps before; at 15 ps it reached +27.2 ps (run r035).
 CORNERS = SS FF
-SETUP_SLACK_MARGIN = 0
+SETUP_SLACK_MARGIN = 15
 HOLD_SLACK_MARGIN = 10
 ECO_SETUP_MARGIN = 5
 TNS_END_PERCENT = 100
