@@ -328,8 +328,9 @@ taps (records r011 and r012).
        about 26 ps of the 595 ps insertion for the entry buffer, the root gate
        and its wire. The routed top measured 745 ps (record r011).
      - high
-     - None that meets it. Three attempts (record r022, row R3-4) brought the
-       insertion to 737.3 ps, measured on sign-off's extraction. Open.
+     - None that meets it. The insertion stands at 723.1 ps, measured on
+       sign-off's extraction (record r035); records r022 (row R3-4), r029
+       and r035 hold the attempts. Open.
      - clock-tree script
    * - CR-2
      - A centre crossbar register on tap 3 and a multiplexer register above
@@ -429,8 +430,8 @@ R3-8 are that review's findings. R3-6 was not adopted, with the reason given.
        attempts, each with its expected and measured saving (record r022):
        a wide-wire rule, which sign-off's extraction does not credit; stages
        and drive from measured stage delays, 27 ps; a partition trunk, 14 ps
-       worse at the tree stage. The best figure, 737.3 ps, stands in the
-       pending list with its cause.
+       worse at the tree stage. The present figure, 723.1 ps (record r035),
+       stands in the pending list with its cause.
      - record r022; ``check-clock-tree``
    * - R3-5
      - Banned hold buffers could not be replaced by cells of the same
@@ -488,18 +489,20 @@ R3-8 are that review's findings. R3-6 was not adopted, with the reason given.
        row keeps the arithmetic.
      - the plan, section Clock; record r029
    * - R4-2
-     - The partition takes 313 ps or more of the 737.3 ps, above its 295 ps
-       share, while the top aimed every boundary group at the pin plus
-       280 ps, 20 to 30 ps ahead of the partition's flops, which builds raw
-       skew into every boundary path.
+     - On the layout of releases 1.0 to 1.2 the partition took 313 ps or
+       more of the 737.3 ps, above its 295 ps share, while the top aimed
+       every boundary group at the pin plus 280 ps, 20 to 30 ps ahead of the
+       partition's flops, which builds raw skew into every boundary path.
      - serious
      - Attempt 2 of record r029 measured the clock latency of the
        partition's boundary flops on its routed layout at SS with the late
        derate (299.0 to 315.4 ps) and aimed every group at the middle of that
        range. It was taken back with the balance stage (row R4-3), so the
-       released flow still aims at 280 ps. The plan names the partition's
-       tree as the place where insertion could still be won. That tree was
-       not changed, so the partition keeps its sign-off.
+       released flow still aims at 280 ps. On the layout of record r035 the
+       partition takes 293.1 ps from its root gate's output to its latest
+       flop, within its share, and the plan places the insertion miss in the
+       top. The partition's tree was not changed, so the partition keeps its
+       sign-off.
      - ``check-clock-tree`` by class, before and after (record r029)
    * - R4-3
      - A 30 ps derate share cannot hold for pairs across the spine's two
@@ -510,15 +513,15 @@ R3-8 are that review's findings. R3-6 was not adopted, with the reason given.
      - serious
      - The budget for cross-half pairs is about 65 ps of derate and at most
        35 ps of raw skew, so every group must route within about 15 ps of its
-       target. A balance stage after the first detailed route brought each
-       group within 12 ps of its target before hold repair and took the skew
-       from 141.6 to 113.6 ps, but the kit-update ECO then missed setup by
-       16.4 ps or more, so the stage was taken back. Measured, such pairs
+       target. On an earlier layout a balance stage after the first detailed
+       route brought each group within 12 ps of its target before hold repair
+       and the skew to 113.6 ps, but the kit-update ECO then missed setup
+       by 16.4 ps or more, so the stage was taken back. Measured, such pairs
        carry 60 to 65 ps of derate and also 23 to 32 ps of early and late
        load difference, so they reach 100 ps only with their registers within
-       about 5 to 15 ps. The target stays open at 141.6 ps after three
-       attempts.
-     - ``check-clock-tree`` by class (record r029)
+       about 5 to 15 ps. The target stays open at 123.2 ps (record r035),
+       after the spine's spacing rules brought the taps within 8.6 ps.
+     - ``check-clock-tree`` by class (records r029 and r035)
 
 Allocator reservation review
 ----------------------------

@@ -45,7 +45,7 @@ Use the ECO build with the updated kit, and the frozen build only with the
 kit as it was before the update. The ECO views were made with the updated
 libraries and extraction rules. The two builds differ in the banned cells'
 replacements and the cells that their repair resized, swapped or added
-(record r034: 11 other instances at the partition and 3 at the top, and
+(record r035: 11 other instances at the partition and none at the top, and
 the partition's ECO places 14 SLVT cells); their LEF, pins, pin order and
 outlines are the same, file for file.
 
@@ -62,12 +62,12 @@ Clocks and their latency
 (200 MHz, asynchronous) on the west edge. In scan shift both run at 100 MHz.
 
 The block balances its own clock tree so that its port registers see one
-latency from the ``core_clk`` pin, within 24.4 ps of their mean at SS,
-18.2 ps at TT and 23.5 ps at FF, against the specification's 50 ps. The port
+latency from the ``core_clk`` pin, within 20.8 ps of their mean at SS,
+16.4 ps at TT and 16.8 ps at FF, against the specification's 50 ps. The port
 budgets are counted from that mean arrival. Clock the neighbours (the fabric
 VOQs, the MACs and ingress admission) from the chip's tree with the same
 latency, so that their flops and the block's port registers see one clock
-edge. On the frozen top of release 1.4 (record r034) the mean arrival at
+edge. On the frozen top of release 1.5 (record r035) the mean arrival at
 the 1,866 ``core_clk`` port registers and the 81 ``reg_clk`` port registers
 is:
 
@@ -78,17 +78,17 @@ is:
      - Mean ``core_clk`` latency of the port registers
      - Mean ``reg_clk`` latency
    * - SS
-     - 670.4 ps
-     - 97.0 ps
+     - 653.1 ps
+     - 98.6 ps
    * - TT
-     - 513.5 ps
-     - 67.7 ps
+     - 497.8 ps
+     - 68.6 ps
    * - FF
-     - 418.0 ps
-     - 51.3 ps
+     - 404.0 ps
+     - 51.9 ps
 
-The ECO build moves the top's register clocks by about 5 ps (record r034).
-The latest partition flop is clocked 745.1 ps after the pin at SS, against
+The ECO build moves the top's register clocks by about 4 to 6 ps (record r035).
+The latest partition flop is clocked 723.1 ps after the pin at SS, against
 the plan's 595 ps, which is an open item of the block's own; the port budgets
 do not depend on it.
 
@@ -123,7 +123,7 @@ power pin of ``VDD`` and ``VSS``.
 
 The static IR drop budget of 3% a rail is shared out inside the block, 2% to
 the top and 1% to the partitions, counted from the M9 pins. Measured, the top
-drops 1.96% and the partition 0.45% at worst (record r034). The drop of the
+drops 1.96% and the partition 0.45% at worst (record r035). The drop of the
 chip grid above the pins is not part of it. The IR analysis uses 3.0, 2.0 and
 1.2 mW for the 256x128, 256x64 and 256x32 SRAMs.
 
@@ -205,9 +205,9 @@ and leave on the west edge. Keep ``scan_en`` low in functional mode.
 What stays open
 ---------------
 
-The block is not signed off (record r034), although the sign-off command
+The block is not signed off (record r035), although the sign-off command
 passes on both levels of both builds. Its own clock targets are not met on
-either build: the insertion delay to the latest partition flop is 745.1 ps
-(ECO 747.2 ps) against 595 ps, and the largest register skew inside the top
-is 138.3 ps (ECO 137.9 ps) against 100 ps. Neither changes the port budgets
+either build: the insertion delay to the latest partition flop is 723.1 ps
+(ECO 725.6 ps) against 595 ps, and the largest register skew inside the top
+is 123.2 ps (ECO 125.1 ps) against 100 ps. Neither changes the port budgets
 or the latencies above.

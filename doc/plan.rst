@@ -824,9 +824,17 @@ made (record r022): a wide-wire rule (no gain in sign-off's extraction),
 stages and drive derived from the measured stage delays (ICGx8DC root gates
 and a buffer above each partition pin that drives the root gate alone, 27 ps
 gained), and a pre-placed trunk in the partition (14 ps worse at the tree
-stage, not routed). The partition pins are clocked at 411 to 424 ps and the
-latest partition flop at 737.3 ps (commit 434c6b4), so the target stays
-open.
+stage, not routed).
+
+Coupling counts in sign-off's extraction. At twice the least spacing, the
+branch to partition 2, which runs beside the west half-run, carried 16.3 fF
+of coupling against 10.1 fF on the branch to partition 0, so partition 2's
+pin was clocked 22 ps after partition 0's (record r034). The half-runs and
+the inner branches therefore keep four times the least spacing. The outer
+branches keep twice, since at four times partition 5's pin came 28 ps before
+the others. The six partition pins then lie within 8.6 ps. The root gates'
+outputs are clocked at 421.1 to 430.0 ps and the latest partition flop at
+723.1 ps (record r035), so the target stays open.
 
 The path to an outer partition pin is 74.5, 155, 155, 206 and 74.5 um of
 wire with six cells, the root gate included. The wire carries about 90 ps
@@ -835,11 +843,11 @@ six cells alone would put the pins at about 334 ps. For this wire and BUFx16f
 the least delay per um comes at stages of about 190 um, close to the present
 ones, so shorter stages gain nothing, and one more cell costs more than it
 saves (a shared stage for both halves cost 18.6 ps, record r029). The
-partition takes 313 to 326 ps from its pin to its latest flop, above its
-295 ps share. Meeting 595 ps needs the top at about 280 ps and the partition
-at its share together, which only fewer cells on the path, smaller loads on
-the half-run and branch buffers, a stronger root gate or a shallower
-partition tree could give.
+partition takes 293.1 ps from its root gate's output to its latest flop
+(285.8 ps from its own pin), within its 295 ps share, so the miss lies in the
+top. Meeting 595 ps needs the top at about 300 ps, which only fewer cells on
+the path, smaller loads on the half-run and branch buffers or a stronger
+root gate could give.
 
 Skew is the largest difference in clock arrival between the launch and capture
 registers (flip-flops and SRAM clock pins) of a timed path, at SS with the 5%
@@ -866,12 +874,13 @@ to 65 ps of derate, twice the share above. The timer's early and late pin
 loads and slews add 23 to 32 ps at about 700 ps even without derates. Such a
 pair therefore stands at 85 to 95 ps before its registers differ in arrival,
 and stays within 100 ps only if they are clocked within about 5 to 15 ps of
-each other. On the layout of commit 434c6b4 the worst pair across the
-halves stands at 141.6 ps (79.7 ps raw, 61.9 ps derate). Groups aimed at the
+each other. On the layout of record r035 the worst pair across the halves
+stands at 123.2 ps (61.5 ps raw, 61.7 ps derate). Groups aimed at the
 partition's measured boundary latency (299.0 to 315.4 ps after the pin, not
-280 ps) and balanced on the routed layout before hold repair brought it to
-113.6 ps, but the kit-update ECO did not close setup on that layout, so the
-flow keeps the released tree (record r029). The target stays open.
+280 ps) and balanced on the routed layout before hold repair reached
+113.6 ps on an earlier layout, but the kit-update ECO did not close setup on
+that layout, so the flow does not balance on the routed layout (record
+r029). The target stays open.
 
 The skew and insertion-delay script reports the largest register skew of each
 group on its own: inside the top, across each partition's boundary, inside

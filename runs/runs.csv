@@ -41,3 +41,7 @@ r034,2026-12-24,pb_port,f2b8e47,release 1.4 frozen: unchanged flow; SIGNOFF PASS
 r034,2026-12-24,solent_pb,f2b8e47,release 1.4 frozen: local gates at their registers' centre; SIGNOFF PASS (28); port skew 24.4 ps,14.8,0.0,8.2,,0 beyond stock,"76,093 placed; 30,622 synthesized","435,706 die",r034_release_1_4.rst
 r034,2026-12-24,pb_port,f2b8e47,release 1.4 kit-update ECO with SLVT cells on the link loop; SIGNOFF PASS (28),7.5,0.0,10.5,0,0,"38,821 placed; 0 of 479 banned left, 0.03% changed","37,118 die, 56.0%",r034_release_1_4.rst
 r034,2026-12-24,solent_pb,f2b8e47,release 1.4 kit-update ECO; SIGNOFF PASS (29),9.0,0.0,8.7,,0 beyond stock,"76,306 placed; 0 of 213 banned left, 0.00% changed","435,706 die",r034_release_1_4.rst
+r035,2026-12-24,pb_port,b063a28,release 1.5 frozen: unchanged flow; SIGNOFF PASS (27),31.6,0.0,9.5,0,0,"38,336 placed; 31,969 synthesized","37,118 die, 54.9%",r035_release_1_5.rst
+r035,2026-12-24,solent_pb,b063a28,release 1.5 frozen: spine spacing by coupling and setup repaired to 15 ps; SIGNOFF PASS (28); port skew 20.8 ps,37.3,0.0,9.7,,0 beyond stock,"77,096 placed; 30,622 synthesized","435,706 die",r035_release_1_5.rst
+r035,2026-12-24,pb_port,b063a28,release 1.5 kit-update ECO with SLVT cells on the link loop; SIGNOFF PASS (28),7.5,0.0,10.5,0,0,"38,821 placed; 0 of 479 banned left, 0.03% changed","37,118 die, 56.0%",r035_release_1_5.rst
+r035,2026-12-24,solent_pb,b063a28,release 1.5 kit-update ECO; no repair needed; SIGNOFF PASS (29),22.2,0.0,8.7,,0 beyond stock,"77,310 placed; 0 of 214 banned left, 0.00% changed","435,706 die",r035_release_1_5.rst

@@ -53,19 +53,19 @@ solent_pb,bench_voq_longest_wait_cycles,2901
 solent_pb,bench_voq_starve_reservations,1
 solent_pb,bench_voq_starve_target_packets,489
 solent_pb,bench_voq_starve_target_reservations,1
-solent_pb,cell_area_um2,9828.45
+solent_pb,cell_area_um2,9767.87
 solent_pb,core_area_um2,432261
 solent_pb,die_area_um2,435706
 solent_pb,excepted_endpoints,342
 solent_pb,exceptions,16
-solent_pb,hold_slack_ns,0.008186
+solent_pb,hold_slack_ns,0.009719
 solent_pb,max_delays_ns,6
 solent_pb,period_ns,1
-solent_pb,power_mw,431.421
-solent_pb,setup_slack_ns,0.014771
+solent_pb,power_mw,431.171
+solent_pb,setup_slack_ns,0.037341
 solent_pb,synth_cells,30622
 solent_pb,timed_endpoints,48634
-solent_pb,wire_length_um,2.91377e+06
+solent_pb,wire_length_um,2.91387e+06
 solent_pb_alloc,bench_alloc_max_pass_count,141
 solent_pb_alloc,bench_alloc_reservations,0
 solent_pb_alloc,bench_egress_cells_per_kcycle,1000
@@ -99,16 +99,16 @@ solent_pb_eco,bench_voq_longest_wait_cycles,2901
 solent_pb_eco,bench_voq_starve_reservations,1
 solent_pb_eco,bench_voq_starve_target_packets,489
 solent_pb_eco,bench_voq_starve_target_reservations,1
-solent_pb_eco,cell_area_um2,9844.27
+solent_pb_eco,cell_area_um2,9783.68
 solent_pb_eco,core_area_um2,432261
 solent_pb_eco,die_area_um2,435706
 solent_pb_eco,excepted_endpoints,342
 solent_pb_eco,exceptions,16
-solent_pb_eco,hold_slack_ns,0.008697
+solent_pb_eco,hold_slack_ns,0.008664
 solent_pb_eco,max_delays_ns,6
 solent_pb_eco,period_ns,1
-solent_pb_eco,power_mw,433.335
-solent_pb_eco,setup_slack_ns,0.008969
+solent_pb_eco,power_mw,433.094
+solent_pb_eco,setup_slack_ns,0.022249
 solent_pb_eco,synth_cells,30622
 solent_pb_eco,timed_endpoints,48634
-solent_pb_eco,wire_length_um,2.9142e+06
+solent_pb_eco,wire_length_um,2.91432e+06
