@@ -2862,9 +2862,28 @@ module solent_pb_tb;
     int lengths [NUM_CLASSES][$];
     bit [31:0] saved_state;
 
+    // Queue 0's turns end at each of its picks while queue 1 has one packet
+    // left, and the turn must then pass to queue 1. Its packet still counts
+    // as waiting in the cycle of queue 0's pick. Every turn of this case
+    // ends at its one pick with the deficit at zero, as the cases below
+    // expect.
+    for (int q = 0; q < NUM_CLASSES; q++) begin
+      quanta[q] = 2;
+    end
+    for (int n = 0; n < 4; n++) begin
+      lengths[0].push_back(2);
+    end
+    for (int n = 0; n < 2; n++) begin
+      lengths[1].push_back(2);
+    end
+    saved_state = stimulus.state;
+    drr_order(quanta, lengths);
+    stimulus.state = saved_state;
+
     // three 20-cell packets on queue 0 and six 3-cell packets on queue 1
     for (int q = 0; q < NUM_CLASSES; q++) begin
       quanta[q] = 8;
+      lengths[q].delete();
     end
     quanta[0] = 3;
     quanta[1] = 2;
