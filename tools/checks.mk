@@ -282,7 +282,7 @@ CHECK_TARGETS = check-reset-x check-reset-x-netlist check-slvt-$(CHECK_PARTITION
 	check-idle-power check-scan-shift-$(CHECK_PARTITION) check-scan-shift-$(CHECK_TOP)
 CHECK_BAD_CASES = check-reset-x-bad check-slvt-bad check-utilization-bad check-channels-bad check-clock-tree-bad \
 	check-hold-buffers-bad check-flat-timing-bad check-idle-power-bad check-scan-shift-bad \
-	kit-bad count-banned-bad count-changed-bad pin-order-bad sim-reserve-bad sim-long-packet-bad
+	kit-bad count-banned-bad count-changed-bad pin-order-bad sim-reserve-bad sim-sched-bad sim-long-packet-bad
 checks: $(CHECK_TARGETS)
 checks-bad: $(CHECK_BAD_CASES)
 

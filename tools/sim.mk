@@ -51,30 +51,39 @@ sims: $(SIM_SOURCES)
 # after the verdict, so the log's last line is not used.
 sim_verdict = grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1
 
-# Bad cases of the reservations: a copy of the RTL and the bench with each
-# patch in tests/cases/alloc (a mask without the port's reservation, a
-# pointer that never stops), on which voq_tokens must fail
-RESERVE_BAD_PATCHES ?= $(wildcard tests/cases/alloc/*.patch)
-RESERVE_BAD_DIR = $(SIM_DIR)/reserve_bad
+# Bad cases of the bench: a copy of the RTL and the bench with each patch of
+# a list, on which one run must fail. Arguments: patches, run, folder.
+define sim_patch_bad
+@for patch_file in $(1); do \
+  case_dir=$(3)/$$(basename $$patch_file .patch); \
+  echo "bad case $$patch_file in $$case_dir"; \
+  rm -rf $$case_dir; mkdir -p $$case_dir/src; \
+  cp -a rtl tb $$case_dir/src/; \
+  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $$case_dir/src \
+    < $$patch_file || exit 1; \
+  $(call case_source_list,$$case_dir/src) > $$case_dir/sources.f; \
+  timeout $(SIM_TIMEOUT) $(POPPY) sim -f $$case_dir/sources.f --top solent_pb_tb --timescale 1ns/1ps \
+    --threads $(SIM_THREADS) --cache $$case_dir/cache +test=$(2) +period_ns=$(SIM_PERIOD_NS) \
+    > $$case_dir/$(2).log 2>&1; \
+  grep -m 3 '^ERROR' $$case_dir/$(2).log; \
+  [ "$$($(call sim_verdict,$$case_dir/$(2).log))" = 'BENCH FAIL' ] || \
+    { echo "$$patch_file: the bench did not fail" >&2; exit 1; }; \
+  echo "$(2): the bad case $$patch_file failed as expected"; \
+done
+endef
+
 case_source_list = { sed "s|^|$(1)/|" $(1)/rtl/top/files.f $(1)/rtl/port/files.f; \
 	printf "%s\n" $(SIM_MODELS); sed "s|^|$(1)/|" $(1)/tb/files.f; }
+
+# Allocator: a mask without the port's reservation, a pointer that never stops
+RESERVE_BAD_PATCHES ?= $(wildcard tests/cases/alloc/*.patch)
 sim-reserve-bad:
-	@for patch_file in $(RESERVE_BAD_PATCHES); do \
-	  case_dir=$(RESERVE_BAD_DIR)/$$(basename $$patch_file .patch); \
-	  echo "bad case $$patch_file in $$case_dir"; \
-	  rm -rf $$case_dir; mkdir -p $$case_dir/src; \
-	  cp -a rtl tb $$case_dir/src/; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $$case_dir/src \
-	    < $$patch_file || exit 1; \
-	  $(call case_source_list,$$case_dir/src) > $$case_dir/sources.f; \
-	  timeout $(SIM_TIMEOUT) $(POPPY) sim -f $$case_dir/sources.f --top solent_pb_tb --timescale 1ns/1ps \
-	    --threads $(SIM_THREADS) --cache $$case_dir/cache +test=voq_tokens +period_ns=$(SIM_PERIOD_NS) \
-	    > $$case_dir/voq_tokens.log 2>&1; \
-	  grep -m 3 '^ERROR' $$case_dir/voq_tokens.log; \
-	  [ "$$($(call sim_verdict,$$case_dir/voq_tokens.log))" = 'BENCH FAIL' ] || \
-	    { echo "$$patch_file: the bench did not fail" >&2; exit 1; }; \
-	  echo "voq_tokens: the allocator bad case $$patch_file failed as expected"; \
-	done
+	$(call sim_patch_bad,$(RESERVE_BAD_PATCHES),voq_tokens,$(SIM_DIR)/reserve_bad)
+
+# Scheduler: a waiting set that leaves out the wrong queue in a pick cycle
+SCHED_BAD_PATCHES ?= $(wildcard tests/cases/sched/*.patch)
+sim-sched-bad:
+	$(call sim_patch_bad,$(SCHED_BAD_PATCHES),mac_throttle,$(SIM_DIR)/sched_bad)
 
 # Bad case of the fabric rule: a 513-cell packet in voq_tokens, which the
 # fabric monitor must reject
@@ -85,4 +94,4 @@ sim-long-packet-bad: $(SIM_SOURCES)
 	[ "$$($(call sim_verdict,$(SIM_DIR)/long_packet_bad.log))" = 'BENCH FAIL' ]
 	@echo "voq_tokens: the 513-cell bad case failed as expected"
 
-.PHONY: sim sims sim-reserve-bad sim-long-packet-bad
+.PHONY: sim sims sim-reserve-bad sim-sched-bad sim-long-packet-bad
