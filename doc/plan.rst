@@ -1054,6 +1054,9 @@ exercised. This is a weakness of the bench.
        Each priority is then paused alone under a shifted ``CLASS_MAP``
        (priority c on queue c + 1 on even ports and c - 1 on odd ports), and
        exactly the mapped queue must hold its cells while the others send.
+       The run begins with three cases whose start order on port 0, released
+       from a pause, must match deficit round robin, and with the share of
+       busy cycles of a backlogged port.
    * - ``+test=marking``
      - ECN marking at a fixed probability with the mark rate within bounds,
        CE and checksum rewrite with and without an 802.1Q tag, non-IPv4 and
@@ -1210,11 +1213,20 @@ all and 90% of control mutants, top 90% and 85%):
 
 The draw of the changed scheduler (review rows R6) left one more partition
 survivor, bit 3 of the scheduler's passed set inverted where the turns wrap
-(``pb_sched``). It fails the second DRR case of the ``mac_throttle`` run,
+(``pb_sched``). It fails the third DRR case of the ``mac_throttle`` run,
 which queues 2-cell packets on queue 2 and 3- and 5-cell packets on queue 3,
 both at ``QUANTUM`` 2. The mutant adds a quantum to queue 3 when queue 3
 hands its turn to queue 2 in debt, and start cell 7 then comes from queue 2
 where DRR gives queue 3.
+
+A waiting set that, in the cycle of a pick, leaves out the other queues that
+hold one packet instead of the picked queue (``pb_desc``, the test of the
+picked queue inverted) fails the first DRR case of the ``mac_throttle`` run.
+That case queues four 2-cell packets on queue 0 and two on queue 1, both at
+``QUANTUM`` 2, so that every turn ends at its one pick. The mutant leaves
+queue 1 out while queue 0's pick is charged, and start cell 2 then comes from
+queue 0 where DRR gives queue 1. ``make sim-sched-bad`` runs the case on a
+copy of the RTL with this change and fails unless the bench fails.
 
 The other eight cannot be shown by a run of the bench's length, for the
 reasons below, and stay survivors that the draws' bars allow for:

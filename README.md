@@ -128,7 +128,7 @@ in `tools/README.rst`, OpenROAD, Verilator and KLayout. Results go to
 | `make count-banned`, `make count-changed` | banned instances of both frozen levels by cell; the ECO's banned instances left and share of other instances changed |
 | `make handoff` | the hand-off views of both levels and both builds, with the pin order, in `build/handoff` |
 | `make model` | the three protocol models, and `make model-reserve-bad` the reservation model's bad pointer (outside CI; needs the `rumur` package) |
-| `make sim-reserve-bad`, `make sim-long-packet-bad` | the bench failing on two broken allocators and on a 513-cell packet (part of `make checks-bad`) |
+| `make sim-reserve-bad`, `make sim-sched-bad`, `make sim-long-packet-bad` | the bench failing on two broken allocators, on a scheduler whose waiting set leaves out the wrong queue, and on a 513-cell packet (part of `make checks-bad`) |
 | `make signoff` | both levels from a clean checkout to GDS, the frozen and the ECO sign-off runs one after the other on 14 cores, then the project's checks on both builds and the ECO's counts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `signoff run signoff/pb_port.toml` and `signoff run signoff/solent_pb.toml`
